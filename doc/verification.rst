@@ -128,7 +128,8 @@ Runs
      - R7
    * - ``+test=dwell``
      - One full dwell, all 1,024 sums read back and compared with the model, the peak, reads
-       of the sums while busy (zero) and the busy flag.
+       of the sums while busy (zero) and the busy flag. A core reset afterwards must clear the
+       search results, event times and hand-off word.
      - R2
    * - ``+test=bins``
      - Searches with the code at phase 0 (two dwells, so a second write to a bin would show),
@@ -170,14 +171,15 @@ Runs
        the pins in two states. EXTEST drives the output pads from the preloaded and then the
        shifted update cells, its capture holds the input pins and the idle core's outputs, and
        the core takes the pads back after Test-Logic-Reset. Scans through Pause-DR and
-       Pause-IR, and a Capture-IR straight to Update-IR, which loads IDCODE. ``tdo`` is
-       released in Run-Test/Idle right after ``trst_n``, and the ``tdo`` check of the TAP
-       driver runs in every test.
+       Pause-IR, a Capture-IR straight to Update-IR, which loads IDCODE, and a Capture-DR
+       straight to Update-DR. ``tdo`` is released in Run-Test/Idle right after ``trst_n``,
+       and the ``tdo`` check of the TAP driver runs in every test.
      -
    * - ``+test=bist``
      - The BIST vectors replayed during a transmit slot and a final dwell, then again with
        ``trst_n`` pulsed half way through the run. ``mod_tx_en`` falls and stays low,
-       ``host_rx_ready`` is low in the run, the units restart from reset (registers, queues,
+       ``host_rx_ready`` is low for the 7,692 cycles of the hold (within one ``host_clk``
+       period), the units restart from reset (registers, queues,
        sequencer, time counter) and transmit again after the frames are reloaded. A full run
        passes after the aborted one.
      - R3
@@ -239,3 +241,11 @@ Limits of the bench
 - The edge searches at code phases 1,020 and 1,022 read back only the last group with bin
   1,023 and the first group. The full read is made in ``dwell`` and in the two-dwell search at
   phase 0.
+- No transmission carries relay data from queues 1 to 3. Those queues are filled, drained and
+  sent only with DATA_OFF or as idle frames.
+- The saturation of a noncoherent sum at 2^32 - 1 is not reached, since it needs eight or more
+  dwells of a full-scale signal.
+- From a random start Verilator applies an asynchronous reset only at its falling edge or at
+  the next clock edge of the flop. Every run therefore starts with the three resets high and
+  asserts them 2 ps later, before any clock edge, and the monitors judge the pads in reset
+  from 100 ns on.

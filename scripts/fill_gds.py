@@ -10,7 +10,6 @@ POLY, POLY_FILL, POLY_NOFILL = (5, 0), (5, 22), (5, 23)
 TRANS = (26, 0)
 EDGE_SEAL = (39, 0)
 NO_METAL_FILL = (160, 0)
-METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 
 # FILL PATTERNS
 # Sizes in um. A front-end unit is an Activ square under a GatPoly bar, so that one
@@ -22,17 +21,24 @@ FRONT_ACTIV = (0.2, 0.0, 4.8, 4.8)
 FRONT_POLY = (0.0, 0.2, 5.0, 4.6)
 FRONT_KEEPOUT = 1.2                 # cell outlines, above AFil.c, GFil.d and GFil.e
 
-# Each metal gets large squares first and small ones in what is left, up to a target
-# density. Metal1 comes closer to the rails, so that squares fit between them.
-METAL_FILL = {
-    "Metal1": {"keepout": 0.5, "passes": [(3.0, 3.0, 1.2, 1.2), (1.2, 1.2, 0.6, 0.6)], "target": 0.55},
-    "Metal2": {"keepout": 1.0, "passes": [(3.0, 3.0, 1.2, 1.2), (1.4, 1.4, 0.8, 0.8)], "target": 0.50},
-    "Metal3": {"keepout": 1.0, "passes": [(3.0, 3.0, 1.2, 1.2), (1.4, 1.4, 0.8, 0.8)], "target": 0.42},
-    "Metal4": {"keepout": 1.0, "passes": [(3.0, 3.0, 1.2, 1.2), (1.4, 1.4, 0.8, 0.8)], "target": 0.42},
-    "Metal5": {"keepout": 1.0, "passes": [(3.0, 3.0, 1.2, 1.2), (1.4, 1.4, 0.8, 0.8)], "target": 0.42},
-    "TopMetal1": {"keepout": 3.05, "passes": [(5.0, 10.0, 3.05, 3.05)], "target": 0.55},
-    "TopMetal2": {"keepout": 3.05, "passes": [(5.0, 10.0, 3.05, 3.05)], "target": 0.55},
-}
+# Metal1 to Metal5 are filled from the free space itself, since the routing leaves
+# it in channels too narrow for a fixed grid of squares. The space is cut by a fixed
+# mesh into pieces of at most 4.55 um (MFil.a2 allows 5) and each piece is opened to
+# the minimum fill width (M1Fil.a1 to M5Fil.a1). The targets are lower on Metal3 to
+# Metal5, whose SRAM and pad metal already bring the die near the 60% maximum.
+LOWER_METALS = {8: 0.45, 10: 0.50, 30: 0.42, 50: 0.38, 67: 0.42}   # GDS layer and target density
+METAL_KEEPOUT = 0.45                # above MFil.c
+METAL_SPACE = 0.45                  # above M1Fil.b to M5Fil.b
+METAL_WIDTH = 1.0
+MESH_PITCH = 5.0
+
+# TopMetal1 and TopMetal2 take the kit's own fill rectangles on a fixed grid.
+TOP_METALS = (126, 134)
+TOP_KEEPOUT = 3.05                  # above TM1Fil.c and TM2Fil.c
+TOP_FILL = (5.0, 10.0, 3.05, 3.05)
+TOP_TARGET = 0.55
+
+# KEEPOUTS AND TILES
 TRANS_KEEPOUT = 5.0                 # above TM1Fil.d, the widest TRANS rule
 BLOCK_KEEPOUT = 2.0                 # SRAM, pad and bond pad outlines
 SEAL_MARGIN = 42.0                  # die edge to the nearest fill
@@ -86,6 +92,20 @@ def shifted(corner, box):
     return db.Box(corner.x + um(box[0]), corner.y + um(box[1]), corner.x + um(box[2]), corner.y + um(box[3]))
 
 
+def thinned(shapes, target, tile, block_area, metal):
+    """Shapes dropped evenly where the tile outside its blocks would pass its target density.
+
+    This keeps every window of the density rules inside its limits.
+    """
+    open_area = db.Region(tile) - block_area
+    wanted = target * open_area.area() - (metal & open_area).area()
+    offered = sum(shape.area() for shape in shapes)
+    if offered <= wanted:
+        return shapes
+    share = max(wanted, 0) / offered
+    return [shape for at, shape in enumerate(shapes) if int((at + 1) * share) > int(at * share)]
+
+
 def fill_tile(tile_box):
     tile = db.Box(*tile_box)
     search = tile.enlarged(um(20.0), um(20.0))
@@ -102,40 +122,39 @@ def fill_tile(tile_box):
     keepout += shapes_near(ACTIV_NOFILL, search) + shapes_near(POLY_NOFILL, search) + clearance
     keepout += block_area.sized(um(BLOCK_KEEPOUT))
     corners = [corner for corner in pattern(inner - keepout, FRONT_BOX[2], FRONT_BOX[3], FRONT_PITCH) if in_tile(tile, corner)]
-    found[ACTIV_FILL] = [shifted(corner, FRONT_ACTIV) for corner in corners]
-    found[POLY_FILL] = [shifted(corner, FRONT_POLY) for corner in corners]
+    found[ACTIV_FILL] = [db.Polygon(shifted(corner, FRONT_ACTIV)) for corner in corners]
+    found[POLY_FILL] = [db.Polygon(shifted(corner, FRONT_POLY)) for corner in corners]
 
-    # METALS
-    for name, number in METALS.items():
-        rules = METAL_FILL[name]
+    # METAL1 TO METAL5
+    mesh = db.Region()
+    for x in range(tile.left, tile.right, um(MESH_PITCH)):
+        for y in range(tile.bottom, tile.top, um(MESH_PITCH)):
+            mesh.insert(db.Box(x, y, x + um(MESH_PITCH - METAL_SPACE), y + um(MESH_PITCH - METAL_SPACE)))
+    for number, target in LOWER_METALS.items():
         # The inside of a block is left out, since no fill comes near it.
         metal = shapes_near((number, 0), search, True) + shapes_near((number, 2), search, True)
-        keepout = metal.sized(um(rules["keepout"])) + clearance
-        keepout += block_area.sized(um(max(BLOCK_KEEPOUT, rules["keepout"])))
+        keepout = metal.sized(um(METAL_KEEPOUT)) + clearance + block_area.sized(um(BLOCK_KEEPOUT))
         for marker in ((number, 23), (number, 24), NO_METAL_FILL):
             keepout += shapes_near(marker, search, True)
-        free = inner - keepout
-        placed = db.Region()
-        boxes = []
-        for width, height, space_x, space_y in rules["passes"]:
-            # Earlier passes are laid over the whole search area, so that the squares of
-            # the neighbouring tiles are known here too.
-            room = free - placed.sized(um(space_x), um(space_y))
-            everywhere = [shifted(corner, (0.0, 0.0, width, height)) for corner in pattern(room, width, height, (width + space_x, height + space_y))]
-            placed += db.Region(everywhere)
-            boxes += [box for box in everywhere if in_tile(tile, box.p1)]
+        pieces = ((inner - keepout) & mesh).sized(-um(METAL_WIDTH / 2)).sized(um(METAL_WIDTH / 2))
 
-        # Squares are dropped evenly where the tile outside its blocks would pass its
-        # target density, which keeps every window of the density rules inside its limits.
-        open_area = db.Region(tile) - block_area
-        wanted = rules["target"] * open_area.area() - (metal & open_area).area()
-        offered = sum(box.area() for box in boxes)
-        if offered > wanted:
-            share = max(wanted, 0) / offered
-            boxes = [box for at, box in enumerate(boxes) if int((at + 1) * share) > int(at * share)]
-        found[(number, 22)] = boxes
+        # Opening can leave two pieces closer than the fill space, or joined at a corner.
+        pieces = pieces.not_interacting(pieces.space_check(um(METAL_SPACE)).polygons())
+        pieces = pieces.not_interacting(pieces.width_check(um(METAL_WIDTH)).polygons())
+        found[(number, 22)] = thinned(list(pieces.each()), target, tile, block_area, metal)
 
-    return {layer: [(box.left, box.bottom, box.right, box.top) for box in boxes] for layer, boxes in found.items()}
+    # TOPMETAL1 AND TOPMETAL2
+    width, height, space_x, space_y = TOP_FILL
+    for number in TOP_METALS:
+        metal = shapes_near((number, 0), search, True) + shapes_near((number, 2), search, True)
+        keepout = metal.sized(um(TOP_KEEPOUT)) + clearance + block_area.sized(um(TOP_KEEPOUT))
+        for marker in ((number, 23), (number, 24), NO_METAL_FILL):
+            keepout += shapes_near(marker, search, True)
+        corners = pattern(inner - keepout, width, height, (width + space_x, height + space_y))
+        boxes = [db.Polygon(shifted(corner, (0.0, 0.0, width, height))) for corner in corners if in_tile(tile, corner)]
+        found[(number, 22)] = thinned(boxes, TOP_TARGET, tile, block_area, metal)
+
+    return {layer: [shape.to_s() for shape in shapes] for layer, shapes in found.items()}
 
 
 def load(gds, name):
@@ -189,11 +208,10 @@ def main():
         results = pool.map(fill_tile, tiles, chunksize=1)
     added = {}
     for result in results:
-        for layer, boxes in result.items():
+        for layer, texts in result.items():
             shapes = top.shapes(layout.layer(*layer))
-            for box in boxes:
-                shapes.insert(db.Box(*box))
-            added[layer] = added.get(layer, 0) + sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
+            for text in texts:
+                added[layer] = added.get(layer, 0) + shapes.insert(db.Polygon.from_s(text)).area()
     for layer, area in sorted(added.items()):
         share = 100.0 * area / die.area()
         print(f"fill {layer[0]}/{layer[1]}: {area * layout.dbu ** 2 / 1e6:.4f} mm2, {share:.2f}% of the die")
