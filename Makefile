@@ -1,7 +1,7 @@
 DESIGN_CONFIG = flow/config.mk
 DESIGN_JSON ?= design.json
 BUILD ?= build
-THREADS = 6
+THREADS = 8
 
 include $(DESIGN_CONFIG)
 
