@@ -53,17 +53,18 @@ proc free_point {x y} {
 
 # A buffer takes over the given loads of a net, or all of them, and its output
 # net is returned. insert_buffer appends a number to the names it is given, so
-# the buffer and its net are renamed after it.
+# the buffer and its net are renamed after it. The net takes a suffix because a
+# Verilog netlist can't declare a net and an instance of one name.
 proc clock_buffer {name net x y {loads {}}} {
   if {$loads eq {}} {
     set loads [get_pins -of_objects $net -filter "direction == input"]
   }
   set buffer [insert_buffer -buffer_cell $::clock_buffer -load_pins $loads \
-    -location [free_point $x $y] -buffer_name $name -net_name $name]
+    -location [free_point $x $y] -buffer_name $name -net_name ${name}_out]
   set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   [sta::sta_to_db_inst $buffer] rename $name
-  [sta::sta_to_db_net $output] rename $name
-  return [get_nets $name]
+  [sta::sta_to_db_net $output] rename ${name}_out
+  return [get_nets ${name}_out]
 }
 
 proc pin_location {pin} {
