@@ -135,22 +135,28 @@ route: $(STAGE_DIR)/final.odb
 # CHECKS
 MODES = flow func shift mbist
 
-ci-flow: $(STAGE_DIR)/3_1_global.odb
+ci-flow: $(STAGE_DIR)/3_2_stitch.odb
 	for mode in $(MODES); do \
 	  CHECK_MODE=$$mode $(OPENROAD) flow/check_constraints.tcl 2>&1 | tee $(LOGS)/check_constraints_$$mode.log | grep -E "^mode|^  " || exit 1; \
 	done
 	$(MAKE) check
 
 # The starting utilization is measured before repair adds buffers, on the
-# globally placed database.
-check: $(STAGE_DIR)/3_1_global.odb
-	CHECK_DB=$(STAGE_DIR)/3_1_global.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E "^(FAIL|NOTE|check_floorplan)"
+# globally placed and stitched database.
+check: $(STAGE_DIR)/3_2_stitch.odb
+	CHECK_DB=$(STAGE_DIR)/3_2_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E "^(FAIL|NOTE|check_floorplan)"
 
 # Each own check must fail on a known bad input.
-check-faults: $(STAGE_DIR)/3_1_global.odb
-	! CHECK_DB=$(STAGE_DIR)/3_1_global.odb CHECK_EDIT=tests/cases/floorplan_faults.tcl \
+check-faults: $(STAGE_DIR)/3_2_stitch.odb
+	! CHECK_DB=$(STAGE_DIR)/3_2_stitch.odb CHECK_EDIT=tests/cases/floorplan_faults.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_faults.log 2>&1
 	grep -c "^FAIL" $(LOGS)/check_floorplan_faults.log
+	! CHECK_DB=$(STAGE_DIR)/3_2_stitch.odb CHECK_CHAINS=tests/cases/scan_chains_faults.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_chains_faults.log 2>&1
+	grep "^FAIL two scan chains" $(LOGS)/check_chains_faults.log
+	grep "^FAIL chains balanced" $(LOGS)/check_chains_faults.log
+	grep "^FAIL TAP, boundary scan and spares off the chains" $(LOGS)/check_chains_faults.log
+	grep -c "^FAIL chain .* first stage" $(LOGS)/check_chains_faults.log
 	! CHECK_MODE=func SDC_FILE=tests/cases/unmatched_constraint.sdc \
 	  $(OPENROAD) flow/check_constraints.tcl > $(LOGS)/check_constraints_faults.log 2>&1
 	grep "unmatched: get_ports adc_strobe" $(LOGS)/check_constraints_faults.log
@@ -159,7 +165,7 @@ ci:
 	signoff run signoff/divest_isl.toml --only lock,design,bench
 	$(MAKE) ci-flow
 	$(MAKE) check-faults
-	signoff run signoff/divest_isl.toml --early $(STAGE_DIR)/3_1_global.odb
+	signoff run signoff/divest_isl.toml --early $(STAGE_DIR)/3_2_stitch.odb
 
 FORCE:
 

@@ -42,7 +42,8 @@ Stages
      - electrical and setup repair, detailed placement, timing at the slow corner
 
 Settings are kept by stage in ``flow/settings.tcl``, and ``flow/common.tcl`` reads the views of
-both corners. Every OpenROAD and Yosys run uses six threads. Each database has a stamp beside
+both corners. Every OpenROAD and Yosys run uses eight threads (``THREADS`` in the Makefile), since
+the placer and router give the same result only at the same thread count. Each database has a stamp beside
 it (``*.sum``) holding the digest of its inputs: the RTL files that ``design.json`` lists, the
 scripts, the settings and, for the placement stages, the SDC. A stage is redone only when that
 digest changes, so a file that is touched but not changed rebuilds nothing. ``make synth
@@ -333,24 +334,31 @@ congestion report is written beside the log.
 Checks in CI
 ------------
 
-``make ci-flow`` runs the flow through global placement and fails on any of the following.
+``make ci-flow`` runs the flow through global placement and scan stitching and fails on any of
+the following.
 
 - A supply net that ``check_power_grid`` finds unconnected, in the ``pdn`` stage.
 - In each of the modes ``flow``, ``func``, ``shift`` and ``mbist``
   (``flow/check_constraints.tcl``): a name in the SDC that matches nothing, and an
   unconstrained endpoint. The scan inputs of flops that are not stitched yet and the
   forwarded clock ports are left out of the second count.
-- ``scripts/check_floorplan.tcl`` on the globally placed database: the starting utilization
+- ``scripts/check_floorplan.tcl`` on the stitched database: the starting utilization
   (52% within a point), a square die, ten SRAMs with their planned orientation (R0 or MX),
   fixed, on the manufacturing grid, inside the core, in their planned region and at least
   47.56 um from every core edge, halos clear of rows and of other SRAMs, 78 pads on their
   planned sides with the modulator and host transmit data in their halves of the east edge,
   ``clk`` the westmost pad of the south edge, five VDD and five VSS core pads with one of each
   on every side, signal layers within Metal1 to Metal5, the supply ring and grid on TopMetal1
-  and TopMetal2, and two scan chains once they exist.
+  and TopMetal2, and the chains of ``scan_chains.txt``: two, balanced within one flop, every
+  flop in the database, none in the TAP, the boundary-scan register or a spare group, and
+  neither ending on a synchronizer's first stage.
 
 The check is seen to fail on ``tests/cases/floorplan_faults.tcl``, which turns ``rq_sram0``
 by 90 degrees, pushes ``srch_sram0`` against the west core edge and swaps two east pads::
 
-   CHECK_DB=build/divest_isl/3_1_global.odb CHECK_EDIT=tests/cases/floorplan_faults.tcl \
+   CHECK_DB=build/divest_isl/3_2_stitch.odb CHECK_EDIT=tests/cases/floorplan_faults.tcl \
      openroad -no_init -exit scripts/check_floorplan.tcl
+
+The chain part fails on ``tests/cases/scan_chains_faults.txt`` (given as ``CHECK_CHAINS``), a
+list of three unequal chains with a TAP register, a flop that doesn't exist and two chains
+that end on synchronizer first stages.

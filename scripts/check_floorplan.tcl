@@ -213,15 +213,46 @@ foreach net [$block getNets] {
 check [expr {[dict exists $top_layers TopMetal1] && [dict exists $top_layers TopMetal2]}] "supply ring and grid on TopMetal1 and TopMetal2 ([dict keys $top_layers])"
 
 # SCAN CHAINS
-set chains 0
-set dft [$block getDft]
-if {$dft ne "NULL"} {
-  set chains [llength [$dft getScanChains]]
+# The stitching stage lists each chain as chain, position and flop, head first.
+set chain_file [file join [file dirname $::env(CHECK_DB)] scan_chains.txt]
+if {[info exists ::env(CHECK_CHAINS)]} {
+  set chain_file $::env(CHECK_CHAINS)
 }
-if {$chains == 0} {
+if {![file exists $chain_file]} {
   puts "NOTE scan chains not stitched yet"
 } else {
-  check [expr {$chains == 2}] "two scan chains ($chains found)"
+  set lengths [dict create]
+  set ends [dict create]
+  set stray {}
+  set missing {}
+  set stream [open $chain_file]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+      check 0 "chain list line read: $line"
+      continue
+    }
+    dict incr lengths $chain
+    dict set ends $chain $name
+    set flop [$block findInst $name]
+    if {$flop eq "NULL"} {
+      set flop [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$flop eq "NULL"} {
+      lappend missing $name
+    } elseif {[string match u_tap.* $name] || [string match u_bsr.* $name] || [string match spare_* $name]} {
+      lappend stray $name
+    }
+  }
+  close $stream
+  set counts [dict values $lengths]
+  check [expr {[llength $counts] == 2}] "two scan chains ([llength $counts] found)"
+  set sorted [lsort -integer $counts]
+  check [expr {[lindex $sorted end] - [lindex $sorted 0] <= 1}] "chains balanced ([join $counts {, }] flops)"
+  check [expr {[llength $missing] == 0}] "every chain flop in the database ([llength $missing] missing, [lrange $missing 0 2])"
+  check [expr {[llength $stray] == 0}] "TAP, boundary scan and spares off the chains ([llength $stray] on them, [lrange $stray 0 2])"
+  dict for {chain name} $ends {
+    check [expr {![string match *stage1* $name]}] "chain $chain ends on $name, not on a synchronizer's first stage"
+  }
 }
 
 if {$failures > 0} {
