@@ -55,6 +55,6 @@ until the design is routed. Area is the standard-cell area in the core after the
      - -12.10
      - -0.80
      - 0
-     - 0 router, 62,401 in the GDS
-     - not recorded
-     - not yet written
+     - 0 router, 62,368 in the GDS
+     - 1,007,046
+     - :doc:`004_first_route`
