@@ -194,4 +194,26 @@ foreach chain {0 1} {
 }
 close $listing
 
+# OFF-CHAIN SCAN FLOPS
+# The TAP and the boundary-scan register were given scan twins too. Their scan
+# inputs are tied low beside each flop, so that none floats and none shifts.
+set tie_master [[ord::get_db] findMaster sg13g2_tielo]
+set tied 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || ![excluded $inst]} {
+    continue
+  }
+  set tie [odb::dbInst_create $block $tie_master scan_off_tie_$tied]
+  set net [odb::dbNet_create $block scan_off_low_$tied]
+  [$tie findITerm L_LO] connect $net
+  [$inst findITerm SCD] connect $net
+  [$inst findITerm SCE] connect $net
+  set box [$inst getBBox]
+  $tie setLocation [$box xMin] [$box yMin]
+  $tie setPlacementStatus PLACED
+  incr tied
+}
+global_connect
+puts "off-chain scan flops tied low: $tied"
+
 save_stage 3_2_stitch.odb
