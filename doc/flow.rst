@@ -251,6 +251,52 @@ Power grid
 - ``check_power_grid`` runs on VDD and VSS after the grid (pads, rings, straps and SRAMs,
   since cells are not placed yet) and again after detailed placement, with every cell.
 
+Spare cells
+-----------
+
+``make spares`` (``flow/spares.tcl``) places the spare groups on the database with the power
+grid, ahead of global placement, and writes ``2_5_spares.odb``. A group holds two
+sg13g2_dfrbpq_1, two nand2, two nor2, two inverters and a mux2, each beside its own
+sg13g2_tielo, so an ECO can free one cell without touching the rest of its group.
+
+- One group goes to each tile of a grid of at most 280 um. Where an SRAM covers the middle of
+  a tile, the group moves to the free spot nearest the tile's farthest corner.
+- A grid of test points 10 um apart covers the whole core, SRAMs included. While a point lies
+  farther than 200 um from every group (less half a diagonal of the point grid), a group is
+  added within reach of the farthest point. The first run needed 76 groups, and its farthest
+  point was 192.9 um from a group.
+- The groups are fixed, their inputs tied low and their supplies joined, and then set
+  dont_touch. The spare flops stay free of dont_touch because the tree builder stops on such a
+  flop (ODB-0370).
+
+Scan stitching
+--------------
+
+``make stitch`` (``flow/stitch.tcl``) stitches the two chains on the globally placed
+database, writes ``3_2_stitch.odb`` and lists every chain, position and flop, head first, in
+``scan_chains.txt``. Detailed placement then takes the new wiring into account.
+
+- Every scan flop outside the TAP and the boundary-scan register belongs to one of three
+  groups: falling-edge flops of ``clk``, the sample domain (the flops that ``adc_clk``
+  reaches, which shift on ``clk`` through the test clock mux), and rising-edge flops of
+  ``clk``. A flop in no group or in two stops the stage.
+- The falling-edge flops lead each chain. Behind a rising-edge flop, a falling-edge flop would
+  take in the same shift pulse the value that the rising-edge flop had just taken, and one
+  position would be lost. No lockup latch is needed in this order.
+- The sample domain stays whole at the head of chain 0, behind its falling-edge flops, so
+  the chain enters and leaves its tree once. The rising-edge flops are shared out west and
+  east so that both chains have the same length (3,995 flops each in the first run).
+- Inside a group the flops are taken in vertical strips of 40 um, up one strip and down the
+  next, in the direction that ends nearest the chain's output gate at the south edge.
+- A chain never ends on a synchronizer's first stage, which may be resolving when the chain
+  is unloaded. The stage moves such a flop away from the tail.
+- The tail replaces the tie on the chain's ``scan_out`` gate.
+- The TAP and the boundary-scan flops were given scan twins too. Their ``SCD`` and ``SCE``
+  pins are tied low, one sg13g2_tielo beside each flop, so none floats.
+
+The scan records of the database's DFT object are not written, because ``write_def`` crashes
+on unnamed chain records. ``scan_chains.txt`` is the record that the checks read.
+
 Placement
 ---------
 
@@ -330,6 +376,61 @@ routes. ``repair_design`` and setup and hold repair (0.05 ns margins) run inside
 incremental global route, so that moved and added cells are legalized and their nets routed
 again. The reports are those of the clock tree stage, on global-route parasitics, and the
 congestion report is written beside the log.
+
+Decap
+-----
+
+``make decap`` (``flow/decap.tcl``) fills the globally routed database with decap cells and
+writes ``5_2_decap.odb``. ``analyze_power_grid`` runs first, because ``insert_decap`` fills
+the rows of highest drop first. The Liberty gives no capacitance for the decap cells, so the
+target is an area: 10.5% of the standard-cell area (logic, flops, buffers, ties and spares).
+The stage fails below 10% or with any decap cell inside an SRAM halo. The first run placed
+9,173 cells for 10.50%, none in a halo.
+
+Detailed routing
+----------------
+
+``make route`` (``flow/route.tcl``) routes ``5_2_decap.odb`` in detail on Metal2 to Metal5,
+with Metal1 for pin access only, and writes ``5_3_route.odb``, ``final.odb`` and
+``final.def``.
+
+- The stage starts only if setup at global route is above its floor, without the outputs
+  timed against the forwarded clocks. With both corners loaded, a forwarded clock takes the
+  fast corner's latency against slow data, about 4 ns too pessimistic on ``mod_sym``. Those
+  outputs are judged one corner at a time in sign-off.
+- Antenna repair puts diodes on the nets still in violation and routes again, for at most
+  the set number of rounds.
+- Fill cells follow, then the supply connections and ``check_placement``.
+- The stage fails on an unrouted net. It reports the router's violations, the clock latency,
+  setup and hold on extracted parasitics (one RCX corner), and slew, capacitance and fanout
+  violators.
+
+The first run routed in 12.3 minutes and took 24.3 with two antenna rounds, and ended with no
+router or antenna violation.
+
+GDS and hand-off views
+----------------------
+
+``flow/handoff.mk`` streams ``final.def`` with the kit's layer map and cell GDS into
+``merged.gds``, adds the kit's seal ring (``sealring.gds``) and runs ``scripts/fill_gds.py``,
+which writes ``final.gds``.
+
+- Activ and GatPoly are filled in units of an Activ square under a poly bar, kept 1.2 um from
+  every cell outline.
+- Metal1 to Metal5 are filled from the free space itself, because the routing leaves it in
+  channels too narrow for a fixed grid of squares. The space is cut by a 5 um mesh into
+  pieces of at most 4.55 um and each piece is opened to the minimum fill width. Metal3 to
+  Metal5 get lower targets, since the SRAM and pad metal already bring them near the maximum
+  density.
+- TopMetal1 and TopMetal2 take the kit's fill rectangles on a fixed grid.
+- With this fill every density rule of the deck passes, and the seal ring and the fill add no
+  marker.
+
+The hand-off views (``flow/handoff.tcl``) go to ``build/divest_isl/handoff``: the GDS, an
+abstract LEF, the netlist without physical-only cells, a Liberty view and a SPEF for each
+corner, each written in a session of its own, and the SDC of each mode as the timer read it.
+The kit's extraction rules hold one process corner, so the three SPEF files carry the same
+parasitics.
 
 Checks in CI
 ------------
