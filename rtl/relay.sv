@@ -128,9 +128,16 @@ module relay (
     end
   end
 
+  // Each byte lane is compared against a constant instead of being written through a
+  // variable part-select. Yosys writes that part-select out as a read at a negative
+  // offset, which Verilator returns as zero for every lane above 0.
   always_comb begin
     merged_word = tail_word;
-    merged_word[8 * write_ptr[1:0] +: 8] = wr_data;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (write_ptr[1:0] == 2'(lane)) begin
+        merged_word[8 * lane +: 8] = wr_data;
+      end
+    end
   end
 
   // QUEUE MEMORIES
