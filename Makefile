@@ -175,7 +175,11 @@ doc/img/placement.png: $(STAGE_DIR)/3_place.odb
 	$(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(STAGE_DIR)/3_place.def $@ $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-picture: doc/img/placement.png
+doc/img/route.png: $(STAGE_DIR)/final.def
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/layout_picture.py --routing $< $@ $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+picture: doc/img/placement.png doc/img/route.png
 
 include flow/handoff.mk
 include scripts/checks.mk
