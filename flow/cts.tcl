@@ -44,6 +44,135 @@ read_sdc $::env(SDC_FILE)
 detailed_placement
 estimate_parasitics -placement
 
+# CLOCK BALANCE
+# The subtrees below the taps and gates end up to six buffers apart in depth, and
+# the rising-edge sinks spread over 0.9 ns. Working down from the pad, each net of
+# clk gets as many buffers ahead of its loads as fit before its latest sink reaches
+# the latest arrival of the tree, and where a net drives sinks of two kinds beside
+# other loads, each kind is delayed on its own. Arrivals are the late ones at the
+# slow corner, with the falling-edge registers counted from the falling edge.
+# Two kinds of sink aim early. The SRAM clock pins lead their registers, inside the
+# 0.4 ns that their read path allows. The falling-edge registers aim early because
+# the pad's extra delay of the falling edge shrinks less at the fast corner than
+# the buffers that make up for it.
+set balance_buffer sg13g2_buf_8
+set balance_delay 0.12              ;# one buffer at the slow corner
+set balance_rounds 3
+set balance_ceiling 3.2             ;# leaves room below the 3.5 ns insertion limit
+set balance_sram_lead 0.2
+set balance_falling_lead 0.25
+set half_period [expr {[get_property [get_clocks clk] period] / 2}]
+set sram_pins [lmap pin [get_pins -hier -filter "lib_pin_name == A_CLK || lib_pin_name == A_BIST_CLK"] \
+  {get_full_name $pin}]
+
+# The arrival of a sink with its lead added, and its kind.
+proc sink_arrival {pin} {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {$rise eq "" || $fall eq "" || $rise > 1e9} {
+    return {}
+  }
+  if {[get_full_name $pin] in $::sram_pins} {
+    return [list [expr {$rise + $::balance_sram_lead}] sram]
+  }
+  if {$fall < $rise} {
+    return [list [expr {$rise - $::half_period + $::balance_falling_lead}] falling]
+  }
+  return [list $rise register]
+}
+
+# The latest sink below each net, the nets that its buffers, inverters and gates
+# drive, and its own sinks by kind. Other cells end the walk (the sample clock mux
+# passes adc_clk in this mode).
+proc walk_tree {net} {
+  set latest {}
+  set children {}
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[get_property $pin is_register_clock] || [get_full_name $pin] in $::sram_pins} {
+      set sink [sink_arrival $pin]
+      if {$sink eq {}} {
+        continue
+      }
+      lassign $sink arrival kind
+      dict lappend sinks $kind [list $pin $arrival]
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master] \
+        || ([string match sg13g2_slgcp* $master] && [get_property $pin lib_pin_name] eq "CLK")} {
+      set child [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {$child in {"" NULL}} {
+        continue
+      }
+      lappend children $child
+      set arrival [walk_tree $child]
+    } else {
+      continue
+    }
+    if {$arrival ne {} && ($latest eq {} || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  set ::tree_latest($net) $latest
+  set ::tree_children($net) $children
+  set ::tree_sinks($net) $sinks
+  return $latest
+}
+
+# Buffers in series ahead of the given loads of a net, all of them if none are given.
+proc delay_loads {net count {loads {}}} {
+  lassign [pin_location [get_pins -of_objects $net -filter "direction == output"]] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net [clock_buffer clk_balance_[incr ::balance_count] $net $x $y $loads $::balance_buffer]
+    set loads {}
+  }
+}
+
+proc balance_net {net added} {
+  set latest $::tree_latest($net)
+  if {$latest eq {}} {
+    return
+  }
+  set count [expr {int(($::balance_target - $latest - $added) / $::balance_delay)}]
+  if {$count > 0} {
+    delay_loads $net $count
+    set added [expr {$added + $count * $::balance_delay}]
+  }
+  set kinds [dict keys $::tree_sinks($net)]
+  if {[llength $kinds] + [llength $::tree_children($net)] > 1} {
+    foreach kind $kinds {
+      set sinks [dict get $::tree_sinks($net) $kind]
+      set arrivals [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+      set count [expr {int(($::balance_target - [lindex $arrivals end] - $added) / $::balance_delay)}]
+      if {$count > 0} {
+        delay_loads [get_nets -of_objects [lindex $sinks 0 0]] $count [lmap sink $sinks {lindex $sink 0}]
+      }
+    }
+  }
+  foreach child $::tree_children($net) {
+    balance_net $child $added
+  }
+}
+
+set balance_count 0
+set root_net [get_nets -of_objects [get_pins pad_clk/p2c]]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  array unset tree_latest
+  array unset tree_children
+  array unset tree_sinks
+  set latest [walk_tree $root_net]
+  if {$round == 0} {
+    set balance_target [expr {min($latest, $balance_ceiling)}]
+  }
+  set before $balance_count
+  balance_net $root_net 0.0
+  puts [format "clock balance round %d: latest %.3f ns, %d buffers added" $round $latest \
+    [expr {$balance_count - $before}]]
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
 puts "TREE BEFORE REPAIR"
 report_clock_latency -clocks clk -scenes slow
 report_worst_slack -max

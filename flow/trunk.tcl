@@ -51,15 +51,19 @@ proc free_point {x y} {
   error "no free place for a clock buffer near $x $y"
 }
 
-# A buffer takes over the given loads of a net, or all of them, and its output
-# net is returned. insert_buffer appends a number to the names it is given, so
-# the buffer and its net are renamed after it. The net takes a suffix because a
-# Verilog netlist can't declare a net and an instance of one name.
-proc clock_buffer {name net x y {loads {}}} {
+# A buffer, the trunk's own unless another cell is named, takes over the given
+# loads of a net, or all of them, and its output net is returned. insert_buffer
+# appends a number to the names it is given, so the buffer and its net are
+# renamed after it. The net takes a suffix because a Verilog netlist can't
+# declare a net and an instance of one name.
+proc clock_buffer {name net x y {loads {}} {cell {}}} {
   if {$loads eq {}} {
     set loads [get_pins -of_objects $net -filter "direction == input"]
   }
-  set buffer [insert_buffer -buffer_cell $::clock_buffer -load_pins $loads \
+  if {$cell eq {}} {
+    set cell $::clock_buffer
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
     -location [free_point $x $y] -buffer_name $name -net_name ${name}_out]
   set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   [sta::sta_to_db_inst $buffer] rename $name
@@ -83,10 +87,34 @@ proc centroid {pins} {
   list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
 }
 
+# Repeaters every step along a path of waypoints, the first at its start. The
+# first takes the given loads of the net, each later one all loads of the one
+# before, and their output nets are returned in order.
+proc repeaters {prefix net waypoints step {loads {}}} {
+  set net [clock_buffer ${prefix}_0 $net {*}[lrange $waypoints 0 1] $loads]
+  set nets [list $net]
+  set index 1
+  set travelled 0.0
+  foreach {x0 y0} [lrange $waypoints 0 end-2] {x1 y1} [lrange $waypoints 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set position [expr {$step - $travelled}]
+    while {$position < $length} {
+      set share [expr {$position / $length}]
+      set net [clock_buffer ${prefix}_$index $net [expr {$x0 + $share * ($x1 - $x0)}] \
+        [expr {$y0 + $share * ($y1 - $y0)}]]
+      lappend nets $net
+      incr index
+      set position [expr {$position + $step}]
+    }
+    set travelled [expr {$length - ($position - $step)}]
+  }
+  return $nets
+}
+
 # TRUNK
-# Repeaters every trunk_step along the path north from the pad, east above the
-# south strip, north in the free column between the search pair and the relay
-# queues, and east along the middle row to the core centre.
+# Repeaters along the path north from the pad, east above the south strip, north
+# in the free column between the search pair and the relay queues, and east along
+# the middle row to the core centre.
 set pad_pin [get_pins pad_clk/p2c]
 set clock_net [get_nets -of_objects $pad_pin]
 lassign [pin_location $pad_pin] start_x start_y
@@ -95,24 +123,8 @@ set turn_y [expr {$core_y0 + $trunk_turn * ($core_y1 - $core_y0)}]
 set column_x [expr {$core_x0 + $trunk_column * ($core_x1 - $core_x0)}]
 set waypoints [list $start_x $start_y $start_x $turn_y $column_x $turn_y $column_x $centre_y \
   $centre_x $centre_y]
-
-set net [clock_buffer clk_trunk_0 $clock_net $start_x $start_y]
-set trunk_nets [list $net]
-set index 1
-set travelled 0.0
-foreach {x0 y0} [lrange $waypoints 0 end-2] {x1 y1} [lrange $waypoints 2 end] {
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set position [expr {$trunk_step - $travelled}]
-  while {$position < $length} {
-    set share [expr {$position / $length}]
-    set net [clock_buffer clk_trunk_$index $net [expr {$x0 + $share * ($x1 - $x0)}] \
-      [expr {$y0 + $share * ($y1 - $y0)}]]
-    lappend trunk_nets $net
-    incr index
-    set position [expr {$position + $trunk_step}]
-  }
-  set travelled [expr {$length - ($position - $trunk_step)}]
-}
+set trunk_nets [repeaters clk_trunk $clock_net $waypoints $trunk_step]
+set net [lindex $trunk_nets end]
 
 # CLOCK GATES
 # A gate hangs one level above its registers to make up for its own delay. Large
@@ -146,6 +158,100 @@ foreach gate [get_cells -hier -filter "ref_name =~ sg13g2_slgcp*"] {
   if {$stages > 0} {
     disconnect_pin $net $clock_pin
     connect_pin [lindex $trunk_nets end-$stages] $clock_pin
+  }
+}
+
+# FALLING-EDGE REGISTERS
+# The clk pad passes a falling edge about 1.2 ns later than a rising one at the
+# slow corner (0.14 ns rise, 1.32 ns fall at the 1.0 ns input transition of the
+# SDC), and the port registers that launch on it must still see clk with the
+# rest. Their inverters therefore skip the H-tree and the tree builder. Each
+# cluster of them gets its own branch from the first trunk buffer, with repeaters
+# twice as far apart as on the trunk, along whichever Manhattan path crosses the
+# fewest keep-outs, and a buffer for every eight inverters at most. The clock
+# balance of the tree stage then delays the branch to the rest.
+proc split_by_gap {pins axis gap} {
+  set index [expr {$axis eq "x" ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [pin_location $pin] $index]}]]
+  set groups {}
+  set group {}
+  set last {}
+  foreach entry $sorted {
+    lassign $entry pin position
+    if {$last ne {} && $position - $last > $gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $pin
+    set last $position
+  }
+  lappend groups $group
+  return $groups
+}
+
+proc keepout_hits {waypoints} {
+  set hits 0
+  foreach {x0 y0} [lrange $waypoints 0 end-2] {x1 y1} [lrange $waypoints 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set position 0.0} {$position < $length} {set position [expr {$position + 20.0}]} {
+      set share [expr {$position / $length}]
+      if {[inside_keepout [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] ne {}} {
+        incr hits
+      }
+    }
+  }
+  return $hits
+}
+
+set falling_gap 100.0               ;# distance that separates two clusters
+set falling_step [expr {2 * $trunk_step}]
+set falling_pins {}
+foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+  if {[get_cells -quiet -of_objects $pin -filter "ref_name =~ sg13g2_inv*"] ne {}} {
+    lappend falling_pins $pin
+  }
+}
+set clusters {}
+if {$falling_pins ne {}} {
+  foreach rows [split_by_gap $falling_pins y $falling_gap] {
+    lappend clusters {*}[split_by_gap $rows x $falling_gap]
+  }
+}
+set branch_net [lindex $trunk_nets 0]
+lassign [pin_location [get_pins -of_objects $branch_net -filter "direction == output"]] branch_x branch_y
+set number 0
+foreach cluster $clusters {
+  lassign [centroid $cluster] end_x end_y
+  set candidates {}
+  foreach middle [list $branch_y $turn_y $centre_y $end_y] {
+    lappend candidates [list $branch_x $branch_y $branch_x $middle $end_x $middle $end_x $end_y]
+  }
+  foreach middle [list $branch_x $column_x $centre_x $end_x] {
+    lappend candidates [list $branch_x $branch_y $middle $branch_y $middle $end_y $end_x $end_y]
+  }
+  set path {}
+  set fewest {}
+  foreach candidate $candidates {
+    set hits [keepout_hits $candidate]
+    if {$fewest eq {} || $hits < $fewest} {
+      set fewest $hits
+      set path $candidate
+    }
+  }
+  foreach pin $cluster {
+    disconnect_pin $net $pin
+    connect_pin $branch_net $pin
+  }
+  set prefix clk_fall$number
+  incr number
+  set branch [lindex [repeaters $prefix $branch_net $path $falling_step $cluster] end]
+  set count [expr {int(ceil([llength $cluster] / double($cts_cluster_size)))}]
+  set size [expr {int(ceil([llength $cluster] / double($count)))}]
+  set sorted [lsort -real -index 1 [lmap pin $cluster {list $pin [lindex [pin_location $pin] 0]}]]
+  for {set group 0} {$group < $count} {incr group} {
+    set pins [lmap entry [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 0}]
+    lassign [centroid $pins] x y
+    clock_buffer ${prefix}_group$group $branch $x $y $pins
   }
 }
 
