@@ -348,10 +348,23 @@ below them.
 - Without branch-point buffers the builder merges the short top levels of a tree, and its
   first buffers drove 16 to 32 loads. In a trial with a buffer every 100 um, the tracking
   channel's tree, which spans most of the die, was 13 buffers deep.
-- The SRAM clock pins are balanced as plain sinks (``-no_insertion_delay``). With the macros'
-  insertion delay counted, a trial clocked the relay queues 0.7 ns ahead of their capture
-  registers, beyond the 0.4 ns lead of the specification, and the skew over all sinks was
-  0.77 ns.
+- The SRAM clock pins are taken by the tree builder as plain sinks (``-no_insertion_delay``).
+  With the macros' insertion delay counted, a trial clocked the relay queues 0.7 ns ahead of
+  their capture registers, beyond the 0.4 ns lead of the specification, and the skew over all
+  sinks was 0.77 ns. Their lead is set afterwards by the balance step below.
+- The falling-edge registers that launch the output ports are clocked through 20 inverters.
+  The pad's falling edge comes about 1.2 ns after its rising edge at the slow corner (the
+  ``sg13g2_IOPadIn`` tables at a 1 ns input edge), so these inverters are split into a
+  modulator and a host cluster, each on its own sg13g2_buf_16 branch from the first trunk
+  stage with a repeater every 600 um, and one buffer for each group of at most eight
+  inverters. The tree builder does not work below them.
+- A balance step follows the tree. Working down from the pad, each net of ``clk`` gets as
+  many sg13g2_buf_8 (0.12 ns each at the slow corner) ahead of its loads as fit before its
+  latest sink reaches the latest arrival of the tree, capped at 3.2 ns. Where a net drives
+  sinks of two kinds, each kind is delayed on its own. SRAM clock pins aim 0.2 ns early, inside
+  the 0.4 ns lead that their read path allows, and the falling-edge registers aim 0.25 ns early
+  at the slow corner, because the pad's extra fall delay shrinks less at the fast corner than
+  the buffers that make up for it. Three rounds added 328 buffers in the first trial.
 - Before the tree is built, ``repair_clock_inverters`` clones the tck inverter of the TAP's
   falling-edge registers next to each of them. The builder takes the shared inverter for a
   sink, so its 29 loads were left unbuffered, over the fanout limit and 1.5 ns late.
