@@ -148,13 +148,20 @@ Runs
        accepted writes must split at one offset. The committed entry 0 runs, an accepted
        write shows in the new next frame, and two frames without a commit repeat the active
        one. ``REFUSED`` and ``REFUSED_WRITES`` count the refusals. DATA_OFF slots carry no data
-       bit and leave their queue untouched.
+       bit and leave their queue untouched. Before the sweep, queues 1 to 3 each send two bytes
+       in a transmit slot of 57 periods, and two more bytes reach the queue after the sync
+       field. The 56 data bits are decoded against the frame format of the relay
+       specification (sync, header with the queue number, payload, CRC), and the queue level
+       (the two late bytes) and the data count of ``FRAMES`` are read after each slot.
      - R5, decisions 2 and 5
    * - ``+test=peers``
      - One stream with two peers on codes 0 and 1 (57.7 and 55.8 dB-Hz). Slots 2 and 4
        acquire peer 0 and slot 3 peer 1, from one frame, each slot long enough for two C/N0
        blocks after its hand-off. Peak against the model, hand-off time and code, lock, and
-       each record's tracked epoch, C/N0 and lock.
+       each record's tracked epoch, C/N0 and lock. In the last slot the channel tracks on
+       while the converter pins are held at zero. Every sum is then 0, so ``TRK_PROMPT``
+       must read 0 and the code rate must not move over three dumps, because the code
+       discriminator is 0 when both envelopes are 0.
      - R6
    * - ``+test=host``
      - The model's packet stream: packets cut after the sync, the type, inside the payload
@@ -199,7 +206,8 @@ Runs
        after it. The first access follows each reset at once. After ``rst_n`` the first byte
        of a read waits on the link and must be taken at the second rising edge of
        ``host_clk``, not the first. After ``adc_rst_n`` every sample from the release carries
-       the mark, and the first strobe must come 17 to 19 cycles after the release. After
+       the mark, and the first strobe must come in the cycle that the restart count below
+       gives. After
        ``trst_n`` the first scan reads IDCODE. No BIST run may be busy 200 cycles after a
        reset in its request crossing.
      -
@@ -212,6 +220,60 @@ frame and against the swap in ``frames``, a record write against a read of the s
 ``range``, CRC failure in the middle of a relay packet, queue full and queue empty in ``host``
 and ``workload``, the transmit slot with its queue empty in ``workload``, the truncated packet
 in ``host``, and BIST during traffic in ``bist``.
+
+Restart after a converter reset
+-------------------------------
+
+The first strobe after an ``adc_rst_n`` release follows from the register stages of the sample
+port. Let A be the first rising edge of ``adc_clk`` after the release and a the core cycle that
+holds it. An ``adc_clk`` edge that coincides with a ``clk`` edge belongs to the cycle that this
+edge begins, as in the latency rule. Converter edges are numbered from A as edge 1, and they
+come two core cycles apart.
+
+- The ``reset_sync`` of the sample domain releases the write side at edge 2.
+- The ``read_run`` synchronizer leaves reset with it and gives 1 at edge 4, so ``write_run``
+  rises at edge 5, in cycle a + 8.
+- Edges 6 and 7 write the first two samples, and the write pointer reaches 2 at edge 7, in
+  cycle a + 12.
+- ``write_run`` and the pointer cross into ``clk`` through two stages each. The first ``clk``
+  edge after edge 7 begins cycle a + 13, so the read side sees a fill of two in cycle a + 14.
+- The read side sets the pop toggle at the end of that cycle and pops in cycle a + 15, and
+  ``smp_valid`` is high in cycle a + 16.
+
+Edge A falls in the release cycle r when that cycle holds a converter edge after the release,
+in r + 2 when its converter edge came before the release, and in r + 1 when it holds none. The
+first strobe is therefore 16 to 18 cycles after the release. A crossing that resolves a cycle
+late on silicon adds one, which gives 16 to 19. The bench has no synchronizer spread, so it
+checks the exact cycle a + 16 as well as the range.
+
+In the sweep of ``resets`` the converter edges fall 7.255 ns into a core cycle (``adc_clk``
+phase 3.0 ns), and the release comes 1.0 + 4.255 k ns after a converter edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - release into its core cycle (ns)
+     - a - r
+     - first strobe after the release (cycles)
+   * - 0, 4
+     - 8.255
+     - 2
+     - 18
+   * - 1, 5
+     - 4.0
+     - 1
+     - 17
+   * - 2, 6
+     - 8.255
+     - 1
+     - 17
+   * - 3, 7
+     - 4.0
+     - 0
+     - 16
+
+The reset alone in traffic is released 1.0 ns after a converter edge, as for k = 0.
 
 Limits of the bench
 -------------------
@@ -241,8 +303,10 @@ Limits of the bench
 - The edge searches at code phases 1,020 and 1,022 read back only the last group with bin
   1,023 and the first group. The full read is made in ``dwell`` and in the two-dwell search at
   phase 0.
-- No transmission carries relay data from queues 1 to 3. Those queues are filled, drained and
-  sent only with DATA_OFF or as idle frames.
+- Data frames from queues 1 to 3 are checked against the frame format and not against the
+  model, which covers queue 0 in ``workload``.
+- The 16-bit counts of ``FRAMES`` saturate only after 65,535 frames of at least 40 code
+  periods, about 91 s of transmission, so the saturation is not reached.
 - The saturation of a noncoherent sum at 2^32 - 1 is not reached, since it needs eight or more
   dwells of a full-scale signal.
 - From a random start Verilator applies an asynchronous reset only at its falling edge or at

@@ -122,7 +122,9 @@ FIFO and the write pointer. The read side sees ``write_run`` fall two or three c
 It stops popping, clears its read pointer, sets ``LOCK_LOST`` if it was running, and waits for
 ``write_run`` to rise again. Up to two strobes can occur between the assertion of ``adc_rst_n``
 and that moment, and their samples read as zero (one in every bench run). After ``adc_rst_n``
-rises, the first strobe comes 17 to 19 core cycles later. The new run chooses its pop phase
+rises, the first strobe comes in the 16th core cycle after the one that holds the first rising
+edge of ``adc_clk`` after the release. That is 16 to 18 cycles after the release, or 19 when a
+crossing resolves a cycle late. The new run chooses its pop phase
 afresh, and the latency is again 8.
 
 A reset of the ``clk`` side alone clears the read side and the registers, drops ``read_run``, and
@@ -132,9 +134,8 @@ comes 17 to 22 core cycles after ``rst_n`` rises. A register access in the first
 reset is answered normally.
 
 Neither reset needs a minimum length beyond one cycle of its own clock, because the handshake
-waits for the other side whatever the order. We still give ``adc_rst_n`` a minimum of two
-``adc_clk`` cycles (34 ns) and ``rst_n`` the core's own minimum, so that every synchronizer sees
-a settled level. Samples are dropped while either side is in reset or restarting.
+waits for the other side whatever the order. Both still take the minimum length of the
+chip's reset table (four ``adc_clk`` periods), so that every synchronizer sees a settled level. Samples are dropped while either side is in reset or restarting.
 
 In test mode the sample domain runs on ``clk`` and the reset synchronizer is bypassed, so scan
 controls ``adc_rst_n`` directly.
