@@ -162,7 +162,7 @@ check-faults: $(STAGE_DIR)/3_2_stitch.odb
 	grep "unmatched: get_ports adc_strobe" $(LOGS)/check_constraints_faults.log
 
 ci:
-	signoff run signoff/divest_isl.toml --only lock,design,bench
+	signoff run signoff/divest_isl.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) check-faults
 	signoff run signoff/divest_isl.toml --early $(STAGE_DIR)/3_2_stitch.odb
