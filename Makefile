@@ -17,7 +17,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: help synth scan floorplan macros pdn spares global stitch place cts groute decap route ci-flow check \
+.PHONY: help synth scan floorplan macros pdn spares global stitch place cts groute decap route eco ci-flow check \
   check-faults ci picture FORCE
 
 help:
@@ -33,7 +33,8 @@ help:
 	@echo "make cts         clock trunk, H-tree and taps, trees below them, setup and hold repair"
 	@echo "make groute      global routing, repair, antenna diodes and timing at global route"
 	@echo "make decap       decap cells, at least 10% of the standard-cell area"
-	@echo "make route       detailed routing, antenna repair, fill, final.odb and final.def"
+	@echo "make route       detailed routing, antenna repair and fill"
+	@echo "make eco         extraction, repair in every mode at both corners, incremental routing, final.odb and final.def"
 	@echo "make ci-flow     the flow through global placement with its checks"
 	@echo "make check       floorplan and settings check on the globally placed design"
 	@echo "make check-faults the floorplan and constraint checks on known bad inputs, which must fail"
@@ -78,6 +79,8 @@ $(STAGE_DIR)/decap.sum: $(STAGE_DIR)/groute.sum FORCE
 	$(call stamp,$< flow/decap.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/route.sum: $(STAGE_DIR)/decap.sum FORCE
 	$(call stamp,$< flow/route.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
+$(STAGE_DIR)/eco.sum: $(STAGE_DIR)/route.sum FORCE
+	$(call stamp,$< flow/eco_extract.tcl flow/eco.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 
 # SYNTHESIS
 $(STAGE_DIR)/1_synth.odb: $(STAGE_DIR)/synth.sum
@@ -124,13 +127,19 @@ $(STAGE_DIR)/5_1_groute.odb: $(STAGE_DIR)/groute.sum $(STAGE_DIR)/4_cts.odb
 
 $(STAGE_DIR)/5_2_decap.odb: $(STAGE_DIR)/decap.sum $(STAGE_DIR)/5_1_groute.odb
 	$(OPENROAD) flow/decap.tcl 2>&1 | tee $(LOGS)/5_2_decap.log > /dev/null
-$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def &: $(STAGE_DIR)/route.sum $(STAGE_DIR)/5_2_decap.odb
+$(STAGE_DIR)/5_3_route.odb: $(STAGE_DIR)/route.sum $(STAGE_DIR)/5_2_decap.odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_3_route.log > /dev/null
+
+# The routed database is extracted in a session of its own, then repaired.
+$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def &: $(STAGE_DIR)/eco.sum $(STAGE_DIR)/5_3_route.odb
+	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_4_eco_extract.log > /dev/null
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log > /dev/null
 
 cts: $(STAGE_DIR)/4_cts.odb
 groute: $(STAGE_DIR)/5_1_groute.odb
 decap: $(STAGE_DIR)/5_2_decap.odb
-route: $(STAGE_DIR)/final.odb
+route: $(STAGE_DIR)/5_3_route.odb
+eco: $(STAGE_DIR)/final.odb
 
 # CHECKS
 MODES = flow func shift mbist

@@ -130,6 +130,14 @@ set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
+if {$mode in {func mbist}} {
+  # scan_en is held at 0 here, so every chain head's scan mux selects D and scan_in
+  # reaches no register. The kit's scan flops check setup on SCD whatever SCE holds,
+  # so the case analysis alone leaves this path timed at the core period. Only setup
+  # is cut, and the hold check at SCD stays.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 if {$mode eq "flow"} {
   # The flow runs clk at its functional period, where the 20 ns scan input budget
   # cannot fit; six core periods stand in for the 50 ns shift period.

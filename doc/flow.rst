@@ -133,6 +133,14 @@ The exceptions, each with its reason in the file, are these.
   ``tck``: bounded to 8.51 ns with no hold check, in each direction.
 - Flow mode only: a multicycle of 6 and 5 from ``scan_in``, whose 20 ns budget belongs to the
   50 ns shift clock.
+- ``func`` and ``mbist``: no setup check from ``scan_in``. Both ``scan_in`` pins reach only the
+  ``SCD`` pins of the chain heads, and the stitching stage connects the ``SCE`` pin of every
+  chain flop to ``scan_en``, which these modes hold at 0 (case analysis and the configuration's
+  hold of the scan ports). The kit's scan flop checks setup on ``SCD`` whatever ``SCE`` holds,
+  so the case analysis alone leaves the path timed. The hold check at ``SCD`` stays. The scan
+  shift simulation (``scripts/scan_shift.py``) passes only if every chain flop shifts with
+  ``scan_en`` at 1, and the gate-level bench runs hold ``scan_en`` at 0 while the chain heads
+  must keep their functional values.
 - Boundary scan: the EXTEST select and the pin capture select (``u_tap.extest`` and
   ``u_tap.pin_capture``) are held at 0 by case analysis in every mode, because EXTEST and
   SAMPLE/PRELOAD are board tests run while the core's pins are not in functional use.
@@ -404,8 +412,7 @@ Detailed routing
 ----------------
 
 ``make route`` (``flow/route.tcl``) routes ``5_2_decap.odb`` in detail on Metal2 to Metal5,
-with Metal1 for pin access only, and writes ``5_3_route.odb``, ``final.odb`` and
-``final.def``.
+with Metal1 for pin access only, and writes ``5_3_route.odb``.
 
 - The stage starts only if setup at global route is above its floor, without the outputs
   timed against the forwarded clocks. With both corners loaded, a forwarded clock takes the
@@ -420,6 +427,37 @@ with Metal1 for pin access only, and writes ``5_3_route.odb``, ``final.odb`` and
 
 The first run routed in 12.3 minutes and took 24.3 with two antenna rounds, and ended with no
 router or antenna violation.
+
+Post-route repair
+-----------------
+
+``make eco`` repairs the routed database with extracted parasitics and writes ``5_4_eco.odb``,
+``final.odb`` and ``final.def``.
+
+- ``flow/eco_extract.tcl`` extracts ``5_3_route.odb`` in a session of its own, with the
+  technology LEF's cut resistances (the database holds the tenth of them that the estimates
+  use), and writes a SPEF for the slow corner with 12% more capacitance and one for the fast
+  corner with 12% less, the spread of the kit's other rule sets. Extraction rewrites every
+  routed wire and drops the router's patches, so the routed database itself is never
+  extracted in a session that writes it.
+- ``flow/eco.tcl`` reads the routed database and the two SPEF files, and times ``func``,
+  ``shift`` and ``mbist`` at both corners in one session. Only the fill is removed (the decap
+  cells stay). Inside an incremental global route it runs ``repair_design``, setup repair and
+  hold repair over all six scenes.
+- Unchanged cells are locked during detailed placement, so only new and resized cells move.
+  A net whose pins changed or whose cells moved or were resized loses its wires. The detailed
+  router then routes those nets. Where it stops on a pin without an access point (DRT-1231)
+  or a wire it can't read back (DRT-1010), every signal wire is removed and the design is
+  routed again on the kept guides.
+- Antenna repair, fill and the supply connections follow, and the stage fails on an unrouted
+  net.
+- The signal ports are moved from their bond pads' TopMetal2 to the same bond pads' Metal5,
+  so no signal lies above the routing layers. The bond pad carries every metal, and no wire
+  is routed to a port.
+
+The routing stage writes its database before it extracts for its own report, for the same
+reason. Written after extraction, the first routed database lost every patch, and the GDS had
+62,368 minimum-area markers on via landings (run 004).
 
 GDS and hand-off views
 ----------------------

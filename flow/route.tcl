@@ -61,6 +61,12 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "routing violations $drc_count"
 
+# SAVE
+# The database is written before extraction, because extract_parasitics rewrites
+# every net's wire and drops the router's patch rectangles. Without them the via
+# landings break the minimum metal area (M2.d to M4.d) in the GDS.
+save_stage 5_3_route.odb
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_clock_latency -clocks clk -scenes slow
@@ -75,7 +81,3 @@ report_checks -path_delay min -scenes fast -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "cells [llength [get_cells -hier *]]"
 report_design_area
-
-save_stage 5_3_route.odb
-write_db $::out/final.odb
-write_def $::out/final.def
