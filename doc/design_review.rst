@@ -45,7 +45,7 @@ built as written.
      - The request crosses into ``clk``. The controller holds the SRAM owners in reset with
        idle ports, switches A_BIST_EN on a ``clk`` edge with an idle cycle on each side, and
        restarts the owners through reset. ``trst_n`` never drives A_BIST_EN.
-     - testbench run test=bist: SVF vectors in a transmit slot and a final dwell, and with ``trst_n`` pulsed mid-run (listed miss: the host link outputs fall at the hold on a core edge, see signoff/pending)
+     - testbench run test=bist: SVF vectors in a transmit slot and a final dwell, and with ``trst_n`` pulsed mid-run, ``host_rx_ready`` low for exactly the hold (passes); the BIST replay also passes on the synthesized netlist in the sign-off gate-level runs (run 005)
    * - R4
      - At LANES = 30 an eighteenth group wrapped bins 1,024 to 1,079 onto 0 to 55, which then
        got two energies per dwell. Bin 1,023 asked for a chip that a 1,023-chip code does not
@@ -69,7 +69,7 @@ built as written.
      - medium
      - Codes live in each frame SRAM beside the schedule (eight codes of 16 words), change with
        the frame, and are served as 64-chip words by ``code_port``.
-     - testbench run test=peers (listed miss: the C/N0 estimate reads low above 60 dB-Hz)
+     - testbench run test=peers: two peers from one frame, codes taken from the frame SRAMs, with tracking checked against the model (passes)
    * - R7
      - At one relay byte per ``mod_clk`` cycle a one-dwell transmit slot needed 32,736 bytes. A
        queue holds 2,048 and the host adds at most one byte per four core cycles, so the queue
@@ -77,7 +77,7 @@ built as written.
      - medium
      - The framer sends the own code at two symbols per chip, spread with one data bit per code
        period, and idle frames when the queue is empty. ``mod_valid`` stays high for the slot.
-     - testbench run test=workload, slot longer than the queued data (listed miss: the same C/N0 estimate)
+     - testbench runs test=workload (slot longer than the queued data, idle frames) and test=frames (queues 1 to 3 decoded against the frame format) (pass)
    * - R8
      - A relay packet larger than its queue's free space held ``host_rx_ready`` low for good
        and blocked the next packet. After a truncated packet the parser read the next packet's
@@ -93,14 +93,14 @@ built as written.
      - medium
      - No SRAM is rotated. The search SRAMs are a facing pair (R0 above, MX below) with the
        accumulator between.
-     - CI floorplan check (orientation R0 or MX for every SRAM) and ``check_power_grid`` in the grid stage (pass, runs 002 and 003)
+     - CI floorplan check (orientation R0 or MX for every SRAM) and ``check_power_grid`` in the grid stage (pass, runs 002 and 003); sign-off's macros and grid checks on the routed design (pass, run 005)
    * - R10
      - A core point on the north edge above the middle of rec_sram0 was 191.34 + 40 = 231 um
        from the nearest row when the macro sat flush with the edge.
      - medium
      - Macros along the core edge are set off by their halo plus two rows, and spare groups use
        those rows.
-     - not built yet: spare groups and their coverage script come with the routing stages
+     - spare stage and ``scripts/check_spares.tcl`` in ``make signoff``: every core point within 200 um of a group, 196.4 um at most (run 004); the check fails on its bad input in ``make check-own-faults``
    * - R11
      - The core was sized on pre-scan cell area. Scan replaces each 48.99 um^2 flop by a
        63.50 um^2 scan flop, about 0.145 mm^2 for 10,000 flops, so placement started near
@@ -139,7 +139,7 @@ built as written.
      - In shift mode ``scan_en`` is left unconstrained, so capture paths are timed too. The
        sample domain runs on ``clk`` through ``clk_mux``, synchronous, with no crossing
        exceptions.
-     - shift-mode constraints checked in CI (``check_constraints`` and early sign-off); shift-mode slack is judged only in a whole sign-off run, not yet made
+     - shift-mode constraints checked in CI (``check_constraints`` and early sign-off); shift-mode slack judged in the whole sign-off runs (run 005 missed hold from ``adc_q`` to the sample registers by 1.96 ns and recovery from ``rst_n`` by 0.30 ns before the post-route repair stage existed; see runs/)
    * - C5
      - A committed frame could be overwritten before it was taken, because refusal began only
        at the read-ahead of entry 0.
