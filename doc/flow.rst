@@ -366,6 +366,14 @@ below them.
   modulator and a host cluster, each on its own sg13g2_buf_16 branch from the first trunk
   stage with a repeater every 600 um, and one buffer for each group of at most eight
   inverters. The tree builder does not work below them.
+- The tree builder shares the sinks of a net out evenly over its leaves and never buffers a
+  leaf wire, so ``tck`` leaves ran up to 1.8 mm to clusters of boundary-scan cells, with
+  185 ps of slew at the typical corner (run 005, against 150 ps). After the tree, the sinks of
+  each net are split into clusters by gap, and any load farther from its driver than a set
+  reach gets sg13g2_buf_16 repeaters every 300 um, with one buffer at the centroid of a far
+  cluster. On ``tck`` the tree's own arms are treated the same way beyond 400 um. On ``clk``
+  only sinks beyond 250 um are moved, ahead of the balance step. At global route this took
+  the worst ``tck`` clock pin from 244 ps to 98 ps at the typical corner.
 - A balance step follows the tree. Working down from the pad, each net of ``clk`` gets as
   many sg13g2_buf_8 (0.12 ns each at the slow corner) ahead of its loads as fit before its
   latest sink reaches the latest arrival of the tree, capped at 3.2 ns. Where a net drives
@@ -414,7 +422,7 @@ Detailed routing
 ``make route`` (``flow/route.tcl``) routes ``5_2_decap.odb`` in detail on Metal2 to Metal5,
 with Metal1 for pin access only, and writes ``5_3_route.odb``.
 
-- The stage starts only if setup at global route is above its floor, without the outputs
+- The stage starts only if setup at global route is above its floor of -0.25 ns, without the outputs
   timed against the forwarded clocks. With both corners loaded, a forwarded clock takes the
   fast corner's latency against slow data, about 4 ns too pessimistic on ``mod_sym``. Those
   outputs are judged one corner at a time in sign-off.

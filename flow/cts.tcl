@@ -36,6 +36,93 @@ clock_tree_synthesis -clk_nets [join [lmap net $clock_roots {[sta::sta_to_db_net
   -distance_between_buffers $cts_buffer_distance \
   -branching_point_buffers_distance $cts_branch_distance \
   -no_insertion_delay -apply_ndr none -repair_clock_nets
+
+# LONG WIRES
+# The tree builder deals scattered sinks out evenly over its leaves, so a leaf
+# buffer can end up far from some of its sinks. On tck, the TAP and boundary-scan
+# leaves reached 1.1 mm, and the 1.3 mm from the tck pad to the root was left
+# unbuffered, which gave up to 185 ps of clock slew at the typical corner against
+# 150 ps. The relay queue clocks had sinks 300 um out, near the limit. Each load
+# farther than the reach from its driver gets trunk buffers at the trunk's
+# spacing, and a cluster of sinks counts as one load, with a buffer at its
+# centroid. On tck the tree's arms count as loads too, but from 400 um only,
+# because every buffer on the way to the TAP's falling-edge tdo register comes
+# off the tdo output budget. On clk only sinks are moved, ahead of the balance.
+proc long_wire_groups {root} {
+  set groups {}
+  set pending [list $root]
+  while {$pending ne {}} {
+    set pending [lassign $pending net]
+    set sinks {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set child {}
+      if {[string match sg13g2_buf* [get_property $cell ref_name]]} {
+        set child [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+      if {$child ni {"" NULL} && [get_pins -quiet -of_objects $child -filter "direction == input"] ne {}} {
+        lappend groups [list $net [list $pin] buffer]
+        lappend pending $child
+      } else {
+        lappend sinks $pin
+      }
+    }
+    if {$sinks ne {}} {
+      foreach rows [split_by_gap $sinks y $::cts_cluster_diameter] {
+        foreach cluster [split_by_gap $rows x $::cts_cluster_diameter] {
+          lappend groups [list $net $cluster sinks]
+        }
+      }
+    }
+  }
+  return $groups
+}
+
+proc buffer_long_wires {prefix root reach kinds} {
+  foreach group [long_wire_groups $root] {
+    lassign $group net loads kind
+    if {$kind ni $kinds} {
+      continue
+    }
+    lassign [pin_location [get_pins -of_objects $net -filter "direction == output"]] driver_x driver_y
+    set farthest 0.0
+    foreach pin $loads {
+      lassign [pin_location $pin] x y
+      set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$farthest <= $reach} {
+      continue
+    }
+    lassign [centroid $loads] end_x end_y
+    set length [expr {abs($end_x - $driver_x) + abs($end_y - $driver_y)}]
+    set segments [expr {max(1, int(ceil($length / $::trunk_step)))}]
+    set count [expr {$kind eq "sinks" ? $segments : $segments - 1}]
+    set number [incr ::long_wire_count]
+    for {set stage $count} {$stage > 0} {incr stage -1} {
+      set along [expr {$length * $stage / $segments}]
+      set run_x [expr {min($along, abs($end_x - $driver_x))}]
+      set run_y [expr {$along - $run_x}]
+      set x [expr {$driver_x + ($end_x > $driver_x ? $run_x : -$run_x)}]
+      set y [expr {$driver_y + ($end_y > $driver_y ? $run_y : -$run_y)}]
+      set x [expr {min(max($x, $::core_x0 + $::row_height), $::core_x1 - $::row_height)}]
+      set y [expr {min(max($y, $::core_y0 + $::row_height), $::core_y1 - $::row_height)}]
+      set name ${prefix}${number}_$stage
+      clock_buffer $name $net $x $y $loads
+      set loads [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    }
+    puts [format "long wire from %s: %d loads %.0f um away, %d buffers" [get_full_name $net] \
+      [llength [lindex $group 1]] $length $count]
+  }
+}
+
+set long_wire_count 0
+set tck_root [get_nets -of_objects [get_pins pad_tck/p2c]]
+buffer_long_wires tck_repeater $tck_root 400.0 {buffer sinks}
+foreach net $clock_roots {
+  if {[get_full_name $net] ne [get_full_name $tck_root]} {
+    buffer_long_wires clk_repeater $net 250.0 sinks
+  }
+}
 global_connect
 
 # PROPAGATED CLOCKS

@@ -67,8 +67,11 @@ puts "routing violations $drc_count"
 # landings break the minimum metal area (M2.d to M4.d) in the GDS.
 save_stage 5_3_route.odb
 
+# The timer sees the extracted parasitics only once they are read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::out/5_3_route.spef
+read_spef $::out/5_3_route.spef
 report_clock_latency -clocks clk -scenes slow
 report_worst_slack -max
 report_tns -max

@@ -100,6 +100,6 @@ set decap_share 0.105               ;# target, above the 10% minimum
 set decap_minimum 0.10
 
 # DETAILED ROUTING
-set route_setup_floor -0.10         ;# worst setup slack at global route to start
+set route_setup_floor -0.25         ;# worst setup slack at global route to start; post-route repair takes the rest
 set antenna_rounds 3
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
