@@ -58,3 +58,13 @@ until the design is routed. Area is the standard-cell area in the core after the
      - 0 router, 62,368 in the GDS
      - 1,007,046
      - :doc:`004_first_route`
+   * - 005
+     - d523f03
+     - whole sign-off run
+     - -14.59 (scan_in); -2.38 otherwise
+     - not recorded
+     - -1.96 (shift)
+     - 0
+     - 62,368 in the GDS
+     - 1,009,322
+     - :doc:`005_first_signoff`
