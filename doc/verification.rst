@@ -97,7 +97,10 @@ Python standard library alone. Each file starts with a comment line naming the g
    * - ``tracking.py``
      - C/N0 of a stream, the mean gain of the dithered carrier wipe-off, and the prompt
        correlation at the point where the early and late envelopes balance, from the replica
-       rules of the tracking specification with the dither averaged
+       rules of the tracking specification with the dither averaged. Also ``P_I`` and ``P_Q``
+       of the first two dumps after a hand-off, bit for bit, from the sample path rules with
+       the dither register, for a first correlated sample 7, 9 or 11 cycles after the last
+       write (``dwell_dumps.hex``, ``peers_dumps.hex``)
 
 The cases are made for LANES = 16, the value built. The bench reads LANES from
 ``SRCH_PARAMS`` and fails at once when it differs. ``python3 model/isl_model.py --lanes N``
@@ -121,15 +124,23 @@ Runs
        periods, so the mean prompt over 16 dumps, lock and C/N0 are checked two blocks after
        the last hand-off, together with the means of the code rate (0.5 chip per sample within
        2^-12), the carrier frequency (the stream's within 1%) and the code NCO's chip (the
-       stream's within the time of the read). The transmission of 140 code periods carries 2
+       stream's within the time of the read). ``TRK_PROMPT`` must equal the model exactly for
+       the part period up to the first epoch after each hand-off, and for the first whole
+       period after the hand-off of slot 3. The transmission of 140 code periods carries 2
        queued bytes, so it runs past the data into idle frames. Its data bits, ``FRAMES`` and
        the queue level are compared with the model, and a write clears ``FRAMES``. ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` bound
        slot 3 for the power window.
      - R7
    * - ``+test=dwell``
-     - One full dwell, all 1,024 sums read back and compared with the model, the peak, reads
-       of the sums while busy (zero) and the busy flag. A core reset afterwards must clear the
-       search results, event times and hand-off word.
+     - First a search whose slot end meets an open code word read. A converter reset of
+       1,413 ns holds the search of a one-period slot back, so that the abort at the slot end
+       falls in the cycle of its last feed read, and the next slot's search starts one cycle
+       later. The stale word must be dropped, so that the first group of the next search
+       gives the model's sums for bins 0 to 31. The reset length depends on the search's
+       read timing and must be set again when that changes. Then one full dwell, all 1,024
+       sums read back and compared with the model, the peak, reads of the sums while busy
+       (zero) and the busy flag. A core reset afterwards must clear the search results, event
+       times and hand-off word.
      - R2
    * - ``+test=bins``
      - Searches with the code at phase 0 (two dwells, so a second write to a bin would show),
@@ -158,8 +169,9 @@ Runs
      - One stream with two peers on codes 0 and 1 (57.7 and 55.8 dB-Hz). Slots 2 and 4
        acquire peer 0 and slot 3 peer 1, from one frame, each slot long enough for two C/N0
        blocks after its hand-off. Peak against the model, hand-off time and code, lock, and
-       each record's tracked epoch, C/N0 and lock. In the last slot the channel tracks on
-       while the converter pins are held at zero. Every sum is then 0, so ``TRK_PROMPT``
+       each record's tracked epoch, C/N0 and lock. ``TRK_PROMPT`` of the part period and of
+       the first whole period after each hand-off must equal the model exactly. In the last
+       slot the channel tracks on while the converter pins are held at zero. Every sum is then 0, so ``TRK_PROMPT``
        must read 0 and the code rate must not move over three dumps, because the code
        discriminator is 0 when both envelopes are 0.
      - R6
@@ -180,7 +192,9 @@ Runs
        the core takes the pads back after Test-Logic-Reset. Scans through Pause-DR and
        Pause-IR, a Capture-IR straight to Update-IR, which loads IDCODE, and a Capture-DR
        straight to Update-DR. ``tdo`` is released in Run-Test/Idle right after ``trst_n``,
-       and the ``tdo`` check of the TAP driver runs in every test.
+       and the ``tdo`` check of the TAP driver runs in every test. With ``test_mode`` high the
+       sample port runs on ``clk``, so a mark held on the converter pins only between rising
+       edges of ``clk`` must not be captured, and a mark held over 64 of them must be.
      -
    * - ``+test=bist``
      - The BIST vectors replayed during a transmit slot and a final dwell, then again with
@@ -289,7 +303,9 @@ Limits of the bench
   to 3 dB of the value that the stream's signal and noise give with the carrier locked, and
   the mean of ``|P_I|`` over 16 dumps to 20% of the model's value for a locked carrier and a
   code loop at the balance of its early and late envelopes. One dump alone carries noise of
-  about a sixth of the signal.
+  about a sixth of the signal. Up to the first used dump after a hand-off the loops change
+  nothing, so the prompt sums of the part period and of the first whole period are exact, and
+  the bench compares them bit for bit. Early and late sums are not visible at the pins.
 - The streams are held at 55 to 58 dB-Hz, inside the range where the specification says the
   estimator holds. C/N0 is taken over blocks of 32 dumps (``B`` = 5), which leaves about 1.1 dB
   rms of noise in each reading, and every reading comes from the second block after a
@@ -313,3 +329,56 @@ Limits of the bench
   the next clock edge of the flop. Every run therefore starts with the three resets high and
   asserts them 2 ps later, before any clock edge, and the monitors judge the pads in reset
   from 100 ns on.
+
+Surviving mutants
+-----------------
+
+The mutants check of the sign-off command leaves the survivors below on the default draw. We
+found no input sequence that makes the first five change an output, so they are equivalent
+for the bench. The last one changes specified behaviour that the bench cannot reach from the
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run fails
+   * - 6
+     - ``dout_q`` of the ``rq_sram0`` wrapper without its reset
+     - The register takes ``A_DOUT`` at every edge, so it differs only while ``core_rst_n`` is
+       low and up to the first edge after it. The relay is then in reset as well, and its
+       readers take read data only three cycles after a read of their own. The collar
+       compares only under ``bist_check_q``, and test mode returns the write data.
+   * - 11
+     - ``element[2]`` of ``mbist`` lost on the abort path of MARCH
+     - The element changes only when a run is aborted in element 4 or 5, and only until the
+       next run clears it in ENTER. Outside MARCH it reaches only ``bist_data`` and
+       ``bist_expect``, with every enable low, and the compare of the last read before the
+       abort uses the expected value registered earlier.
+   * - 94
+     - ``bist_ren_q`` of the ``srch_sram0`` wrapper stuck at 1
+     - The pin acts only with ``A_BIST_EN`` high. Each BIST write then also reads, so
+       ``A_DOUT`` shows the written word one cycle later, but the collar compares each read
+       three cycles after it, before the write of the same word shows. The next functional
+       read replaces the word before anything uses it.
+   * - 102
+     - ``feed_on`` of ``srch_code`` inverted when no search starts
+     - The feed reader then works on every second cycle, which still keeps its queue of 16
+       chips ahead of the delay line (one chip every four cycles), and a word that arrives in
+       an off cycle is read again. After a stop it reads one or two more words until its
+       queue is full. Those reads stay inside the code port's priority bound, and the next
+       start clears the queue, so the sums, the timing and every other reader are unchanged.
+   * - 104
+     - ``slot_start`` of ``slot_seq`` without its reset
+     - It takes ``boundary`` at every edge, which is 0 while the sequencer is in reset. It
+       differs only from the assertion of ``func_rst_n`` to the next edge, when its readers
+       are in reset. The one exception is the record port of ``rng_time`` at the start of a
+       BIST hold right after a slot boundary, which writes a reset-state record that the run
+       overwrites. A reset shorter than one cycle, which could carry the stale value past the
+       release, is outside the minimum reset length.
+   * - 28
+     - ``bist_clear_q`` inverted in the ``rq_sram0`` collar
+     - The collar can then set ``fail`` only during the clear, so a failing word would go
+       unreported. The SRAM models never fail, and the bench cannot inject a fault from the
+       pins, so every run reports a pass either way.

@@ -36,10 +36,17 @@ SEARCH_CASES = {
     "phase1022": (3, 1022, 24, 5, 35, 7, 2, 1, 1),
 }
 
+# cases whose search hands off in a bench run, with the dumps after the hand-off checked
+HANDOFF_CASES = ("dwell",)
+
 # peers: code, code phase in chips, amplitude, carrier turns per period, Doppler bin
 PEERS = [(0, 100, 5, 3, 1), (1, 700, 4, -3, -1)]
 PEERS_NOISE = 35
 PEERS_PERIODS = 32
+
+# The first correlated sample follows the hand-off sample by 2 samples, or by 3 or 4 when a
+# code word read of the channel was in flight at the hand-off.
+HANDOFF_DELAYS = (2, 3, 4)
 
 
 def write_hex(path, width, values, notes=None):
@@ -62,6 +69,20 @@ def make_codes(folder):
     for chips in all_codes():
         words += codes.code_words(chips)
     write_hex(os.path.join(folder, "codes.hex"), 64, words)
+
+
+def dump_values(stream, chips, result, freq, label):
+    """P_I and P_Q of the two dumps after a hand-off, for each delay to the first correlated
+    sample."""
+    values = []
+    for delay in HANDOFF_DELAYS:
+        dumps = tracking.first_dumps(stream, chips, result["handoff_phase"],
+                                     result["handoff_first_sample"], freq, delay)
+        cycles = 3 + 2 * delay
+        for which, (p_i, p_q) in zip(("part", "first whole"), dumps):
+            values.append((p_i, f"{label}{which} period P_I, hand-off in {cycles} cycles"))
+            values.append((p_q, f"{label}{which} period P_Q, hand-off in {cycles} cycles"))
+    return values
 
 
 def make_search(folder, name, lanes):
@@ -93,6 +114,10 @@ def make_search(folder, name, lanes):
     ]
     write_hex(os.path.join(folder, f"{name}_expect.hex"), 32,
               [value for value, _ in expect], [note for _, note in expect])
+    if name in HANDOFF_CASES:
+        dumps = dump_values(stream, chips, result, freq, "")
+        write_hex(os.path.join(folder, f"{name}_dumps.hex"), 32,
+                  [value for value, _ in dumps], [note for _, note in dumps])
     distinct = len(set(sums[:codes.CODE_LENGTH]))
     return f"{name}: peak bin {result['peak_bin']} value {result['peak_value']} (code phase {phase}), " \
            f"{distinct} distinct sums, {periods} periods of stream"
@@ -119,6 +144,7 @@ def make_peers(folder, lanes):
     write_hex(os.path.join(folder, "peers_stream.hex"), 16,
               [((i & 0xFF) << 8) | (q & 0xFF) for i, q in stream])
     values = [(step, "SRCH_STEP"), (lanes, "LANES")]
+    dumps = []
     report = []
     for index, (code, phase, amplitude, turns, doppler) in enumerate(peers):
         freq = search.carrier_word(doppler & 0xFF, step)
@@ -135,9 +161,12 @@ def make_peers(folder, lanes):
             (round(cn0 * 256), f"{name} C/N0 in 8.8 dB-Hz"),
             (2 * ((codes.CODE_LENGTH - phase) % codes.CODE_LENGTH), f"{name} stream sample of chip 0"),
         ]
+        dumps += dump_values(stream, all_chips[code], result, freq, f"{name} ")
         report.append(f"code {code} peak bin {result['peak_bin']} (phase {phase}) C/N0 {cn0:.1f}")
     write_hex(os.path.join(folder, "peers_expect.hex"), 32,
               [value for value, _ in values], [note for _, note in values])
+    write_hex(os.path.join(folder, "peers_dumps.hex"), 32,
+              [value for value, _ in dumps], [note for _, note in dumps])
     return "peers: " + ", ".join(report)
 
 

@@ -85,3 +85,52 @@ def balanced_prompt(chips):
 def prompt_sum(chips, amplitude):
     """Mean |P_I| of one dump for a locked channel."""
     return PERIOD_SAMPLES * amplitude * carrier_gain() * balanced_prompt(chips)
+
+
+def dither_next(value):
+    feedback = ((value >> 15) ^ (value >> 13) ^ (value >> 12) ^ (value >> 10)) & 1
+    return ((value << 1) | feedback) & 0xFFFF
+
+
+def first_dumps(stream, chips, handoff_phase, first_sample, freq, delay):
+    """P_I and P_Q of the first two dumps after a hand-off, from the sample path rules.
+
+    Search sample m is stream[m mod len(stream)]. `first_sample` is the search sample of the
+    first smp_valid after the strobe, which takes the loaded phases, and the first correlated
+    sample comes `delay` samples later. Until the first used dump the code rate stays at 0.5
+    chip per sample and the carrier frequency at `freq`, so both dumps follow exactly: the
+    first covers the part period up to the first epoch sample, the second the whole period
+    after it.
+    """
+    dither = 0xACE1
+    sums = None
+    dumps = []
+    n = first_sample + delay
+    while len(dumps) < 2:
+        half_chips = (handoff_phase + n - first_sample) % PERIOD_SAMPLES
+        if half_chips == 0 and sums is not None:
+            dumps.append(tuple(sums))
+            sums = None
+        if sums is None:
+            sums = [0, 0]
+        chip = half_chips // 2
+        fraction = (half_chips % 2) * STEP
+        shift = (2 * ((dither >> 4) & 63) - 63) * 16
+        prompt = fraction + shift
+        if prompt >= CHIP:
+            prompt_chip = (chip + 1) % CODE_LENGTH
+        elif prompt < 0:
+            prompt_chip = (chip - 1) % CODE_LENGTH
+        else:
+            prompt_chip = chip
+        phase = ((n - first_sample) * freq) & 0xFFFFFFFF
+        sector = (((phase >> 22) + 2 * (dither >> 10) - 63) % 1024) >> 7
+        i, q = stream[n % len(stream)]
+        wiped_i = WEIGHT_C[sector] * i + WEIGHT_S[sector] * q
+        wiped_q = WEIGHT_C[sector] * q - WEIGHT_S[sector] * i
+        sign = replica_sign(chips, prompt_chip)
+        sums[0] += sign * wiped_i
+        sums[1] += sign * wiped_q
+        dither = dither_next(dither)
+        n += 1
+    return dumps
