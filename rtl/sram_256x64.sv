@@ -36,6 +36,10 @@ module sram_256x64 (
   assign bist_in_range = ~bist_ctl[12];
 
   // INPUT REGISTERS
+  // Keep stops synthesis from merging these with the equal registers of the other wrappers,
+  // which share the BIST controls and often the address and data. Every macro's inputs must
+  // come from registers beside it, since the macros are spread over the die.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men_q <= 1'b0;

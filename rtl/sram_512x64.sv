@@ -30,6 +30,10 @@ module sram_512x64 (
   logic       bist_clear_q;
 
   // INPUT REGISTERS
+  // Keep stops synthesis from merging these with the equal registers of the other wrappers,
+  // which share the BIST controls and often the address and data. Every macro's inputs must
+  // come from registers beside it, since the macros are spread over the die.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men_q <= 1'b0;

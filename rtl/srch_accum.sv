@@ -102,7 +102,6 @@ module srch_accum #(
   logic [10:0]  sample_next;          // search sample number of the next wipe_valid, mod 2,046
   logic [5:0]   group;
   logic [3:0]   dwell;
-  logic [9:0]   base;
   logic         ending;
   logic         final_group;
   logic         feed_pop;
@@ -320,7 +319,6 @@ module srch_accum #(
       sample_next <= '0;
       group <= '0;
       dwell <= '0;
-      base <= '0;
       drain_base <= '0;
       drain_first <= 1'b0;
       drain_final <= 1'b0;
@@ -330,23 +328,20 @@ module srch_accum #(
         sample_next <= '0;
         group <= '0;
         dwell <= '0;
-        base <= '0;
       end else if (state == RUN) begin
         if (sample_next == 11'(SAMPLES - 1)) begin
           sample_next <= '0;
           if (!ending) begin
-            drain_base <= base;
+            drain_base <= 10'(group) * 10'(TAPS);
             drain_first <= (dwell == '0);
             drain_final <= (dwell == last_dwell);
             drain_ends <= final_group;
             if (!final_group) begin
               if (group == 6'(GROUPS - 1)) begin
                 group <= '0;
-                base <= '0;
                 dwell <= dwell + 4'd1;
               end else begin
                 group <= group + 6'd1;
-                base <= base + 10'(TAPS);
               end
             end
           end

@@ -84,6 +84,10 @@ module srch_bank #(
 
     logic                          gclk;
     logic                          first;
+    logic signed [3:0]             sample_i;
+    logic signed [3:0]             sample_q;
+    logic [4:1]                    negated_i;      // bit 0 of the negation equals sample bit 0
+    logic [4:1]                    negated_q;
     logic signed [4:0]             plus_i;
     logic signed [4:0]             minus_i;
     logic signed [4:0]             plus_q;
@@ -104,27 +108,32 @@ module srch_bank #(
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         first <= 1'b0;
-        plus_i <= '0;
-        minus_i <= '0;
-        plus_q <= '0;
-        minus_q <= '0;
+        sample_i <= '0;
+        sample_q <= '0;
+        negated_i <= '0;
+        negated_q <= '0;
         taps <= '0;
       end else begin
         first <= root_valid;
         if (root_valid) begin
-          plus_i <= 5'(root_i);
-          minus_i <= -5'(root_i);
-          plus_q <= 5'(root_q);
-          minus_q <= -5'(root_q);
+          sample_i <= root_i;
+          sample_q <= root_q;
+          negated_i <= 4'((-5'(root_i)) >>> 1);
+          negated_q <= 4'((-5'(root_q)) >>> 1);
           taps <= line[2 * FIRST_LANE +: 2 * GROUP_LANES];
         end else if (!first) begin
-          plus_i <= '0;
-          minus_i <= '0;
-          plus_q <= '0;
-          minus_q <= '0;
+          sample_i <= '0;
+          sample_q <= '0;
+          negated_i <= '0;
+          negated_q <= '0;
         end
       end
     end
+
+    assign plus_i = 5'(sample_i);
+    assign plus_q = 5'(sample_q);
+    assign minus_i = {negated_i, sample_i[0]};
+    assign minus_q = {negated_q, sample_q[0]};
 
     // LANES
     for (genvar lane = 0; lane < GROUP_LANES; lane++) begin : g_lane

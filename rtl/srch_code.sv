@@ -44,7 +44,6 @@ module srch_code #(
   logic [63:0]       feed_word;
   logic              feed_word_ok;
   logic [9:0]        feed_left;
-  logic [9:0]        feed_base;
   logic [5:0]        feed_group;
   logic [DEPTH - 1:0] queue;
   logic [4:0]        queue_count;
@@ -62,7 +61,6 @@ module srch_code #(
   logic [63:0]       shadow_word;
   logic              shadow_word_ok;
   logic [6:0]        shadow_left;
-  logic [9:0]        shadow_next;
   logic [5:0]        shadow_group;
   logic              shadow_wants;
   logic              shadow_begin; // shadow_go, one cycle later
@@ -84,14 +82,12 @@ module srch_code #(
       feed_ptr <= '0;
       feed_word_ok <= 1'b0;
       feed_left <= '0;
-      feed_base <= '0;
       feed_group <= '0;
     end else if (start) begin
       feed_on <= 1'b1;
       feed_ptr <= 10'(TAPS);
       feed_word_ok <= 1'b0;
       feed_left <= 10'(GROUP_FEED);
-      feed_base <= '0;
       feed_group <= '0;
     end else if (stop) begin
       feed_on <= 1'b0;
@@ -106,12 +102,10 @@ module srch_code #(
       end else if (feed_left == '0) begin
         if (feed_group == 6'(GROUPS - 1)) begin
           feed_group <= '0;
-          feed_base <= '0;
           feed_ptr <= 10'(TAPS);
         end else begin
           feed_group <= feed_group + 6'd1;
-          feed_base <= feed_base + 10'(TAPS);
-          feed_ptr <= add_taps(feed_base + 10'(TAPS));
+          feed_ptr <= add_taps(10'(feed_group + 6'd1) * 10'(TAPS));
         end
         feed_left <= 10'(GROUP_FEED);
         feed_word_ok <= 1'b0;
@@ -202,7 +196,6 @@ module srch_code #(
       shadow_ptr <= '0;
       shadow_word_ok <= 1'b0;
       shadow_left <= '0;
-      shadow_next <= '0;
       shadow_group <= '0;
       shadow_step <= 1'b0;
       shadow_byte <= '0;
@@ -214,7 +207,6 @@ module srch_code #(
       shadow_ptr <= '0;
       shadow_word_ok <= 1'b0;
       shadow_left <= 7'(TAPS);
-      shadow_next <= 10'(TAPS);
       shadow_group <= 6'd1;
       shadow_step <= 1'b0;
       chip_shift <= 1'b0;
@@ -232,15 +224,13 @@ module srch_code #(
       chip_in <= shadow_byte[shadow_index];
       if (shadow_begin) begin
         shadow_on <= 1'b1;
-        shadow_ptr <= shadow_next;
+        shadow_ptr <= 10'(shadow_group) * 10'(TAPS);
         shadow_word_ok <= 1'b0;
         shadow_left <= 7'(TAPS);
         if (shadow_group == 6'(GROUPS - 1)) begin
           shadow_group <= '0;
-          shadow_next <= '0;
         end else begin
           shadow_group <= shadow_group + 6'd1;
-          shadow_next <= shadow_next + 10'(TAPS);
         end
       end else if (shadow_on && shadow_word_ok) begin
         shadow_ptr <= next_chip(shadow_ptr);
