@@ -788,3 +788,13 @@ and the command's checks are not repeated. Project scripts measure the rest:
 - decap share and placement, and spare coverage,
 - scan shift through both chains,
 - an Icarus run in which no control output is unknown after reset.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1f723ff. The last changes before the freeze came from the first
+whole sign-off runs: a byte merge in ``relay`` that Yosys and Verilator read differently, and
+registers that synthesis merged across the SRAM wrappers and inside the search, which left
+distant macros on one flop and kept the netlist from pairing with the RTL. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test, given in its commit
+message and in ``runs/``.
