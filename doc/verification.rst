@@ -328,7 +328,11 @@ Limits of the bench
 - From a random start Verilator applies an asynchronous reset only at its falling edge or at
   the next clock edge of the flop. Every run therefore starts with the three resets high and
   asserts them 2 ps later, before any clock edge, and the monitors judge the pads in reset
-  from 100 ns on.
+  from 100 ns on. A unit reset that a register gates (the BIST hold of the functional units
+  and the host links) can start low from a random value and then never falls, so
+  ``test_mode`` is high until 1 ns. It bypasses those gates and the reset synchronizers while
+  the resets fall, and every flop sees its reset edge. On silicon the resets act on level and
+  need no such help.
 
 Surviving mutants
 -----------------
