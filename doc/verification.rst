@@ -337,10 +337,11 @@ Limits of the bench
 Surviving mutants
 -----------------
 
-The mutants check of the sign-off command leaves the survivors below on the default draw. We
-found no input sequence that makes the first five change an output, so they are equivalent
-for the bench. The last one changes specified behaviour that the bench cannot reach from the
-pins.
+The mutants check of the sign-off command leaves the survivors below on the default draw of
+the frozen RTL (26 of 30 over all modules, 17 of 20 in control logic). We found no input
+sequence that makes mutants 7, 12, 94, 102 and 104 change an output, so they are equivalent
+for the bench. Mutant 28 changes specified behaviour that the bench cannot reach from the
+pins, and mutant 5 is a weakness of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -348,13 +349,19 @@ pins.
    * - mutant
      - change
      - why no run fails
-   * - 6
+   * - 5
+     - ``first`` of lane bank group 1 stuck at 1 where the group stage clears its sample
+     - The sample is then held instead of cleared in a cycle without a strobe, and the lanes
+       add it again. Inside a dwell the strobes come every second cycle without a gap, so this
+       needs the sample stream to stop while a group accumulates. No run reads the sums of a
+       search that loses samples, so the mutant is not caught.
+   * - 7
      - ``dout_q`` of the ``rq_sram0`` wrapper without its reset
      - The register takes ``A_DOUT`` at every edge, so it differs only while ``core_rst_n`` is
        low and up to the first edge after it. The relay is then in reset as well, and its
        readers take read data only three cycles after a read of their own. The collar
        compares only under ``bist_check_q``, and test mode returns the write data.
-   * - 11
+   * - 12
      - ``element[2]`` of ``mbist`` lost on the abort path of MARCH
      - The element changes only when a run is aborted in element 4 or 5, and only until the
        next run clears it in ENTER. Outside MARCH it reaches only ``bist_data`` and
