@@ -68,3 +68,13 @@ until the design is routed. Area is the standard-cell area in the core after the
      - 62,368 in the GDS
      - 1,009,322
      - :doc:`005_first_signoff`
+   * - 006
+     - 399be02
+     - whole sign-off run
+     - -0.28
+     - -2.86
+     - -0.022
+     - 0
+     - 0
+     - 1,018,063
+     - :doc:`006_second_signoff`
