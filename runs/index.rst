@@ -78,3 +78,13 @@ until the design is routed. Area is the standard-cell area in the core after the
      - 0
      - 1,018,063
      - :doc:`006_second_signoff`
+   * - 007
+     - f6f8e8d
+     - whole sign-off run
+     - -0.90
+     - -61.94
+     - -0.093
+     - 0
+     - 0
+     - 1,046,452
+     - :doc:`007_frozen_rtl`

@@ -10,40 +10,43 @@ at 117.5 MHz, with ten SRAMs and 78 pads.
 
 ![Routed design](doc/img/route.png)
 
-The picture shows Metal2 to Metal5 of the routed and repaired database of run 006 (`make picture`); the
-placed design is in `doc/img/placement.png`.
+The picture shows Metal2 to Metal5 of the routed and repaired database of run 006
+(`make picture`); the placed design is in `doc/img/placement.png`.
 
 ## Targets and results
 
-Figures come from run 006, the second whole sign-off run (`make signoff` from a clean clone
-of commit 399be02, RTL of c20821d), unless the run column names another. Testbench, coverage
-and mutant figures come from commit 8407c3e, whose RTL is the frozen RTL (1f723ff). The runs
-are listed in `runs/index.rst`.
+Figures come from run 007, a whole sign-off run (`make signoff`, 143 minutes at eight threads)
+from a clean clone of commit f6f8e8d, whose RTL is the frozen RTL of 1f723ff, with the
+testbench of 8407c3e. Coverage and mutant figures are from the same run. The runs are listed
+in `runs/index.rst`, and run 006 (commit 399be02, RTL before the freeze) is given where it
+differs.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| clock `clk` | 117.5 MHz (8.51 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.25 ns uncertainty | setup -0.28 ns at slow on 27 endpoints (tracking chip to range time), after post-route repair | 006 | open |
-| hold | at slow and fast, 50 ps uncertainty | -0.022 ns at fast on 2 SRAM data inputs fed from another wrapper's merged register; every other endpoint met in all modes | 006 | open |
-| cells | about 32,000 (estimate) | about 46,700 logic cells after synthesis at LANES = 16 | 005 | over the estimate; LANES set to 16, the nearest |
-| search time | at most 66,000 core cycles per dwell per Doppler bin | 130,980 (testbench figure) | bench | open: 16 lanes take 32 code periods |
-| hand-off | at most 16 core cycles | 7 (testbench figure) | bench | met |
-| pin-to-timestamp latency | one constant count | 8 cycles at every `adc_clk` phase, checked in every bench run, and on both netlists in the gate-level runs | 006 | met |
-| starting utilization | 52% | 52.47% on the frozen RTL (CI) | CI | met |
-| die | square | 2,599 x 2,599 um, core 1,876.8 x 1,878.7 um | 005 | met |
-| pad sides | per the plan, `clk` at the southwest corner, 5 + 5 core supply pads | `scripts/check_floorplan.tcl` and `scripts/check_final_floorplan.tcl` | 006 | met |
-| clock insertion and skew | at most 3.5 ns from the pad, at most 0.7 ns over every sink | see the own checks of run 006 below | 006 | see below |
-| clock-pin slew | at most 150 ps at typical | 176 ps on 2 `tck` pins (185 ps on 31 in run 005); repeaters on long leaf wires since eb364cd | 006 | open until run 007 |
-| signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5; signal ports on their bond pads' Metal5 | 006 | met |
-| I/O budgets | 7.5 ns in, 8.0 ns and 14/15 ns out | constrained in every mode; port registers within 0.5 ns of the mean arrival | 006 | met |
-| IR drop | at most 1.6% at the workload's power | 0.05% (0.64 mV at 70.9 mW), fed from the ten core supply pads | 005, 006 | met |
-| decap | at least 10% of cell area, none in SRAM halos | 10.50%, none in a halo | 006 | met |
-| spare cells | within 200 um of every core point | 76 groups, farthest core point 196.4 um | 005 | met |
-| scan | two balanced chains, stitched by placement | 2 x 3,995 flops; shift simulation of both chains on the final netlist, 0 wrong bits | 005 | met |
-| electrical | Liberty and SDC limits | 59 slew and 28 capacitance violators at slow; SRAM `A_DOUT` loads up to 81 fF against 64 fF | 006 | open |
-| final GDS | no antenna, density fill, DRC and LVS clean | antenna and LVS pass; the router's checker finds nothing (minimum-area patches kept) | 006 | see DRC below |
-| coverage | 90% of lines and branches | 98.7% lines, 97.5% branches | CI | met |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 17 of 20 | CI | met |
-| sign-off | SIGNOFF PASS at every level | run 006: see below | 006 | not signed off |
+| clock `clk` | 117.5 MHz (8.51 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.25 ns uncertainty | setup -0.90 ns at slow on 184 endpoints after post-route repair (run 006: -0.28 ns on 27) | 007 | open |
+| hold | at slow and fast, 50 ps uncertainty | -0.093 ns on one SRAM BIST data input; every other endpoint met in all modes | 007 | open |
+| cells | about 32,000 (estimate) | 47,230 logic cells and 8,459 registers after synthesis at LANES = 16 | 007 | over the estimate; LANES set to 16, the nearest |
+| search time | at most 66,000 core cycles per dwell per Doppler bin | 130,980 (testbench figure) | 007 | open: 16 lanes take 32 code periods |
+| hand-off | at most 16 core cycles | 7 (testbench figure) | 007 | met |
+| pin-to-timestamp latency | one constant count | 8 cycles at every `adc_clk` phase, checked in every bench run, on the RTL and on both netlists | 007 | met |
+| starting utilization | 52% | 52.47% | CI, 007 | met |
+| die | square | 2,599 x 2,599 um | 007 | met |
+| pad sides | per the plan, `clk` at the southwest corner, 5 + 5 core supply pads | `scripts/check_floorplan.tcl` and `scripts/check_final_floorplan.tcl` | 007 | met |
+| clock insertion | at most 3.5 ns from the pad | 3.27 / 2.07 / 1.63 ns at slow / typical / fast | 007 | met |
+| clock skew | at most 0.7 ns over every sink | 0.746 / 0.308 / 0.438 ns at slow / typical / fast | 007 | open at slow |
+| clock checks of the sign-off command | slew, port registers near the mean arrival | pass (clock-pin slew 53 ps at typical) | 007 | met |
+| signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5; signal ports on their bond pads' Metal5 | 007 | met |
+| I/O budgets | 7.5 ns in, 8.0 ns and 14/15 ns out | constrained in every mode | 007 | met |
+| IR drop | at most 1.6% at the workload's power | 0.063% (0.76 mV at 74.2 mW), fed from the ten core supply pads | 007 | met |
+| decap | at least 10% of cell area, none in SRAM halos | 10.42%, none in a halo | 007 | met |
+| spare cells | within 200 um of every core point | farthest core point 196.2 um | 007 | met |
+| scan | two balanced chains, stitched by placement | 4,145 and 4,144 flops; shift simulation on the final netlist, 0 wrong bits | 007 | met |
+| electrical | Liberty and SDC limits | 65 slew and 30 capacitance violators at slow; SRAM `A_DOUT` loads up to 92 fF against 64 fF | 007 | open |
+| final GDS | no antenna, density fill, DRC and LVS clean | DRC deck 0 markers, LVS 26 of 26, antenna and routing checks pass | 006, 007 | met |
+| gate-level simulation | the bench on both netlists | 24 of 24 (three random starts and all ones), BIST replay included | 007 | met |
+| coverage | 90% of lines and branches | 98.7% lines, 97.5% branches | 007 | met |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 17 of 20 | 007 | met |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 24 checks pass; electrical and record fail, slack and goals open (drc failed only on a stale pending row, since removed) | 007 | not signed off |
 
 ## What is closed and what is open
 
@@ -51,26 +54,29 @@ The design is not signed off. The RTL is frozen at commit 1f723ff (see the speci
 What holds today:
 
 - The full-size design (every unit, ten SRAMs, 78 pads) goes from a clean checkout to a
-  merged GDS with seal ring and fill, and the hand-off views, with `make signoff` (about two
-  hours at eight threads, most of it in the sign-off command's DRC deck).
-- In run 006 these checks of the sign-off command pass: design, bench, coverage, size,
-  structure, crossings, equiv, rtl, gatesim (both netlists, every run from three random
-  starts and from all ones), placement, macros, grid, routing, antenna, power, ir, lvs,
-  parasitics, corners, exceptions, sdc and constrained.
+  merged GDS with seal ring and fill, and the hand-off views, with `make signoff`.
+- In run 007 these checks of the sign-off command pass: design, bench, coverage, mutants,
+  size, structure, crossings, equiv, rtl, gatesim, placement, macros, grid, routing, antenna,
+  power, ir, lvs, parasitics, corners, clocks, constrained, exceptions and sdc, and the DRC
+  deck finds no marker. The own checks pass but for the clock skew at slow, and each is seen
+  to fail on its bad input.
 - CI passes in about 14 minutes: lock, design, bench (twelve runs), coverage and mutants, the
   flow through scan stitching with its constraint, floorplan and chain checks and their bad
   inputs, and the early sign-off on the stitched database.
 
 What is open, with each item in `signoff/pending`:
 
-- Setup at slow misses by 0.28 ns on 27 endpoints and hold at fast by 0.022 ns on two SRAM
-  inputs (run 006). The hold endpoints are fed from a register that synthesis merged across
-  SRAM wrappers; the frozen RTL keeps those registers per wrapper.
-- Slew and capacitance violators remain after post-route repair, and SRAM read-data nets
-  load the macros' outputs above their 64 fF limit, since read data is captured with no
-  buffer in between and the capture registers are not yet placed beside the macros.
-- Clock-pin slew at typical: two `tck` pins at 176 ps in run 006. The repeater step that
-  fixes it at global route (eb364cd) is in run 007.
+- Setup at slow misses by 0.90 ns on 184 endpoints (run 007). The worst paths run from the
+  host interface's decoded registers to units across the die and through the relay's queue
+  selection. The post-route repair estimates rerouted nets 0.4 to 0.8 ns too well. A register
+  stage on the host interface's decoded access is the next step, with this report as the
+  reason for a change after the freeze.
+- Hold misses by 0.093 ns on one SRAM BIST data input.
+- Slew and capacitance violators remain after post-route repair, and SRAM read-data nets load
+  the macros' outputs above their 64 fF limit, because read data is captured with no buffer
+  in between and the capture registers are not yet placed beside the macros.
+- Clock skew at slow is 0.746 ns against 0.7, from the falling-edge port registers that the
+  balance step sets early at slow.
 - The search goal of 66,000 cycles assumes 32 lanes. At the 16 lanes that come nearest the
   cell estimate a dwell takes 130,980 cycles.
 - `runs/signoff.csv` has not been recorded, so the record check fails.
