@@ -108,7 +108,7 @@ built as written.
      - medium
      - Starting utilization is taken after scan replacement and before repair. Core 1,870 um,
        die 2,570 um.
-     - CI floorplan check: 51.97% on the scan-inserted, placed database (passes, run 002)
+     - CI floorplan check: 52.47% on the scan-inserted, stitched database of the frozen RTL (passes in CI and run 007)
    * - C1
      - With the pop enable tied to the time counter's lowest bit, aligning the counter at the
        other parity moved every later pop one core cycle late, a range bias of 8.51 ns until the
@@ -139,7 +139,7 @@ built as written.
      - In shift mode ``scan_en`` is left unconstrained, so capture paths are timed too. The
        sample domain runs on ``clk`` through ``clk_mux``, synchronous, with no crossing
        exceptions.
-     - shift-mode constraints checked in CI (``check_constraints`` and early sign-off); shift-mode slack judged in the whole sign-off runs (run 005 missed hold from ``adc_q`` to the sample registers by 1.96 ns and recovery from ``rst_n`` by 0.30 ns before the post-route repair stage existed; see runs/)
+     - shift-mode constraints checked in CI (``check_constraints`` and early sign-off); shift-mode slack judged in the whole sign-off runs (run 005 missed hold from ``adc_q`` to the sample registers by 1.96 ns and recovery from ``rst_n`` by 0.30 ns before the post-route repair stage existed; in run 007 shift-mode setup is met and one hold endpoint misses by 0.093 ns; see runs/)
    * - C5
      - A committed frame could be overwritten before it was taken, because refusal began only
        at the read-ahead of entry 0.
