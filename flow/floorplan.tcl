@@ -3,8 +3,8 @@ load_stage 2_1_scan.odb
 
 set block [ord::get_db_block]
 
-# CORE SIZE
-# Standard cells after scan replacement and the ten SRAMs fill the given share of the core.
+# STARTING UTILIZATION
+# Standard cells after scan replacement and the ten SRAMs, against the fixed core.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -16,23 +16,28 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_width [expr {round($side / $site_width) * $site_width}]
-set core_height [expr {round($side / $row_height) * $row_height}]
-puts [format "cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+lassign $core_box core_x core_y core_right core_top
+set core_width [expr {$core_right - $core_x}]
+set core_height [expr {$core_top - $core_y}]
+puts [format "cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # DIE SIZE
-# The die is square, and each pad segment must hold its pads with a filler between neighbours.
+# Each pad segment must hold its pads with a filler between neighbours.
+set die $die_size
 set row_needed 0.0
 foreach side_name {west east north south} {
   foreach {start end names} $pads($side_name) {
     set row_needed [expr {max($row_needed, ([llength $names] * ($pad_width + 1.0) + 1.0) / ($end - $start))}]
   }
 }
-set die [expr {ceil(max(max($core_width, $core_height) + 2 * $pad_margin, $row_needed + 2 * $pad_depth))}]
-set core_x [expr {floor(($die - $core_width) / 2 / $site_width) * $site_width}]
-set core_y [expr {floor(($die - $core_height) / 2 / $row_height) * $row_height}]
+if {$row_needed + 2 * $pad_depth > $die} {
+  error [format "pads need a die of %.0f um" [expr {$row_needed + 2 * $pad_depth}]]
+}
+if {min($core_x, $core_y, $die - $core_right, $die - $core_top) < $pad_margin - $row_height} {
+  error "core box within the pad ring and core ring margin"
+}
 puts [format "die %.0f x %.0f um, core origin %.2f %.2f" $die $die $core_x $core_y]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die $die] \

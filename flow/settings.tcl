@@ -1,5 +1,8 @@
 # FLOORPLAN
-set utilization 0.52
+# The die and core were fixed at RTL freeze from the netlist of that day at 52% starting
+# utilization, so that later netlist changes move no pad, SRAM or strap.
+set die_size 2599.0
+set core_box {360.00 359.10 2238.72 2237.76}
 set site_width 0.48
 set row_height 3.78
 set track_pitch_y 0.42
