@@ -271,6 +271,174 @@ Run-Test/Idle. That is the run length at 20 MHz with 20% added, rounded up to a 
 then reads MBIST_STATUS and expects done set, busy clear and no fail bit, and clears the
 request. Every instruction scan also checks the captured 0001.
 
+Running the file
+~~~~~~~~~~~~~~~~
+
+The file drives ``trst_n``, ``tms`` and ``tdi`` and reads ``tdo``, starting with two cycles
+of TRST ON. ``tck`` must run at 20 MHz, the file's FREQUENCY, or slower. The other pins are held
+as in the BIST mode of the constraints:
+
+- ``clk`` runs at 117.5 MHz, and ``rst_n`` is released before the first vector;
+- ``test_mode`` and ``scan_en`` are low for the whole file.
+
+The remaining inputs may sit at any level, because the run holds every functional unit in
+reset. We replay the file with them low and with ``adc_clk`` running.
+
+The file uses three instructions. Every instruction scan expects the captured 0001, and scan
+values are given as in the SVF, with bit 0 shifted first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - register
+     - length
+     - shifted in
+     - expected out
+   * - IDCODE
+     - 0001 (after TRST)
+     - identification
+     - 32
+     - 0
+     - 0x11501001
+   * - MBIST_CTL
+     - 1000
+     - BIST request
+     - 1
+     - 1 to start, then 0 to clear
+     - the request before the scan, 0 and then 1
+   * - MBIST_STATUS
+     - 1001
+     - BIST status
+     - 12
+     - 0
+     - 0x002
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - SVF
+     - ``tck`` cycles
+   * - TAP reset
+     - TRST ON for 2 cycles, TRST OFF, 3 cycles in Test-Logic-Reset
+     - 5
+   * - identification
+     - SDR 32
+     - 38
+   * - start
+     - SIR MBIST_CTL, SDR 1 with 1
+     - 16
+   * - run
+     - RUNTEST IDLE 1600 TCK
+     - 1,600
+   * - status
+     - SIR MBIST_STATUS, SDR 12
+     - 27
+   * - clear
+     - SIR MBIST_CTL, SDR 1 with 0, RUNTEST IDLE 16 TCK
+     - 32
+   * - total
+     -
+     - 1,718
+
+At 20 MHz the file takes 85.9 us. The request is updated 2.9 us into the file, and the status
+that the status scan captures left the controller 80.5 us later. A run takes 7,695 ``clk``
+cycles, so the status is final for any ``clk`` of 96 MHz or more. A slower ``tck`` only adds
+margin.
+
+Pass and fail
+~~~~~~~~~~~~~
+
+A device passes when ``tdo`` matches at every compared bit of the file. These are 58 bits: 32
+of IDCODE, 4 in each of the three instruction scans, the 2 request read-backs and the 12 bits of
+the status. A passing status scan reads 0x002. A mismatch in it is read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status bit
+     - expected
+     - a mismatch means
+   * - 0 (busy)
+     - 0
+     - the run was still going, because ``clk`` was below 96 MHz
+   * - 1 (done)
+     - 1
+     - no run completed, because ``clk`` stopped, ``rst_n`` was low, or ``rst_n`` or ``trst_n``
+       fell during the run
+   * - 2
+     - 0
+     - ``srch_sram0`` failed
+   * - 3
+     - 0
+     - ``srch_sram1`` failed
+   * - 4
+     - 0
+     - ``rec_sram0`` failed
+   * - 5
+     - 0
+     - ``rec_sram1`` failed
+   * - 6
+     - 0
+     - ``sched_sram0`` failed
+   * - 7
+     - 0
+     - ``sched_sram1`` failed
+   * - 8 to 11
+     - 0
+     - ``rq_sram0`` to ``rq_sram3`` failed, in that order
+
+An SRAM result counts only when busy reads 0 and done reads 1 in the same scan. A mismatch
+outside the status scan (IDCODE, an instruction capture or a request read-back) points at the
+TAP or the test setup, and the status of that device is then not judged.
+
+Replay on the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-bist-replay`` replays ``tests/cases/mbist.vec`` on the netlist written from the
+final database (``scripts/bist_replay.py`` and ``tb/bist_replay.sv``). It first converts the SVF
+again and fails if the delivered vector file differs. The bench runs in Icarus with the kit's
+cell, I/O and SRAM models and the clocking above (``clk`` at 8.51 ns, ``tck`` from the SVF's
+FREQUENCY). Every flop model gets 1 ns from clock to output, because the clock tree is
+evaluated in zero time and a flop deep in the tree would otherwise take its neighbour's new
+value. The bench holds ``trst_n`` low from power-on until the vectors release it, since the
+models start unknown and an unknown request would leave the BIST controller unknown when the
+core reset ends.
+
+The bench applies each vector as a tester does, compares ``tdo`` at every compared bit, follows
+the TAP state from the vectors, decodes every MBIST_STATUS scan and prints a pass or fail line
+for each SRAM. The check fails on any mismatch or unknown ``tdo``, on a failed SRAM, and when no
+status scan is decoded. Its fault case in ``make check-own-faults`` holds read data bit 5 of
+``rq_sram3``'s macro low (``--stuck rq_sram3:5``), and the check must then report
+``rq_sram3``, and no other SRAM, as failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist of run 007
+     - status read
+     - SRAMs
+     - ``tdo``
+     - replay time
+   * - as built
+     - 0x002
+     - all ten pass
+     - 58 bits compared, no mismatch
+     - about 35 s, and 7 s to compile
+   * - bit 5 of ``rq_sram3`` held low
+     - 0x802
+     - ``rq_sram3`` fails, nine pass
+     - one mismatch, status bit 11
+     - about 35 s
+
+We also held one read bit low in each of the other nine SRAMs in turn (bits 0, 5, 17, 31 and 63
+among them). Each run reported exactly the SRAM at fault.
+
+Conversion to vectors
+~~~~~~~~~~~~~~~~~~~~~
+
 ``scripts/svf_to_vectors.py`` turns an SVF file into ``tests/cases/mbist.vec``, one ``tck``
 cycle a line. It accepts this subset and stops with an error on anything else:
 
