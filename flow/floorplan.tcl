@@ -80,6 +80,12 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
     sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 }
+# The pad ring's supply pins take the global nets' names before abutment, or the ring
+# becomes nets of its own that no core supply pad feeds.
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 pad_* -offset {5.0 -70.0}
 remove_io_rows

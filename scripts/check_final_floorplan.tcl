@@ -86,6 +86,51 @@ foreach side {west east north south} {
   check [expr {"sg13g2_IOPadVdd" in $masters && "sg13g2_IOPadVss" in $masters}] "core supply pads on the $side side ($masters)"
 }
 
+# SUPPLY JOINS
+# The pad ring's vdd and vss must be the core's nets, and the core ring must reach the
+# pads on every side through pad connection wires.
+set stray {}
+foreach inst [$final getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach {pin net_name} {vdd VDD vss VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name)} {
+      lappend stray [$inst getName]/$pin
+    }
+  }
+}
+check [expr {[llength $stray] == 0}] "core supply pads joined to VDD and VSS ([llength $stray] pad pins elsewhere [lrange $stray 0 3])"
+set inner [dict create west [$die xMin] east [$die xMax] south [$die yMin] north [$die yMax]]
+foreach inst [$final getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict set inner west [expr {max([dict get $inner west], [$box xMax] < [$die xMin] + [$die dx] / 4 ? [$box xMax] : [$die xMin])}]
+  dict set inner east [expr {min([dict get $inner east], [$box xMin] > [$die xMax] - [$die dx] / 4 ? [$box xMin] : [$die xMax])}]
+  dict set inner south [expr {max([dict get $inner south], [$box yMax] < [$die yMin] + [$die dy] / 4 ? [$box yMax] : [$die yMin])}]
+  dict set inner north [expr {min([dict get $inner north], [$box yMin] > [$die yMax] - [$die dy] / 4 ? [$box yMin] : [$die yMax])}]
+}
+foreach net_name {VDD VSS} {
+  set reached {}
+  foreach swire [[$final findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      foreach {side outside} [list west [expr {[$wire xMin] < [dict get $inner west]}] east [expr {[$wire xMax] > [dict get $inner east]}] \
+          south [expr {[$wire yMin] < [dict get $inner south]}] north [expr {[$wire yMax] > [dict get $inner north]}]] {
+        if {$outside && $side ni $reached} {
+          lappend reached $side
+        }
+      }
+    }
+  }
+  check [expr {[llength $reached] == 4}] "$net_name core ring wired to the pad ring on every side ([lsort $reached])"
+}
+
 if {$failures > 0} {
   puts "check_final_floorplan: $failures failed"
   exit 1

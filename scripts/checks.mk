@@ -79,6 +79,7 @@ check-own-faults: $(FINAL_DB) $(START_DB) $(FINAL_NETLIST) $(SCAN_CHAINS)
 	  $(OPENROAD) scripts/check_final_floorplan.tcl > $(FAULT_DIR)/final_floorplan.log 2>&1
 	grep "^FAIL pads and SRAMs unchanged" $(FAULT_DIR)/final_floorplan.log
 	grep "^FAIL core supply pads on the north side" $(FAULT_DIR)/final_floorplan.log
+	grep "^FAIL core supply pads joined to VDD and VSS" $(FAULT_DIR)/final_floorplan.log
 	! CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/decap_faults.tcl \
 	  $(OPENROAD) scripts/check_decap.tcl > $(FAULT_DIR)/decap.log 2>&1
 	grep "^FAIL decap" $(FAULT_DIR)/decap.log

@@ -133,3 +133,10 @@ reason = "the bypass acts only with test_mode at 1, which no functional run sets
 module = "mbist"
 text = ["default: begin"]
 reason = "the state register leaves reset as IDLE and every item assigns a listed state, so the two unused codes of the 3-bit state never occur"
+
+# POWER
+# The peak slot of the workload run (full search with every lane dumping, tracking on,
+# relay queues streaming) sets the power for the IR check, not the average over the run.
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

@@ -1,6 +1,7 @@
 # A final layout whose pad ring has changed since the floorplan check, applied by
 # scripts/check_final_floorplan.tcl through CHECK_EDIT: pad_vdd_north and pad_vss_north
-# swap places with pad_tck on the south edge and pad_host_rx_data_1, and rq_sram3 is mirrored.
+# swap places with pad_tck on the south edge and pad_host_rx_data_1, rq_sram3 is mirrored, and
+# pad_vdd_east's core supply pin is moved to a net of its own.
 set block [ord::get_db_block]
 foreach {first second} {pad_vdd_north pad_tck pad_vss_north pad_host_rx_data_1} {
   set one [$block findInst $first]
@@ -17,3 +18,8 @@ foreach inst [$block getInsts] {
     $inst setOrient R0
   }
 }
+
+set island [odb::dbNet_create $block pad_vdd_east_island]
+set iterm [[$block findInst pad_vdd_east] findITerm vdd]
+$iterm disconnect
+$iterm connect $island
