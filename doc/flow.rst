@@ -171,8 +171,12 @@ so the core side is
 
    S = \sqrt{(A_{cells} + 964{,}891\ \mu m^2) / 0.52}
 
-with the width rounded to the 0.48 um site and the height to the 3.78 um row. The floorplan
-stage computes it from the scan netlist and prints the figures.
+with the width rounded to the 0.48 um site and the height to the 3.78 um row. At the RTL
+freeze this gave a core of 1,878.72 x 1,878.66 um and a square die of 2,599 um. Both are now
+fixed numbers in ``flow/settings.tcl`` (``die_size``, ``core_box``), so that a netlist change
+after the freeze moves no pad, SRAM or strap. The floorplan stage measures the starting
+utilization against that core and prints it, and ``scripts/check_floorplan.tcl`` holds it to
+52% within a point.
 
 The die adds 360 um on each side: 70 um of seal ring offset, the 70 um bond pads, the 180 um
 pad cells, and 40 um between the pads and the core for the core ring (4.5 um offset, two 12 um
@@ -249,7 +253,12 @@ Power grid
 ----------
 
 - Core ring on TopMetal1 (vertical sides) and TopMetal2 (horizontal sides), 12 um wide with
-  3 um spacing, 4.5 um outside the core, joined to the ten core supply pads.
+  3 um spacing, 4.5 um outside the core, joined by ``-connect_to_pads`` to the core supply
+  pins of every pad cell. The pad ring's ``vdd`` and ``vss`` pins take the nets VDD and VSS
+  before ``connect_by_abutment``. Without those rules, abutment makes the ring nets of its own
+  (``IO_CORNER_NORTH_WEST_INST.vdd_RING``), and the ten core supply pads feed nothing, which
+  runs up to 007 had. ``scripts/check_final_floorplan.tcl`` checks the nets of every pad's
+  supply pins and the ring's wires into the pad ring.
 - Metal1 rails along the rows.
 - TopMetal1 straps 4 um wide every 60.48 um, stacked down to the rails, and TopMetal2 straps
   6 um wide every 60.48 um. The TopMetal1 straps are kept narrow because each via stack to the
@@ -393,6 +402,305 @@ SRAM ``A_CLK`` and ``A_BIST_CLK`` pin at the slow corner, and the smallest and l
 arrival of ``clk`` at the slow corner over every register and SRAM clock pin. The insertion
 delay and skew targets are judged on these two figures, which include the 5% late derate.
 Setup and hold slack, the worst paths, and slew, capacitance and fanout violators follow.
+
+Estimated against extracted parasitics
+--------------------------------------
+
+Placement, clock tree synthesis and global routing repair timing on estimated parasitics.
+Placement and the clock tree estimate from Steiner trees with ``set_wire_rc``. Global routing
+estimates from the global routes with ``set_layer_rc`` per layer and per via. Sign-off reads the
+OpenRCX extraction of the routed database with the kit's rules, with capacitance scaled by 1.12
+at the slow corner and 0.88 at the fast corner. ``flow/layer_rc.tcl`` holds the values that the
+estimates use, and it is sourced after the platform's ``setRC.tcl`` wherever that is sourced.
+
+Run 007 showed why the platform's values are not enough. It entered detailed routing with
+setup at +0.053 ns on the global-route estimate and read -1.204 ns on the extracted database
+(``func_slow``) before post-route repair.
+
+How we measured
+~~~~~~~~~~~~~~~
+
+All figures below come from run 007's ``5_3_route.odb``, before post-route repair, in
+functional mode with propagated clocks, one corner per session. The extracted side is
+``5_4_eco_slow.spef`` for setup and ``5_4_eco_fast.spef`` for hold. The nominal extraction
+``5_4_eco_nominal.spef`` is identical to ``5_3_route.spef`` except for its date line.
+
+- Nets: every net of the 50 worst setup paths (198 nets, 60 of them routed over 200 um), 500
+  randomly drawn signal nets and 150 randomly drawn clock nets. The per-layer fits use all
+  60,126 nets.
+- Per net we compare total wire capacitance (ground and coupling), total resistance, and the
+  Elmore delay to the worst sink with the sink pin capacitances from Liberty.
+- Routed length and vias per layer come from the database's wires. Global-route length and
+  vias per layer come from estimates written with one unit resistance on a single layer (or via)
+  at a time.
+- Path slack is read for the same endpoints under each set of parasitics.
+
+Per-layer values
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Resistance (ohm/um, ohm per via) and capacitance (fF/um, nominal)
+   :header-rows: 1
+
+   * - Layer
+     - R platform
+     - R extraction
+     - R proposed
+     - C platform
+     - C extraction, routed length
+     - C proposed, global-route length
+   * - Metal2
+     - 2.54
+     - 0.44
+     - 0.48
+     - 0.169
+     - 0.138
+     - 0.125
+   * - Metal3
+     - 1.54
+     - 0.44
+     - 0.46
+     - 0.183
+     - 0.186
+     - 0.154
+   * - Metal4
+     - 0.63
+     - 0.44
+     - 0.47
+     - 0.166
+     - 0.173
+     - 0.171
+   * - Metal5
+     - 0.68
+     - 0.44
+     - 0.48
+     - 0.086
+     - 0.183
+     - 0.179
+   * - Via1 to Via4
+     - 2
+     - 20
+     - 16
+     -
+     -
+     -
+
+The extraction's resistances match the rules file (0.44 ohm/um on Metal2 to Metal5) and the
+technology LEF's 20 ohm per cut, to within 1% in a least-squares fit. The platform's Metal5
+capacitance is less than half of what extraction gives, and Metal5 carries 35% of the length of
+the worst paths' nets. Its layer resistances are 1.4 to 5.8 times too high, which partly offsets
+the via resistance that is ten times too low.
+
+The proposed values are a least-squares fit of the nominal extraction against the global
+route's own lengths, over the 12,475 signal nets with at least 100 um of global route. They
+therefore allow for detailed routes being shorter and having fewer vias than the global route,
+which is why the via value sits below 20 ohm. The routed-length column comes from the 698 sampled
+signal nets. A second sample gave 0.154, 0.165, 0.160 and 0.198 fF/um, so single layers are
+known to about 0.02 fF/um, while the sums over a class agree within 1%. The Steiner values are
+fitted the same way against Steiner length.
+
+.. list-table:: Steiner-tree values (set_wire_rc, nominal)
+   :header-rows: 1
+
+   * - Nets
+     - R platform (ohm/um)
+     - R proposed
+     - C platform (fF/um)
+     - C proposed
+   * - signal
+     - 2.07
+     - 1.26
+     - 0.173
+     - 0.189
+   * - clock
+     - 2.49
+     - 2.48
+     - 0.145
+     - 0.146
+
+Signal values come from nets with at least 300 um of Steiner length (0.186 fF/um and 1.10 ohm/um
+over 2,768 nets), nudged towards the worst paths' own nets (0.193 fF/um and 1.27 ohm/um). The
+clock fit agrees with the platform's clock values, so only the corner scaling is new there.
+
+Correlation by net class
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ratio of the estimate to the nominal extraction, summed over each class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Quantity
+     - Global route, platform
+     - Global route, proposed
+     - Placement, platform
+     - Placement, proposed
+   * - worst paths, routed 200 um and more (60)
+     - C
+     - 0.76
+     - 0.94
+     - 0.90
+     - 0.98
+   * -
+     - R
+     - 0.90
+     - 1.00
+     - 1.65
+     - 1.13
+   * -
+     - wire delay
+     - 1.02
+     - 1.09
+     - 2.17
+     - 1.50
+   * - worst paths, all (198)
+     - C
+     - 0.81
+     - 0.94
+     - 0.91
+     - 0.99
+   * - ordinary signal (500)
+     - C
+     - 0.99
+     - 1.00
+     - 1.01
+     - 1.10
+   * -
+     - R
+     - 0.81
+     - 1.07
+     - 0.84
+     - 0.79
+   * - clock (150)
+     - C
+     - 1.10
+     - 1.03
+     - 0.96
+     - 1.00
+   * -
+     - R
+     - 0.87
+     - 1.06
+     - 0.90
+     - 1.02
+
+The platform's values are close on ordinary nets and 24% short of capacitance on the long nets
+that set the worst paths. The proposed values bring those within 6%.
+
+Causes
+~~~~~~
+
+For the 60 long nets of the worst paths the extracted slow-corner capacitance is 5,893 fF and
+the platform estimate 3,993 fF. The gap splits as follows.
+
+- Layer capacitance: +1,180 fF, nearly all of it Metal5.
+- Slow-corner scaling of the extraction: +631 fF.
+- Route length: -136 fF. The detailed routes are 3% shorter than the global routes (6% over all
+  198 path nets, 13% on ordinary nets). Among path nets over 100 um, none is routed more than 1%
+  longer than its global route, so the detours around the SRAM strips are already in the global route.
+- Remainder: +225 fF.
+
+Resistance differs by only 10% on these nets, because the high layer resistances and the low
+via resistance cancel. We checked the effect on timing by changing one group of values at a
+time on the global-route estimate, on the 50 worst endpoints.
+
+.. list-table:: Mean of estimated minus extracted setup slack, 50 worst endpoints
+   :header-rows: 1
+
+   * - Estimate
+     - Mean (ns)
+     - Step (ns)
+   * - global route, platform values
+     - +1.425
+     -
+   * - vias at 20 ohm
+     - +1.416
+     - -0.009
+   * - layer capacitance of the second sample (Metal5 0.198 fF/um)
+     - +0.518
+     - -0.898
+   * - layer resistance at 0.44 ohm/um
+     - +0.516
+     - -0.002
+   * - capacitance times 1.12 (slow corner)
+     - -0.105
+     - -0.621
+
+Capacitance on Metal5 and the corner scaling account for the whole gap. The estimate with the
+routed-length fit ends 0.1 ns pessimistic because the global routes are longer than the
+detailed routes, which the proposed global-route fit takes out.
+
+Path slack
+~~~~~~~~~~
+
+Functional mode, setup at the slow corner and hold at the fast corner. Register endpoints only,
+because in a session with both corners the forwarded clocks mix corners. The proposed values
+were read from ``flow/layer_rc.tcl`` in a session with both corners, as the flow runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Worst setup (ns)
+     - 50 worst setup, estimate optimistic by (ns)
+     - 50 worst hold, estimate optimistic by (ns)
+   * - extraction, slow or fast
+     - -1.204
+     -
+     -
+   * - nominal extraction, no scaling
+     - -0.539
+     - 0.619 mean
+     -
+   * - global route, platform values
+     - +0.054
+     - 1.425 mean, 0.855 to 1.997
+     - 0.076 mean, 0.123 at most
+   * - placement, platform values
+     - -0.317
+     - 1.152 mean, 0.727 to 1.733
+     - 0.079 mean, 0.216 at most
+   * - global route, proposed
+     - -1.383
+     - 0.218 mean, -0.296 to 0.712
+     - 0.009 mean, 0.066 at most
+   * - placement, proposed
+     - -1.489
+     - 0.140 mean, -0.293 to 0.780
+     - 0.068 mean, 0.176 at most
+
+The platform estimate at global route gives +0.054 ns, the figure with which run 007 entered
+detailed routing. With the proposed values the worst setup slack at global route is 0.18 ns
+more pessimistic than extraction, and over the 1,141 endpoints that were compared it is
+pessimistic by 0.22 ns on average. On the 50 worst endpoints it is still optimistic by 0.22 ns
+on average, because their nets run in the crowded channels beside the SRAM strips and carry
+about 6% more capacitance per micron than the fit.
+
+Margins
+~~~~~~~
+
+The layer values remove the systematic error, and the margins cover what is left on the worst
+endpoints.
+
+- Setup margin 0.25 ns at placement, clock tree and global route (now 0.05 ns). It covers the
+  mean and median residual of the 50 worst endpoints at global route (0.22 and 0.25 ns). The
+  80th percentile is 0.49 ns, so post-route repair must still be planned for.
+- Hold margin 0.07 ns at the clock tree and global route (now 0.05 ns). The largest residual on
+  the 50 worst hold endpoints at global route is 0.066 ns. At placement it is 0.176 ns, but hold
+  is repaired again at global route.
+- The route entry floor stays at -0.25 ns, read on the proposed values.
+
+Notes
+~~~~~
+
+- ``flow/layer_rc.tcl`` scales capacitance per scene by name (``*slow*`` 1.12, ``*fast*``
+  0.88), so it serves both the stages with corners ``slow`` and ``fast`` and the ECO with its
+  mode scenes. A session without such scenes gets nominal values.
+- The cut resistances set by ``setRC.tcl`` do not reach the extraction. Both SPEF files of run
+  007 give 20 ohm per via, with or without the LEF values restored first.
+- Not checked: a full rebuild with the new values, the shift and mbist modes, the typical
+  corner, and estimates on nets added by repair. Metal1 values are not fitted, because
+  global routes hardly use Metal1.
 
 Global routing
 --------------

@@ -24,6 +24,7 @@ if {$mode ne "flow"} {
 }
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command {}

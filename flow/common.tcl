@@ -14,6 +14,7 @@ proc load_stage {odb} {
   read_db $::out/$odb
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/layer_rc.tcl
 }
 
 proc save_stage {odb} {

@@ -88,8 +88,10 @@ set cts_cluster_size 8              ;# the kit's fanout limit
 set cts_cluster_diameter 100.0
 set cts_buffer_distance 200.0
 set cts_branch_distance 60.0
-set setup_margin 0.05
-set hold_margin 0.05
+# The estimates with flow/layer_rc.tcl still leave the 50 worst endpoints 0.22 ns optimistic
+# on average, and hold up to 0.066 ns (doc/flow.rst, estimated against extracted parasitics).
+set setup_margin 0.25
+set hold_margin 0.07
 
 # GLOBAL ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
