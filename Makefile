@@ -210,3 +210,4 @@ signoff: $(STAGE_DIR)/final.gds handoff
 	exit $$status
 
 .PHONY: signoff
+include scripts/reports.mk
