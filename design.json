@@ -29,6 +29,7 @@
     "rtl/host_tx.sv",
     "rtl/host_if.sv",
     "rtl/mbist.sv",
+    "rtl/bus_stage.sv",
     "rtl/isl_core.sv",
     "rtl/tap_ctrl.sv",
     "rtl/bsr.sv",

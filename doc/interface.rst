@@ -173,6 +173,15 @@ Registers
 The registers are 64 bits wide. Their map and fields are given unit by unit in the
 specification. Fields not listed read as zero and ignore writes.
 
+A write or read packet whose CRC passes is issued on the internal register bus in the fourth
+``clk`` cycle after the ``host_clk`` edge that takes its second CRC byte, the cycle after that
+edge being the first. We call that cycle the bus request. Each unit takes the request through a
+register stage of its own and acts on it from the next cycle. A write therefore takes effect,
+and a read samples its register, at the cycle that the unit's page gives from the bus request.
+The unit's ack comes 2 to 17 cycles after the bus request, and the answer is written into the
+transmit FIFO in the cycle after the ack. An address that no unit answers gets status 2 after
+32 cycles.
+
 Where requests meet
 -------------------
 
@@ -203,5 +212,9 @@ Where requests meet
      - the write waits until the result is computed
    * - memory BIST start during functional traffic
      - every functional unit is held in reset for the run, its ports idle, and restarts from reset afterwards
+   * - clear by register write and a counted event in the same cycle
+     - the clear wins and the event is not counted. This holds for the relay queues' drop and abort counts, ``FRAMES``, and the host interface's error counters. A count at 0xFFFF stays there until cleared
+   * - ``SMP_MATCH`` write that arms a capture and a matching sample in the same cycle
+     - the write wins: the capture stays armed and ``SMP_CAPTURE`` is not valid until a later match
    * - memory BIST start while the host is sending
      - the host link enters the hold at a rising edge H of ``host_clk``, within four ``clk`` cycles of the other units. A byte offered at H is taken and parsed after the run. ``host_rx_ready`` and ``host_tx_valid`` are low from just after H until the link leaves the hold, and a packet open before H is lost without an answer.

@@ -97,7 +97,7 @@ Units and pipeline
      - 1,800
      - `relay <spec/relay.rst>`__
    * - host interface
-     - ``host_if``
+     - ``host_if``, ``bus_stage``
      -
      - 2,000
      - `host <spec/host.rst>`__
@@ -798,3 +798,76 @@ registers that synthesis merged across the SRAM wrappers and inside the search, 
 distant macros on one flop and kept the netlist from pairing with the RTL. A later change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test, given in its commit
 message and in ``runs/``.
+
+One change was made after the freeze, for the setup misses of run 007. Its slow-corner setup
+report (mode func, 8.51 ns) has 184 failing endpoints, worst -0.90 ns, in these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst slack (ns)
+   * - ``host_if`` answer CRC (``u_tx.build_crc``)
+     - 6
+     - -0.90
+   * - ``relay`` abort counts
+     - 63
+     - -0.89
+   * - ``host_if`` packet data (``data_q``, named ``reg_wdata`` in the netlist)
+     - 36
+     - -0.76
+   * - ``smp_port`` capture tag
+     - 27
+     - -0.61
+   * - ``slot_seq`` register read data
+     - 25
+     - -0.57
+   * - ``smp_port`` lock-lost flag and capture valid
+     - 2
+     - -0.56
+   * - ``host_if`` transmit FIFO
+     - 16
+     - -0.54
+   * - ``relay`` framer byte read (SRAM enable, byte queue and lane, busy)
+     - 7
+     - -0.23
+   * - ``trk_chan`` miss count
+     - 2
+     - -0.08
+
+The host paths start at ``type_q``. ``reg_we`` was the compare ``type_q == 0x01``, and the read
+flag selected the 64 enables of ``data_q`` while an access waited. Both crossed the die to every
+unit's address decode and on to 64-bit register enables. ``data_q`` was at the same time the
+bus write data, loaded by units across the die, and the source of the answer's CRC. The four
+abort counts, and the four drop counts, shared one incrementer whose operand ``open_queue``
+selected, so a 2-bit select fanned out to 64 mux inputs ahead of a 16-bit carry chain.
+
+The change has three parts:
+
+- ``host_if`` registers the packet class (``is_write_q``, ``is_read_q``, ``is_relay_q``) with
+  ``type_q``, and loads ``reg_wdata`` as a register of its own with the request, zero for a
+  read. ``data_q`` now feeds only the parser, the own registers and the transmit path.
+- ``isl_core`` places a ``bus_stage`` in front of each of the six units on the bus. A stage
+  loads the request's address, write flag and data only for its own unit's addresses and
+  raises the unit's ``reg_req`` one cycle after the bus request. It is reset by the core
+  reset. The answers are not staged.
+- ``relay`` registers the abort and drop events one-hot by queue and gives each queue its own
+  incrementers. Counts, saturation and clearing keep their cycles.
+
+Ports, the register map and the packet format are unchanged. Every register access takes
+effect, and is answered, one ``clk`` cycle later, which the unit pages give. The host waits
+32 cycles for an ack and the slowest unit answers within 17, so no answer changes otherwise.
+The pin-to-timestamp latency and the hand-off bound do not use the register bus.
+
+We worked these cases through the change:
+
+- ``rng_time`` already registers its decode a cycle after its ``reg_req``, and a write that
+  waits for a range request reads ``reg_we`` and ``reg_wdata`` until its ack. The stage holds
+  both until the unit's next access, and the host sends no new request before the answer.
+- A unit now sees only requests to its own addresses, so decodes that ``slot_seq`` and
+  ``rng_time`` load on every request keep their last own value in between. Every use of them
+  is qualified by the unit's own request or by a wait that such a request started.
+- An abort is registered with the queue that ``open_queue`` names in the abort cycle. No
+  header can be accepted in the cycle after an abort, so this is the queue that was counted
+  before.

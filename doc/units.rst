@@ -32,9 +32,12 @@ Register bus
 ------------
 
 ``host_if`` is the only master. It raises ``reg_req`` for one cycle with ``reg_we``,
-``reg_addr`` and ``reg_wdata``, and holds those three until the answer. The unit that owns the
-address answers with ``reg_ack`` for exactly one cycle, 1 to 16 cycles after the request, with
-``reg_rdata`` in that cycle. A unit drives ``reg_rdata`` to zero outside its ack cycle. Only
+``reg_addr`` and ``reg_wdata``, and holds those three until the answer. We call that cycle the
+bus request. The request reaches each unit through a register stage of its own (``bus_stage``,
+placed beside the unit), which loads the three fields only for the unit's own addresses, holds
+them until the unit's next access, and raises the unit's ``reg_req`` one cycle after the bus
+request. The unit that owns the address answers with ``reg_ack`` for exactly one cycle, 2 to 17
+cycles after the bus request, with ``reg_rdata`` in that cycle. The answers are not staged. A unit drives ``reg_rdata`` to zero outside its ack cycle. Only
 ``slot_seq`` drives ``reg_refused`` (a write to a committed frame, valid with the ack). An address
 that nobody answers within 32 cycles is reported to the host as unknown.
 

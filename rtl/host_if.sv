@@ -103,9 +103,9 @@ module host_if (
   logic        drain_q;
   logic [9:0]  gap_q;
   logic [5:0]  wait_q;
-  logic        is_write;
-  logic        is_read;
-  logic        is_relay;
+  logic        is_write_q;             // packet class, loaded with type_q
+  logic        is_read_q;
+  logic        is_relay_q;
   logic        is_register;
   logic        type_ok;
   logic        length_ok;
@@ -188,19 +188,16 @@ module host_if (
   end
 
   // PACKET CLASS
-  assign is_write = type_q == TYPE_WRITE;
-  assign is_read = type_q == TYPE_READ;
-  assign is_relay = type_q[7:2] == 6'b000100;
-  assign is_register = is_write | is_read;
+  assign is_register = is_write_q | is_read_q;
 
   assign type_ok = (rx_byte_q == TYPE_WRITE)
                    | (rx_byte_q == TYPE_READ)
                    | (rx_byte_q[7:2] == 6'b000100);
 
   always_comb begin
-    if (is_write) begin
+    if (is_write_q) begin
       length_ok = rx_byte_q == 8'd10;
-    end else if (is_read) begin
+    end else if (is_read_q) begin
       length_ok = rx_byte_q == 8'd2;
     end else begin
       length_ok = rx_byte_q != 8'd0;
@@ -209,7 +206,7 @@ module host_if (
 
   assign in_body = (state == PAYLOAD) | (state == CRC_HIGH) | (state == CRC_LOW);
   assign in_packet = (state == TYPE) | (state == LENGTH) | in_body;
-  assign relay_open = is_relay & ~drain_q & in_body;
+  assign relay_open = is_relay_q & ~drain_q & in_body;
   assign gap_timeout = in_packet & rx_tick_q & ~rx_take_q & (gap_q == 10'd1023);
 
   host_crc u_rx_crc (
@@ -227,14 +224,14 @@ module host_if (
   assign crc_fail = (state == CHECK) & (crc_q != 16'h0000);
   assign format_error = rx_take_q
                         & (((state == TYPE) & ~type_ok) | ((state == LENGTH) & ~length_ok));
-  assign drained = (state == CHECK) & (crc_q == 16'h0000) & is_relay & drain_q;
+  assign drained = (state == CHECK) & (crc_q == 16'h0000) & is_relay_q & drain_q;
 
   // The ack comes from every unit across the die, so a refusal is counted a cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_write <= 1'b0;
     end else begin
-      refused_write <= (state == WAIT_ACK) & reg_ack & reg_refused & is_write;
+      refused_write <= (state == WAIT_ACK) & reg_ack & reg_refused & is_write_q;
     end
   end
 
@@ -261,7 +258,7 @@ module host_if (
     end
   end
 
-  assign own_write = (state == EXECUTE) & own_address & is_write;
+  assign own_write = (state == EXECUTE) & own_address & is_write_q;
 
   assign own_rdata = ({64{own_select[0]}} & CHIP_ID)
                      | ({64{own_select[1]}} & scratch_q)
@@ -324,6 +321,9 @@ module host_if (
     if (!rst_n) begin
       state <= HUNT;
       type_q <= 8'h00;
+      is_write_q <= 1'b0;
+      is_read_q <= 1'b0;
+      is_relay_q <= 1'b0;
       length_q <= 8'h00;
       count_q <= 8'h00;
       crc_q <= 16'hFFFF;
@@ -334,6 +334,7 @@ module host_if (
       wait_q <= 6'd0;
       reg_req <= 1'b0;
       reg_addr <= 16'h0000;
+      reg_wdata <= 64'h0;
       rly_hdr_valid <= 1'b0;
       rly_wr_valid <= 1'b0;
       rly_wr_data <= 8'h00;
@@ -382,6 +383,9 @@ module host_if (
           TYPE: begin
             if (type_ok) begin
               type_q <= rx_byte_q;
+              is_write_q <= rx_byte_q == TYPE_WRITE;
+              is_read_q <= rx_byte_q == TYPE_READ;
+              is_relay_q <= rx_byte_q[7:2] == 6'b000100;
               crc_q <= crc_next;
               state <= LENGTH;
             end else if (rx_byte_q == SYNC) begin
@@ -396,7 +400,7 @@ module host_if (
               length_q <= rx_byte_q;
               count_q <= 8'd1;
               crc_q <= crc_next;
-              rly_hdr_valid <= is_relay;
+              rly_hdr_valid <= is_relay_q;
               state <= PAYLOAD;
             end else if (rx_byte_q == SYNC) begin
               crc_q <= 16'hFFFF;
@@ -415,7 +419,7 @@ module host_if (
             if (is_register && count_q > 8'd2) begin
               data_q <= {data_q[55:0], rx_byte_q};
             end
-            if (is_relay && !drain_q) begin
+            if (is_relay_q && !drain_q) begin
               rly_wr_valid <= 1'b1;
               rly_wr_data <= rx_byte_q;
             end
@@ -443,9 +447,9 @@ module host_if (
       case (state)
         CHECK: begin
           if (crc_q != 16'h0000) begin
-            rly_wr_abort <= is_relay & ~drain_q;
+            rly_wr_abort <= is_relay_q & ~drain_q;
             state <= HUNT;
-          end else if (is_relay) begin
+          end else if (is_relay_q) begin
             rly_wr_commit <= ~drain_q;
             ans_valid <= 1'b1;
             ans_kind <= KIND_RELAY;
@@ -458,19 +462,20 @@ module host_if (
 
         EXECUTE: begin
           if (own_address) begin
-            if (is_read) begin
+            if (is_read_q) begin
               data_q <= own_rdata;
             end
             ans_valid <= 1'b1;
-            ans_kind <= is_read ? KIND_READ : KIND_WRITE;
+            ans_kind <= is_read_q ? KIND_READ : KIND_WRITE;
             ans_status <= 2'd0;
             state <= HUNT;
           end else begin
-            if (is_read) begin
+            if (is_read_q) begin
               data_q <= 64'h0;
             end
             reg_req <= 1'b1;
             reg_addr <= addr_q;
+            reg_wdata <= data_q & {64{is_write_q}};
             wait_q <= 6'd0;
             state <= WAIT_ACK;
           end
@@ -481,17 +486,17 @@ module host_if (
         // 64 data enables. A read without an ack then answers zero.
         WAIT_ACK: begin
           wait_q <= wait_q + 6'd1;
-          if (is_read) begin
+          if (is_read_q) begin
             data_q <= data_q | reg_rdata;
           end
           if (reg_ack) begin
             ans_valid <= 1'b1;
-            ans_kind <= is_read ? KIND_READ : KIND_WRITE;
+            ans_kind <= is_read_q ? KIND_READ : KIND_WRITE;
             ans_status <= {1'b0, reg_refused};
             state <= HUNT;
           end else if (wait_q == 6'd32) begin
             ans_valid <= 1'b1;
-            ans_kind <= is_read ? KIND_READ : KIND_WRITE;
+            ans_kind <= is_read_q ? KIND_READ : KIND_WRITE;
             ans_status <= 2'd2;
             state <= HUNT;
           end
@@ -504,9 +509,9 @@ module host_if (
   end
 
   // REGISTER BUS
-  // reg_addr is a copy of addr_q loaded with the request, so the bus load stays off the parser.
-  assign reg_we = is_write;
-  assign reg_wdata = data_q;
+  // reg_addr and reg_wdata are copies of addr_q and data_q loaded with the request, so the bus
+  // load stays off the parser and off the answer's CRC. A read carries zero write data.
+  assign reg_we = is_write_q;
 
   // RELAY HEADER
   assign rly_hdr_queue = type_q[1:0];
@@ -547,6 +552,11 @@ module host_if (
     !rx_take_q || !ans_valid);
   answer_held: assert property (@(posedge clk) disable iff (!board_rst_n || !rst_n)
     !$past(ans_valid && !ans_accept) || ($stable(ans_kind) && $stable(ans_status)));
+  request_data: assert property (@(posedge clk) disable iff (!board_rst_n || !rst_n)
+    !reg_req || (reg_wdata == data_q && reg_addr == addr_q));
+  class_of_type: assert property (@(posedge clk) disable iff (!board_rst_n || !rst_n)
+    is_write_q == (type_q == TYPE_WRITE) && is_read_q == (type_q == TYPE_READ)
+    && is_relay_q == (type_q[7:2] == 6'b000100));
   ready_low_in_hold: assert property (@(posedge clk) disable iff (!board_rst_n || !clk_rst_n)
     !link_hold || !rx_ready_q);
 

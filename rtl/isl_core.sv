@@ -62,10 +62,34 @@ module isl_core #(
   logic        smp_lock_lost;
 
   // REGISTER BUS
-  logic        reg_req;
-  logic        reg_we;
-  logic [15:0] reg_addr;
-  logic [63:0] reg_wdata;
+  logic        bus_req;
+  logic        bus_we;
+  logic [15:0] bus_addr;
+  logic [63:0] bus_wdata;
+  logic        smp_reg_req;
+  logic        smp_reg_we;
+  logic [15:0] smp_reg_addr;
+  logic [63:0] smp_reg_wdata;
+  logic        srch_reg_req;
+  logic        srch_reg_we;
+  logic [15:0] srch_reg_addr;
+  logic [63:0] srch_reg_wdata;
+  logic        trk_reg_req;
+  logic        trk_reg_we;
+  logic [15:0] trk_reg_addr;
+  logic [63:0] trk_reg_wdata;
+  logic        rng_reg_req;
+  logic        rng_reg_we;
+  logic [15:0] rng_reg_addr;
+  logic [63:0] rng_reg_wdata;
+  logic        seq_reg_req;
+  logic        seq_reg_we;
+  logic [15:0] seq_reg_addr;
+  logic [63:0] seq_reg_wdata;
+  logic        rly_reg_req;
+  logic        rly_reg_we;
+  logic [15:0] rly_reg_addr;
+  logic [63:0] rly_reg_wdata;
   logic        smp_reg_ack;
   logic [63:0] smp_reg_rdata;
   logic        srch_reg_ack;
@@ -168,6 +192,118 @@ module isl_core #(
   logic [1:0]  sched_bist_fail;
   logic [3:0]  rq_bist_fail;
 
+  // REGISTER BUS STAGES
+  // Every unit takes the bus through a stage of its own, placed beside it, so a request reaches
+  // the unit one cycle after host_if raises it. The answers are not staged. Each stage loads
+  // only on its own unit's addresses, so synthesis cannot merge two stages into one.
+  bus_stage #(
+    .BLOCK_BASE  (16'h0010),
+    .BLOCK_MASK  (16'hFFF0),
+    .WINDOW_BASE (16'h0010),
+    .WINDOW_MASK (16'hFFF0)
+  ) u_smp_stage (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .bus_req   (bus_req),
+    .bus_we    (bus_we),
+    .bus_addr  (bus_addr),
+    .bus_wdata (bus_wdata),
+    .reg_req   (smp_reg_req),
+    .reg_we    (smp_reg_we),
+    .reg_addr  (smp_reg_addr),
+    .reg_wdata (smp_reg_wdata)
+  );
+
+  bus_stage #(
+    .BLOCK_BASE  (16'h0020),
+    .BLOCK_MASK  (16'hFFF0),
+    .WINDOW_BASE (16'h0800),
+    .WINDOW_MASK (16'hFC00)
+  ) u_srch_stage (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .bus_req   (bus_req),
+    .bus_we    (bus_we),
+    .bus_addr  (bus_addr),
+    .bus_wdata (bus_wdata),
+    .reg_req   (srch_reg_req),
+    .reg_we    (srch_reg_we),
+    .reg_addr  (srch_reg_addr),
+    .reg_wdata (srch_reg_wdata)
+  );
+
+  bus_stage #(
+    .BLOCK_BASE  (16'h0030),
+    .BLOCK_MASK  (16'hFFF0),
+    .WINDOW_BASE (16'h0030),
+    .WINDOW_MASK (16'hFFF0)
+  ) u_trk_stage (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .bus_req   (bus_req),
+    .bus_we    (bus_we),
+    .bus_addr  (bus_addr),
+    .bus_wdata (bus_wdata),
+    .reg_req   (trk_reg_req),
+    .reg_we    (trk_reg_we),
+    .reg_addr  (trk_reg_addr),
+    .reg_wdata (trk_reg_wdata)
+  );
+
+  bus_stage #(
+    .BLOCK_BASE  (16'h0040),
+    .BLOCK_MASK  (16'hFFE0),
+    .WINDOW_BASE (16'h0400),
+    .WINDOW_MASK (16'hFC00)
+  ) u_rng_stage (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .bus_req   (bus_req),
+    .bus_we    (bus_we),
+    .bus_addr  (bus_addr),
+    .bus_wdata (bus_wdata),
+    .reg_req   (rng_reg_req),
+    .reg_we    (rng_reg_we),
+    .reg_addr  (rng_reg_addr),
+    .reg_wdata (rng_reg_wdata)
+  );
+
+  bus_stage #(
+    .BLOCK_BASE  (16'h0060),
+    .BLOCK_MASK  (16'hFFF0),
+    .WINDOW_BASE (16'h0100),
+    .WINDOW_MASK (16'hFF00)
+  ) u_seq_stage (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .bus_req   (bus_req),
+    .bus_we    (bus_we),
+    .bus_addr  (bus_addr),
+    .bus_wdata (bus_wdata),
+    .reg_req   (seq_reg_req),
+    .reg_we    (seq_reg_we),
+    .reg_addr  (seq_reg_addr),
+    .reg_wdata (seq_reg_wdata)
+  );
+
+  bus_stage #(
+    .BLOCK_BASE  (16'h0070),
+    .BLOCK_MASK  (16'hFFF0),
+    .WINDOW_BASE (16'h0070),
+    .WINDOW_MASK (16'hFFF0)
+  ) u_rly_stage (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .bus_req   (bus_req),
+    .bus_we    (bus_we),
+    .bus_addr  (bus_addr),
+    .bus_wdata (bus_wdata),
+    .reg_req   (rly_reg_req),
+    .reg_we    (rly_reg_we),
+    .reg_addr  (rly_reg_addr),
+    .reg_wdata (rly_reg_wdata)
+  );
+
   // UNITS
   smp_port u_smp_port (
     .clk           (clk),
@@ -183,10 +319,10 @@ module isl_core #(
     .smp_q         (smp_q),
     .smp_tag       (smp_tag),
     .smp_lock_lost (smp_lock_lost),
-    .reg_req       (reg_req),
-    .reg_we        (reg_we),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .reg_req       (smp_reg_req),
+    .reg_we        (smp_reg_we),
+    .reg_addr      (smp_reg_addr),
+    .reg_wdata     (smp_reg_wdata),
     .reg_ack       (smp_reg_ack),
     .reg_rdata     (smp_reg_rdata)
   );
@@ -265,10 +401,10 @@ module isl_core #(
     .ho_code_sel    (ho_code_sel),
     .bist_ctl       (bist_ctl),
     .bist_fail      (srch_bist_fail),
-    .reg_req        (reg_req),
-    .reg_we         (reg_we),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
+    .reg_req        (srch_reg_req),
+    .reg_we         (srch_reg_we),
+    .reg_addr       (srch_reg_addr),
+    .reg_wdata      (srch_reg_wdata),
     .reg_ack        (srch_reg_ack),
     .reg_rdata      (srch_reg_rdata)
   );
@@ -298,10 +434,10 @@ module isl_core #(
     .code_phase     (trk_code_phase),
     .carrier_phase  (trk_carrier_phase),
     .cn0            (trk_cn0),
-    .reg_req        (reg_req),
-    .reg_we         (reg_we),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
+    .reg_req        (trk_reg_req),
+    .reg_we         (trk_reg_we),
+    .reg_addr       (trk_reg_addr),
+    .reg_wdata      (trk_reg_wdata),
     .reg_ack        (trk_reg_ack),
     .reg_rdata      (trk_reg_rdata)
   );
@@ -323,10 +459,10 @@ module isl_core #(
     .tx_epoch          (tx_epoch),
     .bist_ctl          (bist_ctl),
     .bist_fail         (rec_bist_fail),
-    .reg_req           (reg_req),
-    .reg_we            (reg_we),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
+    .reg_req           (rng_reg_req),
+    .reg_we            (rng_reg_we),
+    .reg_addr          (rng_reg_addr),
+    .reg_wdata         (rng_reg_wdata),
     .reg_ack           (rng_reg_ack),
     .reg_rdata         (rng_reg_rdata)
   );
@@ -367,10 +503,10 @@ module isl_core #(
     .code_word       (code_word),
     .bist_ctl        (bist_ctl),
     .bist_fail       (sched_bist_fail),
-    .reg_req         (reg_req),
-    .reg_we          (reg_we),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
+    .reg_req         (seq_reg_req),
+    .reg_we          (seq_reg_we),
+    .reg_addr        (seq_reg_addr),
+    .reg_wdata       (seq_reg_wdata),
     .reg_ack         (seq_reg_ack),
     .reg_refused     (seq_reg_refused),
     .reg_rdata       (seq_reg_rdata)
@@ -405,10 +541,10 @@ module isl_core #(
     .wr_abort     (rly_wr_abort),
     .bist_ctl     (bist_ctl),
     .bist_fail    (rq_bist_fail),
-    .reg_req      (reg_req),
-    .reg_we       (reg_we),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
+    .reg_req      (rly_reg_req),
+    .reg_we       (rly_reg_we),
+    .reg_addr     (rly_reg_addr),
+    .reg_wdata    (rly_reg_wdata),
     .reg_ack      (rly_reg_ack),
     .reg_rdata    (rly_reg_rdata)
   );
@@ -427,10 +563,10 @@ module isl_core #(
     .tx_data       (host_tx_data),
     .tx_valid      (host_tx_valid),
     .tx_ready      (host_tx_ready),
-    .reg_req       (reg_req),
-    .reg_we        (reg_we),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .reg_req       (bus_req),
+    .reg_we        (bus_we),
+    .reg_addr      (bus_addr),
+    .reg_wdata     (bus_wdata),
     .reg_ack       (reg_ack),
     .reg_refused   (reg_refused),
     .reg_rdata     (reg_rdata),

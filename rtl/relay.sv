@@ -329,13 +329,8 @@ module relay (
   logic        reg_write;
   logic [63:0] reg_value;
   logic [1:0]  reg_queue;
-  logic [15:0] drop_next;
-  logic [15:0] abort_next;
-  logic        drop_event;
-  logic        abort_event;
-  logic        drop_seen;
-  logic [1:0]  drop_queue;
-  logic        abort_seen;
+  logic [3:0]  drop_hit;               // one-hot by queue
+  logic [3:0]  abort_hit;
 
   assign reg_hit = reg_req & (reg_addr[15:4] == 12'h007);
   assign reg_write = reg_hit & reg_we;
@@ -372,25 +367,19 @@ module relay (
   end
 
   // EVENT COUNTS
-  // Events are registered first and counted a cycle later, when open_queue still names the
-  // aborted packet's queue. Only one header and one open packet exist at a time, so one
-  // incrementer serves each count.
+  // Events are registered by queue and counted a cycle later. Each queue has its own
+  // incrementers, so the queue select stays off the 16-bit carry chains.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_seen <= 1'b0;
-      drop_queue <= 2'd0;
-      abort_seen <= 1'b0;
+      drop_hit <= 4'd0;
+      abort_hit <= 4'd0;
     end else begin
-      drop_seen <= hdr_valid & ~hdr_fit;
-      drop_queue <= hdr_queue;
-      abort_seen <= wr_abort & open_q;
+      for (int q = 0; q < 4; q++) begin
+        drop_hit[q] <= hdr_valid & ~hdr_fit & (hdr_queue == 2'(q));
+        abort_hit[q] <= wr_abort & open_q & (open_queue == 2'(q));
+      end
     end
   end
-
-  assign drop_next = drop_count[drop_queue] + 16'h1;
-  assign abort_next = abort_count[open_queue] + 16'h1;
-  assign drop_event = drop_seen & (drop_count[drop_queue] != 16'hFFFF);
-  assign abort_event = abort_seen & (abort_count[open_queue] != 16'hFFFF);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -406,11 +395,11 @@ module relay (
           drop_count[q] <= 16'h0;
           abort_count[q] <= 16'h0;
         end else begin
-          if (drop_event && drop_queue == 2'(q)) begin
-            drop_count[q] <= drop_next;
+          if (drop_hit[q] && drop_count[q] != 16'hFFFF) begin
+            drop_count[q] <= drop_count[q] + 16'h1;
           end
-          if (abort_event && open_queue == 2'(q)) begin
-            abort_count[q] <= abort_next;
+          if (abort_hit[q] && abort_count[q] != 16'hFFFF) begin
+            abort_count[q] <= abort_count[q] + 16'h1;
           end
         end
       end

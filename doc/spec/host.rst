@@ -136,12 +136,16 @@ Register bus
 
 Addresses 0x0000 to 0x000F are answered inside ``host_if`` with status 0, and no ``reg_req`` is
 raised for them. For every other address the unit raises ``reg_req`` for one cycle, with
-``reg_we``, ``reg_addr`` and ``reg_wdata`` held until the access ends. The access ends at the
-first ``reg_ack`` in the 32 cycles that follow the request cycle. Its status is 1 when
+``reg_we``, ``reg_addr`` and ``reg_wdata`` held until the access ends. We call that cycle the bus
+request. Each unit sees the request through its own bus stage a cycle later, and the unit pages
+count their cycles from the bus request. The access ends at the first ``reg_ack`` in the 32
+cycles that follow the request cycle. Its status is 1 when
 ``reg_refused`` is high with the ack and 0 otherwise. Without an ack in those 32 cycles the
 status is 2 and the read data is zero. An ack outside an access is ignored.
 
-``reg_addr`` is a register loaded with each request, so it changes only when ``reg_req`` rises.
+``reg_addr`` and ``reg_wdata`` are registers loaded with each request, so they change only when
+``reg_req`` rises. A read carries zero write data. ``reg_we`` comes from the packet class, which
+is registered with the type byte.
 The read data of an access is collected as the OR of ``reg_rdata`` over its cycles, which keeps
 ``reg_ack`` off the 64 data enables. This relies on every unit driving ``reg_rdata`` to zero
 outside its ack cycle. A refused write is counted in the cycle after its ack.
@@ -193,8 +197,8 @@ Gap timeout
 A packet is open from the edge that takes its sync byte to the edge that takes its last byte.
 While a packet is open, the parser counts the rising edges of ``host_clk`` at which no byte is
 taken, and every byte taken clears the count. At the 1,024th such edge in a row the packet is
-dropped, the gap timeout counter is incremented, an open relay packet gets ``rly_wr_abort``,
-and the parser returns to hunt. A dropped packet gets no answer.
+dropped, the gap timeout counter is incremented, an open relay packet that fitted its queue
+gets ``rly_wr_abort`` (one being drained gets no strobe), and the parser returns to hunt. A dropped packet gets no answer.
 
 Recovery after an error
 -----------------------

@@ -143,15 +143,16 @@ real slot is by far. The bounds on answer times below rely on it.
 Reading records
 ~~~~~~~~~~~~~~~
 
-The host reads record ``r`` word ``w`` at 0x0400 + 4r + w. The unit decodes the bus address into
-flops in the ``reg_req`` cycle and acts on it in the next cycle, because ``reg_addr`` crosses the
-die. The read is presented to the wrappers in the first cycle from ``reg_req`` + 2 on in which
-the port is free, and the answer comes three cycles later, with the wrapper's registered read
+The host reads record ``r`` word ``w`` at 0x0400 + 4r + w. The unit's bus stage takes the request
+in the bus request cycle ``b``. The unit decodes the address into flops in cycle ``b + 1`` and acts
+on it in the next cycle. The read is presented to the wrappers in the first cycle from ``b + 3``
+on in which the port is free, and the answer comes three cycles later, with the wrapper's registered read
 data on ``reg_rdata``. The record write takes the port in cycles ``s`` and ``s + 1``, and a range
-request's two reads come before a host read. A host read with ``reg_req`` in cycle ``s - 3`` or
-earlier returns the old contents of the ring entry. A read with ``reg_req`` in cycle ``s - 2`` or
-later waits for the write and returns the new record. The answer comes five to nine cycles
-after ``reg_req``. Writes to the window are answered two cycles after ``reg_req`` and ignored.
+request's two reads come before a host read. A host read with its bus request in cycle ``s - 4``
+or earlier returns the old contents of the ring entry. A read with its bus request in cycle
+``s - 3`` or later waits for the write and returns the new record. The answer comes six to ten
+cycles after the bus request. Writes to the window are answered three cycles after the bus
+request and ignored.
 
 Range and clock offset
 ----------------------
@@ -186,18 +187,18 @@ software removes.
 Request timing
 ~~~~~~~~~~~~~~
 
-The write to ``RNG_REQUEST`` is taken in the cycle after ``reg_req``, answered in the cycle after
-that, and sets ``BUSY``. The unit reads the record at ``2r`` and ``2r + 1`` in two consecutive free
+The write to ``RNG_REQUEST`` is taken two cycles after the bus request, answered in the cycle
+after that, and sets ``BUSY``. The unit reads the record at ``2r`` and ``2r + 1`` in two consecutive free
 cycles, the first of them the cycle in which the write is taken when the port is free. If a record write takes the port between the two reads, it
 reads both again afterwards, so the two halves always come from the same record. It loads the own
 fields as they return, three cycles after each read, and computes in six cycles with two 32-bit
-adders working on 32-bit halves. ``BUSY`` falls and ``DONE`` is set 12 cycles after ``reg_req``,
-or at most 15 when a record write intervenes. ``OWN_VALID`` tells whether the own record had both
+adders working on 32-bit halves. ``BUSY`` falls and ``DONE`` is set 13 cycles after the bus
+request, or at most 16 when a record write intervenes. ``OWN_VALID`` tells whether the own record had both
 ``TRK_VALID`` and ``TX_VALID``.
 
 A write to ``RNG_REQUEST`` or to a peer word while ``BUSY`` is set waits until the result is
-written. It is done in the cycle in which ``BUSY`` falls and answered in the next, at most 13
-cycles after its ``reg_req`` when the host follows the request at once. Reads of the results
+written. It is done in the cycle in which ``BUSY`` falls and answered in the next, at most 14
+cycles after its bus request when the host follows the request at once. Reads of the results
 during ``BUSY`` return intermediate values.
 
 Resets
@@ -211,7 +212,7 @@ data in place of the array.
 Registers
 ---------
 
-Accesses to 0x0040 to 0x0045 and 0x0050 to 0x0053 are answered two cycles after ``reg_req``,
+Accesses to 0x0040 to 0x0045 and 0x0050 to 0x0053 are answered three cycles after the bus request,
 except for the waits described above. Other addresses from 0x0046 to 0x004F are not answered.
 
 .. list-table::

@@ -232,7 +232,7 @@ Registers
 Counts are 16 bits wide, saturate at 0xFFFF, and are incremented in the cycle after their event. A write of any value to QUEUEq clears both of
 its counts, and a write to FRAMES clears both frame counts. The amplitude is taken at each
 symbol, so a write takes effect at once. Every address from 0x0070 to 0x007F is acknowledged
-one cycle after its request. The others read as zero and ignore writes.
+two cycles after its bus request. The others read as zero and ignore writes.
 
 Ports
 -----

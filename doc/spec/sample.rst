@@ -143,7 +143,7 @@ controls ``adc_rst_n`` directly.
 Registers
 ---------
 
-Each access is answered one cycle after ``reg_req``. Other addresses from 0x0014 to 0x001F are
+Each access is answered two cycles after the bus request (one after the unit's ``reg_req``). Other addresses from 0x0014 to 0x001F are
 not answered.
 
 .. list-table::

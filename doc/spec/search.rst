@@ -376,7 +376,7 @@ Chip 1,022 is followed by chip 0, so bit 63 of word 15 is never used.
 Registers
 ---------
 
-``srch_accum`` answers 0x0020 to 0x002F two cycles after ``reg_req``. Addresses in that range
+``srch_accum`` answers 0x0020 to 0x002F three cycles after the bus request. Addresses in that range
 that are not listed read as zero. Writes to read-only registers are acknowledged and ignored.
 
 .. list-table:: Search registers
@@ -514,8 +514,8 @@ loads ``SRCH_PARAMS``. ``SRCH_HANDOFF`` is loaded at the end of every completed 
 when no hand-off is made.
 
 The sums are read at 0x0800 + b, with the sum in bits 31:0 and zero above. While the search is
-idle a read is answered 4 cycles after ``reg_req``. While it is busy the read is answered after
-one cycle with zero, because the SRAM ports belong to the search. Bin 1,023 (0x0BFF) always
+idle a read is answered 5 cycles after the bus request. While it is busy the read is answered
+after two cycles with zero, because the SRAM ports belong to the search. Bin 1,023 (0x0BFF) always
 reads zero. Writes to the window are acknowledged and ignored. The sums are not reset and are
 undefined until a search has written them.
 

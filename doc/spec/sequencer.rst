@@ -237,9 +237,9 @@ At the swap:
 
 - The swap happens at the boundary that starts slot 0 of the committed frame. In that cycle S,
   ACTIVE has changed and COMMIT_PENDING and COMMIT_TAKEN are clear.
-- A host write to the next frame whose ``reg_req`` is in cycle t is refused when COMMIT_PENDING
-  is set in cycle t + 1. So a write with ``reg_req`` in S - 2 or earlier, back to the commit, is
-  refused, and one in S - 1 or later is accepted and goes to the former active frame.
+- A host write to the next frame whose bus request is in cycle t is refused when COMMIT_PENDING
+  is set in cycle t + 2. So a write with its bus request in S - 3 or earlier, back to the commit,
+  is refused, and one in S - 2 or later is accepted and goes to the former active frame.
 - Code reads granted before S read the old active frame and those granted from S on read the new
   one. New codes therefore take effect at the swap, and a word acknowledged in S to S + 2 can
   still come from the old frame.
@@ -290,16 +290,16 @@ Register bus timing
 .. list-table::
    :header-rows: 1
 
-   * - access (``reg_req`` in cycle t)
+   * - access (bus request in cycle t)
      - ``reg_ack`` in cycle
    * - SEQ registers, read or write
-     - t + 2
+     - t + 3
    * - next frame write, refused
-     - t + 2, with ``reg_refused``
+     - t + 3, with ``reg_refused``
    * - next frame write, accepted
-     - t + 2, or t + 3 when the sequencer reads the next frame's SRAM in t + 1
+     - t + 3, or t + 4 when the sequencer reads the next frame's SRAM in t + 2
    * - next frame read
-     - t + 5, or t + 6 when the sequencer reads the next frame's SRAM in t + 1
+     - t + 6, or t + 7 when the sequencer reads the next frame's SRAM in t + 2
 
 The sequencer reads the next frame's SRAM only for the read-ahead of entry 0 from a committed
 frame, so the longer times occur once per commit. A refused write changes nothing in the frame
@@ -392,8 +392,8 @@ Registers
      - frame word n at 0x0100 + n
 
 SEQ_CTRL bits are actions and read as zero. The other addresses from 0x0063 to 0x006F are
-acknowledged, read as zero and ignore writes. A SEQ_STATUS read with ``reg_req`` in cycle t
-returns the state of cycle t + 1.
+acknowledged, read as zero and ignore writes. A SEQ_STATUS read with its bus request in cycle t
+returns the state of cycle t + 2.
 
 Reset and memory BIST
 ---------------------
@@ -402,7 +402,7 @@ Reset and memory BIST
 sched_sram0 active, no commit is pending, REFUSED and SEQ_START are zero and every slot output is
 low. An access in flight gets no ack, and a code request that is still raised after the reset is
 served as a new request. Any assertion of ``rst_n`` is long enough for this unit, because no
-handshake here spans another clock. A register access is answered normally when its ``reg_req``
+handshake here spans another clock. A register access is answered normally when its bus request
 is in the first cycle after the reset ends.
 
 The SRAM wrappers are reset by ``mem_rst_n``, which the memory BIST hold does not assert, so that
@@ -419,7 +419,7 @@ Where requests meet
      - outcome
    * - host write to entry 0 in the last slot of a frame whose commit was taken
      - refused, and the committed entry 0 runs in slot 0
-   * - host write to entry 0 with ``reg_req`` in S - 1 or S
+   * - host write to entry 0 with its bus request in S - 2 or S - 1
      - accepted into the former active frame, now the next frame
    * - host access and the read-ahead of a committed entry 0 on the next frame's SRAM
      - the read-ahead goes first and the host access waits one cycle

@@ -318,7 +318,7 @@ next hand-off. The registers sit on the ungated clock and answer whether or not 
 Registers
 ---------
 
-Each access is answered one cycle after ``reg_req``. Other addresses from 0x0039 to 0x003F are
+Each access is answered two cycles after the bus request (one after the unit's ``reg_req``). Other addresses from 0x0039 to 0x003F are
 not answered. Read-only fields are sampled in the ack cycle.
 
 .. list-table::
