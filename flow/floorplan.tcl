@@ -35,8 +35,9 @@ foreach side_name {west east north south} {
 if {$row_needed + 2 * $pad_depth > $die} {
   error [format "pads need a die of %.0f um" [expr {$row_needed + 2 * $pad_depth}]]
 }
-if {min($core_x, $core_y, $die - $core_right, $die - $core_top) < $pad_margin - $row_height} {
-  error "core box within the pad ring and core ring margin"
+set ring_span [expr {$ring_offset + 2 * $ring_width + $ring_spacing}]
+if {min($core_x, $core_y, $die - $core_right, $die - $core_top) - $ring_span < $pad_depth + 2.0} {
+  error "core ring closer than 2 um to the pad cells"
 }
 puts [format "die %.0f x %.0f um, core origin %.2f %.2f" $die $die $core_x $core_y]
 

@@ -1,12 +1,12 @@
 # FLOORPLAN
-# The die and core were fixed at RTL freeze from the netlist of that day at 52% starting
-# utilization, so that later netlist changes move no pad, SRAM or strap.
+# The die was fixed at RTL freeze from the netlist of that day at 52% starting utilization,
+# so that later netlist changes move no pad, SRAM or strap. The core takes what the pad
+# ring and a 10 um core ring leave, about 6 um from the pad cells.
 set die_size 2599.0
-set core_box {360.00 359.10 2238.72 2237.76}
+set core_box {353.28 355.32 2245.44 2241.54}
 set site_width 0.48
 set row_height 3.78
 set track_pitch_y 0.42
-set pad_margin 360.0                ;# seal ring offset, bond pad, pad cell and core ring
 set pad_depth 320.0                 ;# die edge to the inner edge of the pad cells
 set pad_width 80.0
 
@@ -43,7 +43,7 @@ set framer_channel 200.0            ;# relay framer between the queue rows
 set sequencer_channel 200.0         ;# slot sequencer between the south strip and the queues
 
 # POWER GRID
-set ring_width 12.0
+set ring_width 10.0
 set ring_spacing 3.0
 set ring_offset 4.5
 set rail_width 0.44
