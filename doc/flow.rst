@@ -796,8 +796,9 @@ which writes ``final.gds``.
 The hand-off views (``flow/handoff.tcl``) go to ``build/divest_isl/handoff``: the GDS, an
 abstract LEF, the netlist without physical-only cells, a Liberty view and a SPEF for each
 corner, each written in a session of its own, and the SDC of each mode as the timer read it.
-The kit's extraction rules hold one process corner, so the three SPEF files carry the same
-parasitics.
+Each SPEF takes the technology LEF's cut resistances, with capacitance scaled by 1.12 at the
+slow corner and 0.88 at the fast corner as sign-off reads it, and ``make handoff`` reads every
+view back into the tool that consumes it (`integration notes <integration.rst>`__).
 
 Checks in CI
 ------------

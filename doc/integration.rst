@@ -1,19 +1,23 @@
 Integration notes
 =================
 
-DIVEST-ISL is a 2,570 um square die in IHP SG13G2 with 78 pads in a kit pad ring. It needs
-two supplies, two board clocks and three resets, and it forwards two clocks of its own to the
-modulator and to the host. These notes give what the board and the terminal have to provide.
-The ports and their behaviour are in `the interface page <interface.rst>`__, and the design
-is in `the specification <spec.rst>`__.
+DIVEST-ISL is a square die in IHP SG13G2 with 78 pads in a kit pad ring. It needs two supplies,
+two board clocks and three resets, and it forwards two clocks of its own to the modulator and to
+the host. These notes give what the board and the terminal have to provide, and what the
+hand-off views contain. The ports and their behaviour are in `the interface page
+<interface.rst>`__, and the design is in `the specification <spec.rst>`__.
 
 Pinout
 ------
 
-The pads are kit I/O cells, 80 um wide and 180 um deep. Inputs use sg13g2_IOPadIn, outputs
-sg13g2_IOPadOut16mA and ``tdo`` sg13g2_IOPadTriOut16mA. The input pads have no pull
-resistors, so every input must be driven or tied on the board. The order of the pads along
-each side is set by the flow's pad list in ``flow/pads.tcl``.
+The die size, the order of the pads along each side and the centre of every bond pad are in `the
+pinout page <pinout.rst>`__. That page is generated from the final DEF, so it always matches the
+layout that was handed off, and no other document repeats its coordinates.
+
+The pads are kit I/O cells, 80 um wide and 180 um deep, each with a 70 um bond pad on its outer
+side. Inputs use sg13g2_IOPadIn, outputs sg13g2_IOPadOut16mA and ``tdo``
+sg13g2_IOPadTriOut16mA. The input pads have no pull resistors, so every input must be driven or
+tied on the board.
 
 .. list-table::
    :header-rows: 1
@@ -51,17 +55,20 @@ Supplies
      - nominal
      - range
    * - VDD, VSS (core)
-     - 5 + 5, two pairs on the west and one on each other side
+     - 5 + 5: ``pad_vdd_west0``, ``pad_vdd_west1``, ``pad_vdd_east``, ``pad_vdd_north``,
+       ``pad_vdd_south`` and the VSS pads of the same names
      - 1.20 V
      - 1.08 to 1.32 V
    * - IOVDD, IOVSS (pad ring)
-     - 2 + 2, one pair on the north and one on the south
+     - 2 + 2: ``pad_iovdd_north``, ``pad_iovdd_south`` and the IOVSS pads of the same names
      - 3.3 V
      - 3.0 to 3.6 V
 
-All I/O levels are 3.3 V. The on-chip static drop is held to 2% of VDD at 1.25 times the power
+All I/O levels are 3.3 V. Every signal pad drives and receives on IOVDD and IOVSS and takes its
+core side from VDD and VSS. The on-chip static drop is held to 2% of VDD at 1.25 times the power
 of the peak workload, so the board's own supply tolerance must fit inside the range above with
-that drop added.
+that drop added. Every supply pad must be bonded, because the grid's drop was computed with
+current entering at all ten core pads.
 
 Clocks
 ------
@@ -91,6 +98,47 @@ Clocks
 ``adc_clk`` must stay at exactly half the ``clk`` rate, since the sample FIFO pops one sample
 every two core cycles. Its phase may drift freely. ``mod_clk`` and ``host_clk`` stop low while
 ``rst_n`` is asserted and keep running through a memory BIST run.
+
+Forwarded clocks
+----------------
+
+``mod_clk`` and ``host_clk`` leave the chip on sg13g2_IOPadOut16mA pads, like the data they
+time. Each comes from a divider register on ``clk`` and rises on a rising edge of ``clk``. The
+data of both links change on the falling edge of ``clk`` half a core cycle later.
+
+Every output, the forwarded clocks included, is timed with 5 pF at its pin. This is above the
+2.1 pF limit in the pads' Liberty but inside their delay tables. Each forwarded clock should run
+point to point to one receiver, with trace and receiver together at most 5 pF. A heavier load
+slows the clock and its data alike, but the budgets below were met only at 5 pF.
+
+The arrivals below are read from the hand-off timing models with 5 pF on each output, after
+the rising edge of ``clk`` at its pin, on run 007's layout. The data change at least 4.0 ns
+after the rising edge of their forwarded clock at every corner, which is the hold time that the
+far end gets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - slow
+     - typical
+     - fast
+   * - ``mod_clk``
+     - 7.61 ns
+     - 4.65 ns
+     - 3.15 ns
+   * - ``mod_sym``, ``mod_valid``, ``mod_tx_en``
+     - 11.68 to 12.42 ns
+     - 9.11 to 9.53 ns
+     - 7.78 to 8.05 ns
+   * - ``host_clk``
+     - 8.12 ns
+     - 4.93 ns
+     - 3.29 ns
+   * - ``host_rx_ready``, ``host_tx_data``, ``host_tx_valid``
+     - 13.37 to 14.72 ns
+     - 10.17 to 10.96 ns
+     - 8.49 to 8.95 ns
 
 Resets
 ------
@@ -127,9 +175,8 @@ Board timing budgets
 Each budget is taken at the chip's pins against the named clock at its own pin, with 5 pF on
 every output. The chip launches its modulator and host outputs on the falling core edge half a
 ``clk`` cycle (4.26 ns) after the forwarded clock rises, and the far end captures them on the
-next rising edge. At the pins the outputs therefore stay valid for about 4 ns after each
-rising edge of their clock (4.1 ns at the fast corner and 4.4 ns at the slow corner, estimated
-on the synthesized netlist with ideal core clocking).
+next rising edge. At the pins the outputs therefore stay valid for at least 4.0 ns after each
+rising edge of their clock, as the forwarded clock table above shows.
 
 .. list-table::
    :header-rows: 1
@@ -144,18 +191,18 @@ on the synthesized netlist with ideal core clocking).
      - converter clock-to-output plus data trace minus clock trace between 0 and 7.5 ns
    * - ``mod_sym``, ``mod_valid``, ``mod_tx_en`` out
      - ``mod_clk``
-     - 8.0 ns of the period left to the modulator, held about 4 ns after the edge
+     - 8.0 ns of the period left to the modulator, held at least 4.0 ns after the edge
      - modulator setup plus data trace minus clock trace at most 8.0 ns, and modulator hold
-       plus clock trace minus data trace under 4 ns
+       plus clock trace minus data trace under 4.0 ns
    * - ``host_rx_data``, ``host_rx_valid``, ``host_tx_ready`` in
      - ``host_clk``
      - valid 15 ns after the rising edge, held to the next one
      - host clock-to-output plus both traces between 0 and 15 ns
    * - ``host_rx_ready``, ``host_tx_data``, ``host_tx_valid`` out
      - ``host_clk``
-     - 14 ns of the period left to the host, held about 4 ns after the edge
+     - 14 ns of the period left to the host, held at least 4.0 ns after the edge
      - host setup plus data trace minus clock trace at most 14 ns, and host hold plus clock
-       trace minus data trace under 4 ns
+       trace minus data trace under 4.0 ns
    * - ``tms``, ``tdi`` in
      - ``tck``
      - valid 20 ns after the rising edge
@@ -191,6 +238,22 @@ Test pins in functional use
 ``test_mode`` high bypasses the reset synchronizers and moves the converter side onto ``clk``,
 so it must stay low in functional use.
 
+Scan
+----
+
+Production test drives the two scan chains from ``scan_in[1:0]`` to ``scan_out[1:0]``. Run
+007's chains hold 4,145 and 4,144 flops, and the order of every chain is written to
+``build/divest_isl/scan_chains.txt`` by the stitching step.
+
+- ``test_mode`` is held high for the whole test. It bypasses the reset synchronizers, so
+  ``rst_n``, ``adc_rst_n`` and ``trst_n`` act directly, clocks the sample domain from ``clk``,
+  enables every clock gate and opens the gates on ``scan_out``.
+- ``scan_en`` high shifts and low captures. It is timed as a static signal, so it must settle
+  at least one ``clk`` period (8.51 ns) before the next rising edge of ``clk``.
+- Shift runs at up to 20 MHz on ``clk``, with ``scan_in`` valid 20 ns after the rising edge and
+  ``scan_out`` sampled by the tester 20 ns before the next one.
+- The TAP, the boundary-scan register and the spare cells are not on the chains.
+
 Memory BIST through the TAP
 ---------------------------
 
@@ -217,23 +280,148 @@ testbench on the RTL and on every netlist.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final routed database and places them in
-``build/divest_isl/handoff/``.
+``make handoff`` builds every view from the final routed database into
+``build/divest_isl/handoff/`` and then reads each one back into the tool that consumes it. Each
+view is also a make target of its own, by its path. ``make pinout`` writes the pinout page from
+the final DEF and the functional, shift and BIST SDC.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
-   * - GDS
-     - the final layout merged with seal ring and fill, as checked by DRC and LVS
+     - file
+     - holds
+     - leaves out
+   * - GDS (``make gds``, copied by ``make handoff``)
+     - ``divest_isl.gds``
+     - the routed layout merged with the kit cells, the seal ring and fill, as checked by DRC
+       and LVS, top cell ``divest_isl``
+     - nothing. The SRAMs' bit cell frames that have no layout of their own stay empty
    * - LEF
-     - abstract of the die with its pads
+     - ``divest_isl.lef``
+     - abstract of the whole die as one block, with every signal pin on its bond pad
+       (Metal5), the core grid as the VDD and VSS pins (TopMetal2) and Metal1 to TopMetal1
+       blocked over the die
+     - in run 007's abstract the supply bond pads appear as pins of the pad ring's own nets,
+       named after a corner cell (``IO_CORNER_NORTH_WEST_INST.vdd_RING`` for the VDD pads, and
+       so on), because that layout left the supply pads off VDD and VSS. Its pins IOVDD and
+       IOVSS have no shapes
    * - Liberty
-     - timing model of the chip at the slow, typical and fast corners
+     - ``divest_isl_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the functional mode's timing model at each corner, written in a session with only that
+       corner's libraries loaded, at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+     - see below
    * - netlist
-     - the final Verilog netlist, with the pad cells
+     - ``divest_isl.v``
+     - the final Verilog netlist with the pad cells, clock tree, repair, spare, decap and
+       antenna cells
+     - cells without a Liberty view (fill, bond pads, corners and pad fillers) and every
+       supply connection
    * - SPEF
-     - parasitics extracted at each corner
+     - ``divest_isl_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - resistance and coupling capacitance of every routed signal net from the kit's
+       extraction rules and the technology LEF's cut resistances, coupling under 0.1 fF
+       grounded. The kit's rules are nominal, so the slow file carries 12% more capacitance
+       and the fast file 12% less, as sign-off reads them
+     - the port nets between bond pad and pad cell, which are special wiring
    * - SDC
-     - the constraints of each mode (``func``, ``shift``, ``mbist``)
+     - ``divest_isl_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - the constraints of each mode as the timer read them, with every port named and the
+       clocks propagated
+     - the variables and comments of ``constraints/divest_isl.sdc``, which gives the reasons
+       for each exception
+
+Timing model
+~~~~~~~~~~~~
+
+The Liberty view is written by OpenSTA's ``write_timing_model`` from the functional mode with
+the SPEF of its corner. Before it is written the forwarded clocks are removed as clocks, so
+that ``mod_clk`` and ``host_clk`` become outputs with an arc from ``clk``, and the source
+latency, clock uncertainty and derating are set to zero. The board adds its own margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - arcs and checks
+   * - ``clk``, ``adc_clk``, ``tck``
+     - minimum and maximum clock tree paths, the insertion delay to the registers
+   * - ``adc_i``, ``adc_q``
+     - setup and hold against the rising edge of ``adc_clk``
+   * - ``host_rx_data``, ``host_rx_valid``, ``host_tx_ready``
+     - setup and hold against the rising edge of ``clk``
+   * - ``tms``, ``tdi``
+     - setup and hold against the rising edge of ``tck``
+   * - ``scan_in``
+     - hold against the falling edge of ``clk`` only
+   * - ``rst_n``, ``slot_pulse``, ``adc_rst_n``, ``trst_n``
+     - setup only, against ``clk``, ``clk``, ``adc_clk`` and ``tck``
+   * - ``mod_sym``, ``mod_valid``, ``mod_tx_en``, ``host_rx_ready``, ``host_tx_data``,
+       ``host_tx_valid``
+     - delay and transition from the falling edge of ``clk``, against the output load
+   * - ``mod_clk``, ``host_clk``
+     - delay and transition from the rising edge of ``clk``, against the output load
+   * - ``tdo``
+     - delay and transition from the falling edge of ``tck``
+   * - ``scan_out``, ``scan_en``, ``test_mode``
+     - none, since the functional mode holds them by case analysis
+
+The model has no internal paths, no crossing bounds, no power and no shift or BIST mode. It does
+not know the multicycle relations of the links: the host inputs are captured four ``clk`` cycles
+after they are launched, and the link outputs are checked one and a half or three and a half
+cycles later. These relations are in the SDC and in the budgets above. The output arcs count the
+clock tree from the clock pin, so a reader must propagate the clocks. With ideal clocks every
+output appears early by the insertion delay of ``clk`` (3.12, 1.96 and 1.31 ns at slow, typical
+and fast). The supply pins appear in the model as inputs without arcs.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``make handoff`` fails when a view is missing or does not read back. Each check writes its log
+to ``build/divest_isl/handoff/readback/``, and a session that prints a warning or an error fails
+too.
+
+- ``gds.log``: KLayout reads the GDS, which must have one top cell named ``divest_isl``, the
+  die's outline from the DEF, the seal ring centred in it and fill shapes.
+- ``abstract.log``: OpenROAD reads the technology LEF, the abstract and the three Liberty views
+  as three corners. The macro must have the DEF's die size and signal pin count, and every
+  corner's model every LEF signal pin. A wrapper netlist places the chip, and every output
+  except ``scan_out`` must have an arc whose delay at 5 pF falls from slow to typical to fast.
+  This is how a model written with several corners loaded is caught.
+- ``CORNER_MODE.log`` for each corner and mode: OpenSTA reads the kit libraries of the corner,
+  links the netlist (ports against the DEF's signal pins), reads the SPEF of the corner and the
+  SDC of the mode, and reports the worst setup and hold slack. A net with loads that the SPEF
+  does not annotate fails the check.
+
+``make handoff-faults`` shows each check failing on a bad view: a fast model that carries the
+slow delays, a SPEF without one net, an SDC line that names a port the chip does not have, a
+missing LEF, and the GDS before seal ring and fill.
+
+The read-back slacks of run 007's views agree with the sign-off figures of the same layout at
+every corner and mode, to the picosecond. Run 007 is not signed off, and its slow setup slack
+is negative in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - ``func``, ``mbist``
+     - -0.904 ns
+     - 1.953 ns
+     - 2.570 ns
+     - -0.093 ns
+     - -0.073 ns
+     - -0.066 ns
+   * - ``shift``
+     - 0.065 ns
+     - 3.120 ns
+     - 4.416 ns
+     - -0.093 ns
+     - -0.073 ns
+     - -0.066 ns
