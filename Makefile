@@ -211,3 +211,4 @@ signoff: $(STAGE_DIR)/final.gds handoff
 
 .PHONY: signoff
 include scripts/reports.mk
+include formal/formal.mk

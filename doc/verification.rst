@@ -44,9 +44,14 @@ Bench structure
   that it drives (``TIME_ALIGN`` in cycle ``a + 3``).
 - Watchdog. Every run stops with an error after 15 ms of simulated time. The longest run
   (``peers``) ends near 11 ms.
-- Build time. Verilator inlines every task call into its process. One process therefore makes
-  every register access for the tests, and each test runs in a process of its own, so the
-  bench builds in parallel in about 30 s.
+- Build time. Verilator inlines every task call, with all the tasks that it calls, into the
+  process that makes it. One process therefore makes every register access and checks its
+  status and read value, one process in the TAP driver makes every scan, and one more runs the
+  steps that many tests repeat (the latency check, the sample port status, the state after a
+  reset, IDCODE, an instruction scan and a frame load). A call is then a few assignments and
+  one event wait. Each test runs in a process of its own, which the simulator builds as a
+  separate function, so the bench compiles in parallel. A scan that a test cuts short with
+  ``disable fork`` calls the driver's ``scan`` directly.
 
 Every run checks the pin-to-timestamp latency at least twice. The bench writes ``SMP_MATCH``
 with the pattern 0x80 on both buses, which no model stream contains, drives it for one
@@ -139,8 +144,14 @@ Runs
        gives the model's sums for bins 0 to 31. The reset length depends on the search's
        read timing and must be set again when that changes. Then one full dwell, all 1,024
        sums read back and compared with the model, the peak, reads of the sums while busy
-       (zero) and the busy flag. A core reset afterwards must clear the search results, event
-       times and hand-off word.
+       (zero) and the busy flag. Then a search across a gap in the samples. The converter pins
+       hold one value (i = 40, q = -24), so every search sample wipes to the same w, and
+       ``adc_clk`` is moved four samples ahead of the core and back, a quarter period per
+       converter cycle. While it is ahead, ``FILL`` reads 6 or 7 and the pops give no strobe.
+       Whatever samples the gap drops, every bin of the first group must hold
+       4 B^2 (w_i^2 + w_q^2), where B is the count of 0 chips less the count of 1 chips of
+       the code (-1 for code 0), and ``LOCK_LOST`` must be set. A core reset at the end must
+       clear the search results, event times and hand-off word.
      - R2
    * - ``+test=bins``
      - Searches with the code at phase 0 (two dwells, so a second write to a bin would show),
@@ -334,54 +345,130 @@ Limits of the bench
   the resets fall, and every flop sees its reset edge. On silicon the resets act on level and
   need no such help.
 
+Bench time
+----------
+
+The sign-off command builds the bench with fixed options (one simulation thread, no tracing,
+C++ at -O1, four compile jobs) and then starts the twelve runs side by side. The runs together
+should stay under 40 s, since gate-level and mutant runs repeat them. In run 007 they added up
+to 32.2 s, with ``peers`` the longest at 8.9 s, and the whole bench check took 39.2 s: 3.8 s to
+convert the sources, about 20 s of C++ compilation and 11 s until the last run ended. On a
+loaded machine the runs added up to 42 s. The runs spend their time in the design. A profile of
+``peers`` puts the evaluation of the design and its triggers ahead of every bench process, and
+making the long waits one delay instead of a wait at every edge gave no measurable gain
+(10.65 s against 10.33 s, run side by side), so it was not kept. The sum of the runs therefore
+stays as it was, and it depends on the load of the machine.
+
+The build was the part that the bench could change. Every register access, with its
+status check and the formatting of its message, was inlined at each of about 550 places where
+the tests expand it, and so were the TAP scans and the steps that many tests repeat. With one
+process for each of them (see Bench structure), the same checks build from far less code. Measured
+with the sign-off build options and three compile jobs on a shared machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - generated C++
+     - 10.0 MB
+     - 6.5 MB
+   * - C++ of the test processes
+     - 6.9 MB
+     - 3.6 MB
+   * - conversion
+     - 3.1 s
+     - 2.5 s
+   * - conversion and compilation, CPU time
+     - 92.7 s
+     - 66.8 s
+
+Every run gives the same count of checks and the same figures as before (``dwell`` has 184
+more checks from the search across a sample gap).
+
 Surviving mutants
 -----------------
 
-The mutants check of the sign-off command leaves the survivors below on the default draw of
-the frozen RTL (26 of 30 over all modules, 17 of 20 in control logic). We found no input
-sequence that makes mutants 7, 12, 94, 102 and 104 change an output, so they are equivalent
-for the bench. Mutant 28 changes specified behaviour that the bench cannot reach from the
-pins, and mutant 5 is a weakness of the bench.
+The mutants check of the sign-off command draws 30 mutants over all modules and 20 more in
+control logic. On the default draw of the frozen RTL the bench caught 26 and 17, and it now
+catches 27 and 17. The table gives what became of each survivor. A proof that ends undecided
+is not a pass, and its mutant stays a survivor.
+
+Mutant 5 is now caught by the search across a sample gap in ``dwell``. On a copy of the RTL
+with the mutant applied, all 16 bins of group 1 (bins 16 to 31) differ, for example 43,732 and
+37,908 where 52 is expected, and the run fails. Without the mutant every bin reads 52.
+
+For mutant 7 we set up an equivalence proof at the relay, which ``make formal`` runs with SBY
+(``formal/formal.mk``). It compares the relay with a copy whose ``rq_sram0`` wrapper carries
+the mutant. Both copies start from zeros, as the proofs of the sign-off command do, and every
+input is free. The relay copies take ``rst_n`` and ``clk_rst_n`` together, since
+``func_rst_n`` is low whenever ``core_rst_n`` is. The SRAM macros are cut out. Each macro's
+read data is one free input shared by both copies, and the proof also requires every macro
+input to be equal in both copies, so that a real macro would return the same data to both. The
+clock gate cell is modelled as its library model gives it (``formal/cells.v``), and both clock
+edges are modelled. The proof is undecided: ``abc pdr`` reached frame 199 after 722 s of
+engine time without a result and was stopped at the target's limit of 1,200 s. The target
+therefore fails, and mutant 7 stays a survivor with the argument below.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why no run fails
+     - outcome
    * - 5
      - ``first`` of lane bank group 1 stuck at 1 where the group stage clears its sample
-     - The sample is then held instead of cleared in a cycle without a strobe, and the lanes
-       add it again. Inside a dwell the strobes come every second cycle without a gap, so this
-       needs the sample stream to stop while a group accumulates. No run reads the sums of a
-       search that loses samples, so the mutant is not caught.
+     - caught by ``dwell``, search across a sample gap
    * - 7
      - ``dout_q`` of the ``rq_sram0`` wrapper without its reset
+     - proof undecided (``make formal``), argued below
+   * - 12
+     - ``element[2]`` of ``mbist`` lost on the abort path of MARCH
+     - argued below, no proof
+   * - 94
+     - ``bist_ren_q`` of the ``srch_sram0`` wrapper stuck at 1
+     - argued below, no proof
+   * - 102
+     - ``feed_on`` of ``srch_code`` inverted when no search starts
+     - argued below, no proof
+   * - 104
+     - ``slot_start`` of ``slot_seq`` without its reset
+     - argued below, no proof
+   * - 28
+     - ``bist_clear_q`` inverted in the ``rq_sram0`` collar
+     - not reachable from the pins, argued below
+
+The arguments for the mutants without a proof are kept below. They rest on reading the RTL,
+and no run can fail on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no output changes
+   * - 7
      - The register takes ``A_DOUT`` at every edge, so it differs only while ``core_rst_n`` is
        low and up to the first edge after it. The relay is then in reset as well, and its
        readers take read data only three cycles after a read of their own. The collar
        compares only under ``bist_check_q``, and test mode returns the write data.
    * - 12
-     - ``element[2]`` of ``mbist`` lost on the abort path of MARCH
      - The element changes only when a run is aborted in element 4 or 5, and only until the
        next run clears it in ENTER. Outside MARCH it reaches only ``bist_data`` and
        ``bist_expect``, with every enable low, and the compare of the last read before the
        abort uses the expected value registered earlier.
    * - 94
-     - ``bist_ren_q`` of the ``srch_sram0`` wrapper stuck at 1
      - The pin acts only with ``A_BIST_EN`` high. Each BIST write then also reads, so
        ``A_DOUT`` shows the written word one cycle later, but the collar compares each read
        three cycles after it, before the write of the same word shows. The next functional
        read replaces the word before anything uses it.
    * - 102
-     - ``feed_on`` of ``srch_code`` inverted when no search starts
      - The feed reader then works on every second cycle, which still keeps its queue of 16
        chips ahead of the delay line (one chip every four cycles), and a word that arrives in
        an off cycle is read again. After a stop it reads one or two more words until its
        queue is full. Those reads stay inside the code port's priority bound, and the next
        start clears the queue, so the sums, the timing and every other reader are unchanged.
    * - 104
-     - ``slot_start`` of ``slot_seq`` without its reset
      - It takes ``boundary`` at every edge, which is 0 while the sequencer is in reset. It
        differs only from the assertion of ``func_rst_n`` to the next edge, when its readers
        are in reset. The one exception is the record port of ``rng_time`` at the start of a
@@ -389,7 +476,6 @@ pins, and mutant 5 is a weakness of the bench.
        overwrites. A reset shorter than one cycle, which could carry the stale value past the
        release, is outside the minimum reset length.
    * - 28
-     - ``bist_clear_q`` inverted in the ``rq_sram0`` collar
      - The collar can then set ``fail`` only during the clear, so a failing word would go
        unreported. The SRAM models never fail, and the bench cannot inject a fault from the
        pins, so every run reports a pass either way.
