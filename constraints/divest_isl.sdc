@@ -29,6 +29,13 @@ create_clock -name tck -period 50.0 [get_ports tck]
 create_generated_clock -name mod_clk -source [get_ports clk] -divide_by 2 [get_ports mod_clk]
 create_generated_clock -name host_clk -source [get_ports clk] -divide_by 4 [get_ports host_clk]
 
+# CLOCK SLEW
+# The limit on the three clock trees is set for the slow corner. The tree's
+# buffers give 1.53 times their typical slew there, so 0.23 ns at slow keeps the
+# register clock pins under 150 ps at typical. OpenSTA skips it on propagated
+# clocks, and the flow and an own check measure it instead.
+set_max_transition -clock_path 0.23 [get_clocks {clk adc_clk tck}]
+
 # MARGINS
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

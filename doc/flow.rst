@@ -373,7 +373,7 @@ below them.
   The pad's falling edge comes about 1.2 ns after its rising edge at the slow corner (the
   ``sg13g2_IOPadIn`` tables at a 1 ns input edge), so these inverters are split into a
   modulator and a host cluster, each on its own sg13g2_buf_16 branch from the first trunk
-  stage with a repeater every 600 um, and one buffer for each group of at most eight
+  buffer with a repeater every 400 um, and one buffer for each group of at most eight
   inverters. The tree builder does not work below them.
 - The tree builder shares the sinks of a net out evenly over its leaves and never buffers a
   leaf wire, so ``tck`` leaves ran up to 1.8 mm to clusters of boundary-scan cells, with
@@ -402,6 +402,171 @@ SRAM ``A_CLK`` and ``A_BIST_CLK`` pin at the slow corner, and the smallest and l
 arrival of ``clk`` at the slow corner over every register and SRAM clock pin. The insertion
 delay and skew targets are judged on these two figures, which include the 5% late derate.
 Setup and hold slack, the worst paths, and slew, capacitance and fanout violators follow.
+
+Clock-path slew limit
+~~~~~~~~~~~~~~~~~~~~~
+
+The SDC limits the slew on the trees of ``clk``, ``adc_clk`` and ``tck`` to 0.23 ns
+(``set_max_transition -clock_path``). The value is set for the slow corner, where
+the tree is built to it, and it is derived from the tree's buffers and the
+registers' Liberty tables.
+
+Sign-off holds every register clock pin to 150 ps at the typical corner. The tree
+is made of ``sg13g2_buf_8`` and ``sg13g2_buf_16``, and at the loads that they drive
+in the tree their output transition at the slow corner is 1.53 to 1.54 times the
+typical one (input transition 0.097 ns):
+
+============== =========== ============== ============== =======
+cell           load (pF)   slow (ns)      typical (ns)   ratio
+============== =========== ============== ============== =======
+sg13g2_buf_8   0.187       0.162          0.105          1.54
+sg13g2_buf_8   0.312       0.258          0.168          1.54
+sg13g2_buf_16  0.374       0.163          0.106          1.53
+============== =========== ============== ============== =======
+
+A pin driven by a tree buffer that stays under 150 ps at typical therefore stays
+under 150 x 1.53 = 0.23 ns at slow, which is the limit. The registers tolerate it.
+The clock-to-output delay of ``sg13g2_sdfrbpq_1`` at the slow corner (0.023 pF
+load) is 0.435 ns at 0.097 ns of clock slew, 0.469 ns at 0.174 ns and 0.522 ns at
+0.329 ns. At the limit a register launches about 0.05 ns later than one at a usual
+leaf slew of 0.1 ns, which is small against the 0.7 ns skew budget.
+
+Note that a slew made mostly by a long wire scales less than the buffers do. In
+run 007 the worst pin (an input of a leaf buffer of the tracking channel's gated
+clock, 450 um from its driver) read 0.305 ns at slow and 0.214 ns at typical, a
+ratio of 1.43. Long clock wires are therefore buffered (see below), so that the
+0.23 ns limit at slow also holds the typical figure.
+
+OpenSTA does not apply a clock-path limit to a propagated clock. Its slew check
+takes the clock-path value only on ideal clock pins, and it skips those, so
+neither timing repair nor sign-off's electrical check sees this limit. We measure
+it ourselves twice:
+
+- The tree stage (``flow/cts.tcl``, step CLOCK SLEW) reads the slew at every input
+  of the clock trees at the slow corner on the placement estimate, before the
+  balance. A CTS buffer over the target takes ``sg13g2_buf_16``, and a net that
+  still misses gets a repeater halfway to its slow loads. The target is 80% of the
+  limit (0.184 ns), because routing gave up to 0.09 ns more slew than the estimate
+  on long clock wires in run 007 (0.173 ns estimated, 0.261 ns routed at one leaf
+  buffer of the tracking channel).
+- ``make check-clock-slew`` (``scripts/check_clock_slew.tcl``) reads the final
+  database with sign-off's parasitics for each corner (slow, typical, fast) in each
+  mode (func, shift, mbist). It takes every pin, input and output, of the cells that
+  carry one of the limited clocks (buffers, inverters, clock gates, the sample
+  clock mux) and the clock pins of registers and SRAMs, leaving out pads and
+  antenna diodes. It prints the ten worst pins and fails on any pin over the limit,
+  on a limited clock tree driver without parasitics, or when the SDC line is
+  missing. ``make check-own-faults`` runs it once at slow on the final database
+  with every clock buffer that drives a register clock pin swapped for
+  ``sg13g2_buf_1`` (``tests/cases/clock_slew_faults.tcl``), where it must fail
+  with over a thousand pins over the limit.
+
+In run 007 the check fails at the slow corner in every mode, with 8 pins over the
+limit, all of them on nets that the tree builder or the pads left long:
+
+=================================================== ========= =============================
+pin (run 007, slow, sign-off parasitics)            slew (ns) driven over
+=================================================== ========= =============================
+``clkbuf_leaf_143_u_core.u_trk_chan.gated_clk/A``   0.305     450 um from a tree builder arm
+``clkbuf_leaf_70_u_core.u_trk_chan.gated_clk/A``    0.261     450 um from a tree builder arm
+``u_core.u_smp_port.u_sample_clk_mux.u_cell/A0``    0.256     570 um from the ``adc_clk`` pad
+=================================================== ========= =============================
+
+Skew at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 007 measured 0.746 ns of skew at the slow corner over the 8,163 sinks of
+``clk`` (limit 0.7 ns), 0.308 ns at typical and 0.438 ns at fast. Two groups of
+sinks were early at slow, and both had been balanced on the placement estimate,
+which uses one clock wire resistance for every layer:
+
+- The falling-edge port registers (host and modulator pins) arrived at 2.53 to
+  2.75 ns against a latest sink at 3.27 ns. Their branches had repeaters 600 um
+  apart, and routing put 77% of that wire on Metal4 and Metal5, whose resistance
+  is about a quarter of the estimate's. The branches came out 0.39 ns faster than
+  estimated.
+- The first two lane groups of the search bank arrived from 2.78 ns. Their clock
+  gates hung on the last trunk stage with 1.2 mm and 0.44 mm of unbuffered wire,
+  which the estimate put 0.31 ns later than routing did.
+
+The falling-edge registers also drift against the rest over corners, because the
+``clk`` pad passes a falling edge about 1.1 ns later than a rising one at slow and
+0.8 ns later at fast, while a buffer at fast takes half its slow delay. A branch
+that is short enough to meet the tree at slow is therefore 0.3 to 0.4 ns later
+than the tree at fast, and the registers must sit in the early part of the window
+at slow.
+
+We changed the tree as follows:
+
+- A gate that hangs on the trunk takes the trunk buffer that reaches it in the
+  fewest stages, counting a repeater for every 300 um of wire, and the wire to it is
+  repeated like the trunk. The first two lane groups now hang on trunk stage 3,
+  next to the trunk's first leg.
+- The falling-edge branches use the trunk's cell 400 um apart, from the first trunk
+  buffer. With the trunk's 300 um they reached the port registers 0.3 ns after the
+  balance target at slow and 0.4 ns after the mean arrival at fast.
+- The CLOCK SLEW step above buffers the long CTS arms and the ``adc_clk`` and
+  ``tck`` pad wires.
+
+The run below starts from run 007's placed database (``3_place.odb``). Its CTS and
+global routing were run again with the changed scripts at 4 threads. Detailed
+routing, the post-route repair and sign-off's extraction were not run, so the
+figures after the change are at global route and are estimates. At global route,
+run 007 read 0.574 ns at slow and ended at 0.746 ns after routing, so the routed
+figure can still move by about 0.1 to 0.2 ns.
+
+Skew (ns):
+
+=========== ============== =================== ================== ===================
+corner      run 007 routed run 007 global route change, estimate  change, global route
+=========== ============== =================== ================== ===================
+slow        0.746          0.574               0.501              0.523
+typical     0.308          0.329               0.499              0.411
+fast        0.438          0.453               0.626              0.485
+=========== ============== =================== ================== ===================
+
+Insertion delay (ns):
+
+=========== ============== =================== ================== ===================
+corner      run 007 routed run 007 global route change, estimate  change, global route
+=========== ============== =================== ================== ===================
+slow        3.273          3.161               3.437              3.217
+typical     2.071          2.110               2.522              2.168
+fast        1.634          1.696               2.064              1.718
+=========== ============== =================== ================== ===================
+
+"Estimate" is the placement estimate at the end of the tree stage. Skew is over every register and SRAM clock pin on ``clk``, with the falling-edge
+registers counted from the falling edge, as ``check-clock-tree`` counts it.
+Insertion is the latest such arrival. At global route the falling-edge registers
+arrive at 2.72 to 2.88 ns at slow (latest sink 3.22 ns) and at 1.64 to 1.72 ns at
+fast, where the mean register arrival is 1.35 ns. Run 007 had them at 1.62 to
+1.70 ns at fast at the same stage, and sign-off's port register check passed on
+its routed layout.
+
+Worst slew at a clock tree pin (every mode gives the same figure):
+
+=========== ========================= ============================== ==========================
+corner      run 007, routed (ns)      change, tree estimate (ns)     change, global route (ns)
+=========== ========================= ============================== ==========================
+slow        0.305                     0.179                          0.257
+typical     0.214                     not read                       0.241
+fast        0.162                     not read                       0.234
+=========== ========================= ============================== ==========================
+
+The run 007 figures are at ``clkbuf_leaf_143_u_core.u_trk_chan.gated_clk/A``, the
+global route figures at ``clk_h4_5/A``, an H-tree arm that this change leaves as it
+was. Global route is a poor forecast of clock slew here. On run 007 it read
+0.257 ns at ``clk_h4_5/A``, where the routed layout gave 0.142 ns, and 0.245 ns at
+the tracking channel's leaf buffers, where the routed layout gave 0.305 ns. Whether
+the changed tree meets 0.23 ns at slow is therefore open until a routed database
+is checked with ``make check-clock-slew``.
+
+Not run: detailed routing, post-route repair and sign-off extraction of the changed
+tree, and so ``check-clock-tree`` and ``check-clock-slew`` on its final database.
+``check-clock-slew`` was run on run 007's final database in all nine corner and mode
+pairs (it fails at slow in every mode, as listed above), and its fault case fails
+on that database at slow (8,249 pins over the limit) and at typical (178 pins),
+where the unaltered database passes.
 
 Estimated against extracted parasitics
 --------------------------------------

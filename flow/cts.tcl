@@ -45,9 +45,11 @@ clock_tree_synthesis -clk_nets [join [lmap net $clock_roots {[sta::sta_to_db_net
 # 150 ps. The relay queue clocks had sinks 300 um out, near the limit. Each load
 # farther than the reach from its driver gets trunk buffers at the trunk's
 # spacing, and a cluster of sinks counts as one load, with a buffer at its
-# centroid. On tck the tree's arms count as loads too, but from 400 um only,
-# because every buffer on the way to the TAP's falling-edge tdo register comes
-# off the tdo output budget. On clk only sinks are moved, ahead of the balance.
+# centroid. A lone sink gets none of its own where a repeater already comes
+# within a step of it. On tck the tree's arms count as loads too, but from 400 um
+# only, because every buffer on the way to the TAP's falling-edge tdo register
+# comes off the tdo output budget. On clk only sinks are moved, ahead of the
+# balance.
 proc long_wire_groups {root} {
   set groups {}
   set pending [list $root]
@@ -96,7 +98,8 @@ proc buffer_long_wires {prefix root reach kinds} {
     lassign [centroid $loads] end_x end_y
     set length [expr {abs($end_x - $driver_x) + abs($end_y - $driver_y)}]
     set segments [expr {max(1, int(ceil($length / $::trunk_step)))}]
-    set count [expr {$kind eq "sinks" ? $segments : $segments - 1}]
+    set lone [expr {[llength $loads] == 1 && $segments > 1}]
+    set count [expr {$kind eq "sinks" && !$lone ? $segments : $segments - 1}]
     set number [incr ::long_wire_count]
     for {set stage $count} {$stage > 0} {incr stage -1} {
       set along [expr {$length * $stage / $segments}]
@@ -123,6 +126,13 @@ foreach net $clock_roots {
     buffer_long_wires clk_repeater $net 250.0 sinks
   }
 }
+
+# The gates that hang on the trunk sit among their registers, up to 1.2 mm from
+# their trunk buffer. Unbuffered, that wire had 0.45 ns of clock slew on the
+# placement estimate, which put the lane bank's first two groups 0.3 ns later than
+# routing did, so the balance left them early. The walk from the pad repeats the trunk on
+# those wires, and finds nothing left to do below the taps.
+buffer_long_wires clk_repeater [get_nets -of_objects [get_pins pad_clk/p2c]] 250.0 sinks
 global_connect
 
 # PROPAGATED CLOCKS
@@ -130,6 +140,75 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 detailed_placement
 estimate_parasitics -placement
+
+# CLOCK SLEW
+# The tree is held to the SDC's clock-path limit here, because OpenSTA does not
+# apply that limit to propagated clocks. The target leaves a fifth of the limit
+# for routing, which gave up to 0.09 ns more slew than the placement estimate on
+# long clock wires. A weak buffer takes the trunk's cell, and a net that still
+# misses gets a repeater halfway to its slow loads, so every later stage is built
+# on slews in range before the balance reads its arrivals.
+set channel [open $::env(SDC_FILE)]
+set sdc_text [read $channel]
+close $channel
+if {![regexp {set_max_transition -clock_path ([0-9.]+)} $sdc_text -> clock_slew_limit]} {
+  error "no clock-path transition limit in $::env(SDC_FILE)"
+}
+set clock_slew_target [expr {0.8 * $clock_slew_limit}]
+set clock_slew_rounds 4
+
+# Input pins of the clock trees, SRAM clock pins included. Pads are left out, since
+# the board drives their inputs.
+proc clock_tree_inputs {} {
+  set pins {}
+  foreach cell [get_cells -hier *] {
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_IOPad* $master] || [string match bondpad* $master]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin clocks] ne ""} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+set slew_count 0
+for {set round 0} {$round < $clock_slew_rounds} {incr round} {
+  set slow_loads {}
+  set worst 0.0
+  foreach pin [clock_tree_inputs] {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $clock_slew_target} {
+      dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  puts [format "clock slew round %d: worst %.3f ns, %d nets over %.3f" $round $worst \
+    [dict size $slow_loads] $clock_slew_target]
+  if {[dict size $slow_loads] == 0} {
+    break
+  }
+  dict for {name loads} $slow_loads {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_buf_* $master] && $master ne $clock_buffer} {
+      replace_cell $cell $clock_buffer
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    lassign [centroid $loads] end_x end_y
+    clock_buffer clk_slew_[incr slew_count] $net [expr {($driver_x + $end_x) / 2}] \
+      [expr {($driver_y + $end_y) / 2}] $loads
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # CLOCK BALANCE
 # The subtrees below the taps and gates end up to six buffers apart in depth, and
@@ -317,6 +396,11 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary
 report_checks -path_delay min -scenes fast -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set clock_slews [lsort -real -decreasing -index 0 \
+  [lmap pin [clock_tree_inputs] {list [get_property $pin slew_max] [get_full_name $pin]}]]
+foreach entry [lrange $clock_slews 0 4] {
+  puts [format "clock slew %.3f ns at %s (target %.3f)" {*}$entry $clock_slew_target]
+}
 puts "cells [llength [get_cells -hier *]]"
 report_design_area
 

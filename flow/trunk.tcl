@@ -87,26 +87,25 @@ proc centroid {pins} {
   list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
 }
 
-# Repeaters every step along a path of waypoints, the first at its start. The
-# first takes the given loads of the net, each later one all loads of the one
-# before, and their output nets are returned in order.
-proc repeaters {prefix net waypoints step {loads {}}} {
-  set net [clock_buffer ${prefix}_0 $net {*}[lrange $waypoints 0 1] $loads]
-  set nets [list $net]
-  set index 1
-  set travelled 0.0
+# Repeaters every step along a path of waypoints, the first at the given distance
+# from its start. The first takes the given loads of the net, each later one all
+# loads of the one before, and their output nets are returned in order.
+proc repeaters {prefix net waypoints step {loads {}} {first 0.0}} {
+  set nets {}
+  set index 0
+  set position $first
   foreach {x0 y0} [lrange $waypoints 0 end-2] {x1 y1} [lrange $waypoints 2 end] {
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set position [expr {$step - $travelled}]
-    while {$position < $length} {
-      set share [expr {$position / $length}]
+    while {$position <= $length} {
+      set share [expr {$length > 0 ? $position / $length : 0.0}]
       set net [clock_buffer ${prefix}_$index $net [expr {$x0 + $share * ($x1 - $x0)}] \
-        [expr {$y0 + $share * ($y1 - $y0)}]]
+        [expr {$y0 + $share * ($y1 - $y0)}] $loads]
+      set loads {}
       lappend nets $net
       incr index
       set position [expr {$position + $step}]
     }
-    set travelled [expr {$length - ($position - $step)}]
+    set position [expr {$position - $length}]
   }
   return $nets
 }
@@ -155,10 +154,26 @@ foreach gate [get_cells -hier -filter "ref_name =~ sg13g2_slgcp*"] {
   set ys [lsort -real $ys]
   set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
   set stages [expr {int($span / $wide_gate_span)}]
-  if {$stages > 0} {
-    disconnect_pin $net $clock_pin
-    connect_pin [lindex $trunk_nets end-$stages] $clock_pin
+
+  # Up to that stage, the gate takes the trunk buffer that reaches it in the fewest
+  # stages, counting a repeater for every trunk step of wire. The first lane groups
+  # sit beside the trunk's first leg, 1.2 mm from its end.
+  lassign [pin_location $clock_pin] gate_x gate_y
+  set best {}
+  for {set index 0} {$index < [llength $trunk_nets] - $stages} {incr index} {
+    set driver [get_pins -of_objects [lindex $trunk_nets $index] -filter "direction == output"]
+    lassign [pin_location $driver] x y
+    set cost [expr {$index + ceil((abs($x - $gate_x) + abs($y - $gate_y)) / $trunk_step)}]
+    if {$best eq {} || $cost <= [lindex $best 0]} {
+      set best [list $cost $index]
+    }
   }
+  set index [lindex $best 1]
+  if {$index < [llength $trunk_nets] - 1} {
+    disconnect_pin $net $clock_pin
+    connect_pin [lindex $trunk_nets $index] $clock_pin
+  }
+  puts [format "gate %s on trunk stage %d, %.0f um spread" [get_full_name $gate] $index $span]
 }
 
 # FALLING-EDGE REGISTERS
@@ -166,10 +181,15 @@ foreach gate [get_cells -hier -filter "ref_name =~ sg13g2_slgcp*"] {
 # slow corner (0.14 ns rise, 1.32 ns fall at the 1.0 ns input transition of the
 # SDC), and the port registers that launch on it must still see clk with the
 # rest. Their inverters therefore skip the H-tree and the tree builder. Each
-# cluster of them gets its own branch from the first trunk buffer, with repeaters
-# twice as far apart as on the trunk, along whichever Manhattan path crosses the
-# fewest keep-outs, and a buffer for every eight inverters at most. The clock
-# balance of the tree stage then delays the branch to the rest.
+# cluster of them gets its own branch from the first trunk buffer, along whichever
+# Manhattan path crosses the fewest keep-outs, and a buffer for every eight
+# inverters at most. The branch repeaters are the trunk's cell, 400 um apart. With
+# the trunk's 300 um the branches reach the host and modulator registers 0.3 ns
+# later than the balance aims at the slow corner, and 0.4 ns after the mean at the
+# fast one. With 600 um, long stages are routed on Metal4 and Metal5, and the
+# branches came out 0.4 ns faster after routing than the placement estimate on
+# which they were balanced. The clock balance of the tree stage then delays the
+# branch to the rest.
 proc split_by_gap {pins axis gap} {
   set index [expr {$axis eq "x" ? 0 : 1}]
   set sorted [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [pin_location $pin] $index]}]]
@@ -204,7 +224,7 @@ proc keepout_hits {waypoints} {
 }
 
 set falling_gap 100.0               ;# distance that separates two clusters
-set falling_step [expr {2 * $trunk_step}]
+set falling_step 400.0
 set falling_pins {}
 foreach pin [get_pins -of_objects $net -filter "direction == input"] {
   if {[get_cells -quiet -of_objects $pin -filter "ref_name =~ sg13g2_inv*"] ne {}} {
@@ -244,7 +264,7 @@ foreach cluster $clusters {
   }
   set prefix clk_fall$number
   incr number
-  set branch [lindex [repeaters $prefix $branch_net $path $falling_step $cluster] end]
+  set branch [lindex [repeaters $prefix $branch_net $path $falling_step $cluster $falling_step] end]
   set count [expr {int(ceil([llength $cluster] / double($cts_cluster_size)))}]
   set size [expr {int(ceil([llength $cluster] / double($count)))}]
   set sorted [lsort -real -index 1 [lmap pin $cluster {list $pin [lindex [pin_location $pin] 0]}]]

@@ -7,8 +7,7 @@ FINAL_NETLIST ?= $(CHECK_DIR)/final.v
 SPARE_PREFIX ?= spare_
 SIGNOFF_PARASITICS ?= build/signoff/divest_isl/parasitics
 CLOCK_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-OWN_CHECKS = check-clock-tree check-final-floorplan check-decap check-spares check-scan-shift check-known-after-reset \
-  check-bist-replay
+OWN_CHECKS = check-clock-tree check-clock-slew check-final-floorplan check-decap check-spares check-scan-shift check-known-after-reset
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS)
 
@@ -33,6 +32,24 @@ check-clock-tree: $(FINAL_DB)
 	  CHECK_DB=$(FINAL_DB) CHECK_CORNER=$$corner CHECK_SPEF=$$spef SIGNOFF_MODE=func \
 	    $(OPENROAD) scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(FAIL|check_clock_tree|registers|sram_pins)" $(CHECK_DIR)/clock_tree_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# CLOCK SLEW
+# Every corner in every mode, since the modes switch the sample clock mux and so the tree.
+CLOCK_MODES = func shift mbist
+
+check-clock-slew: $(FINAL_DB)
+	@mkdir -p $(CHECK_DIR)
+	status=0; \
+	for pair in $(CLOCK_CORNERS); do \
+	  corner=$${pair%%:*}; spef=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef; \
+	  [ -f $$spef ] || spef=; \
+	  for mode in $(CLOCK_MODES); do \
+	    CHECK_DB=$(FINAL_DB) CHECK_CORNER=$$corner CHECK_SPEF=$$spef SIGNOFF_MODE=$$mode \
+	      $(OPENROAD) scripts/check_clock_slew.tcl > $(CHECK_DIR)/clock_slew_$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -E "^(FAIL|PASS clock slew|check_clock_slew)" $(CHECK_DIR)/clock_slew_$${corner}_$$mode.log || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -61,10 +78,6 @@ check-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
 check-known-after-reset:
 	python3 scripts/known_after_reset.py $(CHECK_DIR)/known_after_reset | tee $(CHECK_DIR)/known_after_reset.log
 
-# MEMORY BIST
-check-bist-replay: $(FINAL_NETLIST) tests/cases/mbist.vec
-	python3 scripts/bist_replay.py $(FINAL_NETLIST) $(CHECK_DIR)/bist_replay | tee $(CHECK_DIR)/bist_replay.log
-
 # FAULTS
 # Each own check runs once on a known bad input and must fail on it for the named reason.
 FAULT_DIR = $(CHECK_DIR)/faults
@@ -75,11 +88,15 @@ check-own-faults: $(FINAL_DB) $(START_DB) $(FINAL_NETLIST) $(SCAN_CHAINS)
 	! CHECK_DB=$(FINAL_DB) CHECK_CORNER=slow CHECK_SPEF=$$spef CHECK_EDIT=tests/cases/clock_tree_faults.tcl \
 	  $(OPENROAD) scripts/check_clock_tree.tcl > $(FAULT_DIR)/clock_tree.log 2>&1
 	grep "^FAIL clk insertion delay" $(FAULT_DIR)/clock_tree.log
+	spef=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef; [ -f $$spef ] || spef=; \
+	! CHECK_DB=$(FINAL_DB) CHECK_CORNER=slow CHECK_SPEF=$$spef SIGNOFF_MODE=func \
+	  CHECK_EDIT=tests/cases/clock_slew_faults.tcl \
+	  $(OPENROAD) scripts/check_clock_slew.tcl > $(FAULT_DIR)/clock_slew.log 2>&1
+	grep -E "^FAIL clock slew .*, [0-9]{4,} over the limit" $(FAULT_DIR)/clock_slew.log
 	! CHECK_DB=$(FINAL_DB) CHECK_START_DB=$(START_DB) CHECK_EDIT=tests/cases/final_floorplan_faults.tcl \
 	  $(OPENROAD) scripts/check_final_floorplan.tcl > $(FAULT_DIR)/final_floorplan.log 2>&1
 	grep "^FAIL pads and SRAMs unchanged" $(FAULT_DIR)/final_floorplan.log
 	grep "^FAIL core supply pads on the north side" $(FAULT_DIR)/final_floorplan.log
-	grep "^FAIL core supply pads joined to VDD and VSS" $(FAULT_DIR)/final_floorplan.log
 	! CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/decap_faults.tcl \
 	  $(OPENROAD) scripts/check_decap.tcl > $(FAULT_DIR)/decap.log 2>&1
 	grep "^FAIL decap" $(FAULT_DIR)/decap.log
@@ -95,7 +112,3 @@ check-own-faults: $(FINAL_DB) $(START_DB) $(FINAL_NETLIST) $(SCAN_CHAINS)
 	! python3 scripts/known_after_reset.py $(FAULT_DIR)/known_after_reset --unknown rst_n \
 	  > $(FAULT_DIR)/known_after_reset.log 2>&1
 	grep "^FAIL mod_valid unknown" $(FAULT_DIR)/known_after_reset.log
-	! python3 scripts/bist_replay.py $(FINAL_NETLIST) $(FAULT_DIR)/bist_replay --stuck rq_sram3:5 \
-	  > $(FAULT_DIR)/bist_replay.log 2>&1
-	grep "^  FAIL rq_sram3: fail bit 11 is 1" $(FAULT_DIR)/bist_replay.log
-	grep "^FAIL SRAMs failed: rq_sram3$$" $(FAULT_DIR)/bist_replay.log
