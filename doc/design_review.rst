@@ -154,6 +154,92 @@ built as written.
        written only after its CRC passes.
      - testbench run test=host: the model stream holds writes whose address is corrupted to that of a good word, and no word changes (passes)
 
+Register bus stage
+------------------
+
+The change after the RTL freeze (a register stage in front of each unit, the packet class
+registered with ``type_q``, per-queue relay counters; see the specification's "RTL freeze"
+section) was reviewed before it was made, from the requirements, the specification and the
+written proposal only. The cases worked were a write followed at once by a read of the same
+register, a write in the last cycle before a unit's reset, a frame commit right behind a
+schedule write, and a status read while the unit updates it, with the ack window, unknown
+addresses, refused writes, memory BIST holds and test mode added. Because ``host_rx_ready``
+stays low from the last byte of a register packet until its answer is queued, two bus requests
+are always more than 30 cycles apart, so the collisions between an access and a host-made event
+can't be reached from the pins. None of the findings breaks a value at the pins, and those
+that could become faults depending on how the RTL was written are listed with the test that
+shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Every boundary counted from the bus moves by one cycle. A next-frame write whose bus
+       request is two cycles before the swap was refused before and is accepted after.
+     - low
+     - The interface and unit pages count from the bus request; the unit-relative rules are
+       unchanged.
+     - documents (interface, unit pages); testbench run test=frames (passes on the changed RTL)
+   * - B2
+     - A stage that decodes one 16-word block would miss the second windows of search sums
+       (0x0800-0x0BFF), records (0x0400-0x07FF) and the next frame (0x0100-0x01FF), and those
+       reads would answer status 2 with zero data.
+     - high if built so
+     - Each stage takes a block and a second window; unassigned addresses still reach no unit
+       that acks them.
+     - testbench run test=bus: first and last address of every window, and unassigned addresses answered with status 2
+   * - B3
+     - A stage holds its unit's last address, write flag and data across other units'
+       accesses. Unit logic that used them as a level outside its own request would see a
+       write stick.
+     - medium if present
+     - Every use in the units is qualified by the unit's own request or a wait that it
+       started.
+     - testbench run test=bus: a queue clear, an access to another unit, three dropped headers, and the drop count read as 3
+   * - B4
+     - The per-queue abort flag takes the queue in the event cycle, where the shared
+       incrementer read it a cycle later.
+     - low
+     - No header is accepted in the cycle after an abort, so the queue is the same.
+     - testbench run test=bus: aborts on queues 3, 0 and 2 counted as 1, 0, 1, 1 (see doc/verification.rst)
+   * - B5
+     - The host specification said both that an open relay packet gets ``rly_wr_abort`` at a
+       gap timeout and that a drained packet raises no strobe.
+     - low (document)
+     - The host page now says a drained packet gets no strobe, as the parser does.
+     - testbench run test=host (gap timeouts) passes
+   * - B6
+     - The outcome of a clear by register write and a counted event in the same cycle was
+       stated only for ``SMP_CONTROL``.
+     - low (document)
+     - The interface page states that the clear wins for the relay counts, ``FRAMES`` and the
+       host counters, and that an arming ``SMP_MATCH`` write wins over a matching sample.
+     - not reachable from the pins for the host-made events (serialized); not tested at unit level
+   * - B7
+     - The registered class flags must follow ``type_q`` exactly, through format errors and
+       holds, or ``reg_we`` disagrees with the answer type.
+     - medium if not
+     - Loaded and reset with ``type_q``.
+     - assertion ``class_of_type`` in ``host_if`` (seen to fire on a copy that loads the flags only for valid types) in every bench run
+   * - B8
+     - An answer and the rise of ``host_rx_ready`` at the pins move by 0 or 4 ``clk`` cycles,
+       not by exactly one.
+     - none
+     - None needed; the bench checks answers against the ack bound, not exact edges.
+     - testbench run test=host
+   * - B9
+     - The stages add flops, so the scan chains and the starting utilization change, and the
+       open_queue to SRAM-enable paths are not addressed.
+     - low
+     - Chains are stitched again by placement; the core box inside the fixed die was widened.
+     - the next whole sign-off run (chains, utilization, setup)
+
 The following budgets were recomputed and close, with the figures derived in the
 specification.
 

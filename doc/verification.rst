@@ -193,8 +193,15 @@ Runs
        packet failing its CRC in the middle of its queue, gaps of 1,023 and 1,024
        ``host_clk`` periods. Every answer byte is compared with the model. Then a full queue, a
        relay packet that does not fit and a schedule write behind it, with no stall of the
-       receive link.
-     - R8, decision 6
+       receive link. After a core reset, the register bus cases (``tb/bus_tests.svh``, also
+       run alone as ``+test=bus``): the first and last address of every window written and
+       read back, unassigned addresses answered with status 2 and zero data and changing
+       nothing, relay aborts by queue after bad CRCs and a gap timeout, writes with their read
+       queued behind, and clears of QUEUE0, SMP_CONTROL and FRAMES followed by an access to
+       another unit and then their events. Each group was seen to fail on a deliberate RTL
+       fault (a stage window too narrow, an abort counted on queue 0, a clear taken without
+       the unit's request, a sticky write flag).
+     - R8, decision 6, B2 to B4
    * - ``+test=tap``
      - IDCODE after ``trst_n`` at its minimum length and after Test-Logic-Reset, Capture-IR,
        BYPASS for 1111 and two unused codes, the BIST registers at rest, SAMPLE/PRELOAD against
