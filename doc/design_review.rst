@@ -193,7 +193,7 @@ shows them.
      - high if built so
      - Each stage takes a block and a second window; unassigned addresses still reach no unit
        that acks them.
-     - testbench run test=bus: first and last address of every window, and unassigned addresses answered with status 2
+     - testbench run test=host, bus cases (also alone as test=bus): first and last address of every window, and unassigned addresses answered with status 2
    * - B3
      - A stage holds its unit's last address, write flag and data across other units'
        accesses. Unit logic that used them as a level outside its own request would see a
@@ -201,13 +201,13 @@ shows them.
      - medium if present
      - Every use in the units is qualified by the unit's own request or a wait that it
        started.
-     - testbench run test=bus: a queue clear, an access to another unit, three dropped headers, and the drop count read as 3
+     - testbench run test=host, bus cases (also alone as test=bus): a queue clear, an access to another unit, three dropped headers, and the drop count read as 3
    * - B4
      - The per-queue abort flag takes the queue in the event cycle, where the shared
        incrementer read it a cycle later.
      - low
      - No header is accepted in the cycle after an abort, so the queue is the same.
-     - testbench run test=bus: aborts on queues 3, 0 and 2 counted as 1, 0, 1, 1 (see doc/verification.rst)
+     - testbench run test=host, bus cases (also alone as test=bus): aborts on queues 3, 0 and 2 counted as 1, 0, 1, 1 (see doc/verification.rst)
    * - B5
      - The host specification said both that an open relay packet gets ``rly_wr_abort`` at a
        gap timeout and that a drained packet raises no strobe.
