@@ -70,7 +70,7 @@ $(STAGE_DIR)/global.sum: $(STAGE_DIR)/spares.sum FORCE
 $(STAGE_DIR)/stitch.sum: $(STAGE_DIR)/global.sum FORCE
 	$(call stamp,$< flow/stitch.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/place.sum: $(STAGE_DIR)/stitch.sum FORCE
-	$(call stamp,$< flow/place.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
+	$(call stamp,$< flow/place.tcl flow/sram_capture.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/cts.sum: $(STAGE_DIR)/place.sum FORCE
 	$(call stamp,$< flow/cts.tcl flow/trunk.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/groute.sum: $(STAGE_DIR)/cts.sum FORCE
@@ -130,10 +130,16 @@ $(STAGE_DIR)/5_2_decap.odb: $(STAGE_DIR)/decap.sum $(STAGE_DIR)/5_1_groute.odb
 $(STAGE_DIR)/5_3_route.odb: $(STAGE_DIR)/route.sum $(STAGE_DIR)/5_2_decap.odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_3_route.log > /dev/null
 
-# The routed database is extracted in a session of its own, then repaired.
+# Each round extracts the last database in a session of its own, then reports and
+# repairs it and writes the next. flow/eco.tcl stops the rounds and names the best.
 $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def &: $(STAGE_DIR)/eco.sum $(STAGE_DIR)/5_3_route.odb
-	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_4_eco_extract.log > /dev/null
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log > /dev/null
+	rm -f $(STAGE_DIR)/5_4_eco_best.txt $(STAGE_DIR)/5_4_eco_[0-9]*.odb
+	round=0; until [ -f $(STAGE_DIR)/5_4_eco_best.txt ]; do \
+	  ECO_ROUND=$$round $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_4_eco_extract_$$round.log > /dev/null && \
+	  ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_$$round.log > /dev/null || exit 1; \
+	  round=$$((round + 1)); \
+	done
+	ECO_FINAL=1 ECO_ROUND=0 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_final.log | tail -n 2
 
 cts: $(STAGE_DIR)/4_cts.odb
 groute: $(STAGE_DIR)/5_1_groute.odb
@@ -199,16 +205,11 @@ include scripts/checks.mk
 # when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
-SIGNOFF_ARGS ?=
-
 signoff: $(STAGE_DIR)/final.gds handoff
 	status=0; \
-	signoff run signoff/divest_isl.toml $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/divest_isl.toml 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) -k check-own SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(LOGS)/check_own.log || status=1; \
 	$(MAKE) -k check-own-faults SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(LOGS)/check_own_faults.log || status=1; \
 	exit $$status
 
 .PHONY: signoff
-include scripts/reports.mk
-include formal/formal.mk

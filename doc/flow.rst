@@ -587,8 +587,8 @@ How we measured
 
 All figures below come from run 007's ``5_3_route.odb``, before post-route repair, in
 functional mode with propagated clocks, one corner per session. The extracted side is
-``5_4_eco_slow.spef`` for setup and ``5_4_eco_fast.spef`` for hold. The nominal extraction
-``5_4_eco_nominal.spef`` is identical to ``5_3_route.spef`` except for its date line.
+``5_4_eco_0_slow.spef`` (then named ``5_4_eco_slow.spef``) for setup and the fast one for hold. The nominal extraction
+is identical to ``5_3_route.spef`` except for its date line.
 
 - Nets: every net of the 50 worst setup paths (198 nets, 60 of them routed over 200 um), 500
   randomly drawn signal nets and 150 randomly drawn clock nets. The per-layer fits use all
@@ -912,29 +912,130 @@ router or antenna violation.
 Post-route repair
 -----------------
 
-``make eco`` repairs the routed database with extracted parasitics and writes ``5_4_eco.odb``,
-``final.odb`` and ``final.def``.
+``make eco`` repairs the routed database in rounds and keeps the best one. Each round has two
+sessions:
 
-- ``flow/eco_extract.tcl`` extracts ``5_3_route.odb`` in a session of its own, with the
-  technology LEF's cut resistances (the database holds the tenth of them that the estimates
-  use), and writes a SPEF for the slow corner with 12% more capacitance and one for the fast
-  corner with 12% less, the spread of the kit's other rule sets. Extraction rewrites every
-  routed wire and drops the router's patches, so the routed database itself is never
-  extracted in a session that writes it.
-- ``flow/eco.tcl`` reads the routed database and the two SPEF files, and times ``func``,
-  ``shift`` and ``mbist`` at both corners in one session. Only the fill is removed (the decap
-  cells stay). Inside an incremental global route it runs ``repair_design``, setup repair and
-  hold repair over all six scenes.
-- Unchanged cells are locked during detailed placement, so only new and resized cells move.
-  A net whose pins changed or whose cells moved or were resized loses its wires. The detailed
-  router then routes those nets. Where it stops on a pin without an access point (DRT-1231)
-  or a wire it can't read back (DRT-1010), every signal wire is removed and the design is
-  routed again on the kept guides.
-- Antenna repair, fill and the supply connections follow, and the stage fails on an unrouted
-  net.
-- The signal ports are moved from their bond pads' TopMetal2 to the same bond pads' Metal5,
-  so no signal lies above the routing layers. The bond pad carries every metal, and no wire
-  is routed to a port.
+- ``flow/eco_extract.tcl`` extracts the last database (``5_3_route.odb`` for round 0,
+  ``5_4_eco_N.odb`` after that) in a session of its own and writes its SPEF files. Extraction
+  rewrites the routed wires, and the router can't read them back, so the database that is
+  extracted is never the one that is repaired and written.
+- ``flow/eco.tcl`` reads that database with its SPEF files, defines the six scenes (three
+  modes at two corners), and prints the extracted worst setup and hold slack of every scene
+  and the number of pins over their slew and capacitance limits (output pads, which carry the
+  board's 5 pF, are not counted). It then runs ``repair_design``, setup repair and hold repair,
+  legalizes the new cells, routes the touched nets again, repairs antennas, fills, and writes
+  ``5_4_eco_N+1.odb``.
+
+A new round follows while the worst setup slack rises by more than 5 ps or the violator count
+falls, up to ``last_round`` in ``flow/eco.tcl``. Each round costs 25 to 35 minutes of
+routing, so the limit is one repaired round for now. The best round is the one with the least negative sum of
+worst setup and worst hold slack, then the fewest violators. A last session moves the signal
+ports to Metal5 on that round's database and writes ``final.odb`` and ``final.def``. Every
+round's database and log is kept, and the rounds are listed in ``5_4_eco_rounds.txt``. The
+stage ends on a line of extracted figures, for example::
+
+    EXTRACTED AFTER ROUND 1: setup ... ns hold ... ns slew violators ... cap violators ...
+
+Repair buffers
+~~~~~~~~~~~~~~
+
+In run 007 the repair stage printed a worst setup slack of -0.101 ns, and sign-off read
+-0.90 ns at the slow corner. The worst paths ran through buffers that this stage had added:
+``load_slew9746`` (``sg13g2_buf_1``) drove 405 fF with 2.08 ns of slew, and ``fanout9735``
+(also ``buf_1``) drove 212 fF. None of them is in ``5_3_route.odb``. The cause is the
+parasitics that the resizer sees in this stage. It reads the extracted SPEF, but it has no
+estimate of its own (EST-0027), so a net that it adds or splits is timed without its new wire
+until it is routed. A ``buf_1`` looks strong enough for a load that is only pins. An estimate
+can't be added in the same session, because ``estimate_parasitics`` replaces the extracted
+parasitics of every net, and reading the SPEF again did not restore them (the worst setup
+slack stayed at -1.81 ns against -3.17 ns extracted).
+
+We fixed it in two ways:
+
+- Repair buffers start at ``sg13g2_buf_2`` (``set_dont_use`` on ``sg13g2_buf_1`` in this
+  stage only).
+- Every round extracts again, so the next round's ``repair_design`` and setup repair see the
+  nets that the last round added as they were routed.
+
+BIST data hold
+~~~~~~~~~~~~~~
+
+Sign-off read -0.093 ns of hold at the slow corner (and -0.066 ns fast) from
+``rq_sram3.bist_data_q[1]`` to ``A_BIST_DIN[14]`` of the macro, in every mode, since the
+macro's hold arc on its BIST inputs applies whether or not BIST is selected. The macro needs
+0.76 to 0.83 ns of hold at the slow corner on these pins. On ``5_3_route.odb`` with extracted
+parasitics the path met with 0.555 ns, because ``fanout6357`` (``buf_1``) drove 113 fF with
+0.70 ns of slew. Run 007's repair split that net, so after routing ``fanout6357`` drove 8 fF
+and the path arrived 0.57 ns earlier. The repair stage saw no hold miss there. The rounds fix this in the same way as the buffers: the next
+extraction shows the split net, and the next hold repair adds its delay with the hold margin
+of ``flow/settings.tcl``. We have not reproduced run 007's own view of this path. The figures
+fit a split net that was still timed on its old network, and not one timed at its pin load,
+which would have shown the miss.
+
+Figures
+~~~~~~~
+
+Measured on run 007's routed database with four threads, with up to three rounds allowed.
+
+Round 0 is the routed database. Setup and hold are the worst over the six scenes, and the
+violators are counted over all scenes.
+
+=====================  ===========  ==========  ===========  ==========  ==========
+figure                 round 0      round 1     round 1      round 2     round 2
+                       extracted    repaired    extracted    repaired    extracted
+=====================  ===========  ==========  ===========  ==========  ==========
+setup, func slow (ns)  -1.204       -0.101      -0.462       0.011       not run
+setup, shift slow (ns) -3.170       0.076       0.112        0.112       not run
+hold, slow (ns)        -2.491       0.144       -0.093       0.135       not run
+hold, fast (ns)        -1.156       -0.057      -0.065       -0.130      not run
+slew violators         277                      56                       not run
+cap violators          42                       25                       not run
+=====================  ===========  ==========  ===========  ==========  ==========
+
+Round 1 added 55 buffers in ``repair_design`` (now ``sg13g2_buf_2`` and ``buf_8``, where run
+007 had ``buf_1``: ``load_slew9746`` is a ``buf_8``) and 141 hold buffers, and routed 768 nets
+again. Its detailed route took 12.1 minutes on four threads, and two antenna rounds brought the
+routing to 31.2 minutes with no router violation. Round 2, on round 1's extraction, repaired
+39 nets (4 buffers, 3 resized), met setup in its own view and hold at the slow corner, including
+``A_BIST_DIN[14]``. Its fast hold miss is ``mod_sym[4]``, an output port, which hold repair
+left alone (RSZ-0064). Round 2 was stopped during its route, so ``final.odb`` of this
+measurement is round 1.
+
+
+Sign-off on round 1 (``signoff run --only timing``, one corner at a time with its own
+extraction) against run 007:
+
+=================================  ==============  ==============
+figure at the slow corner          run 007         round 1
+=================================  ==============  ==============
+setup, func (ns)                   -0.904          -0.370
+failing setup endpoints            184             32
+setup read by the repair stage     -0.101          -0.462 (extracted)
+hold, every mode (ns)              -0.093          -0.093
+slew violators                     65              56
+capacitance violators              30              25 (18 on A_DOUT)
+=================================  ==============  ==============
+
+The stage's last figure now lies within 0.1 ns of sign-off, where it was 0.8 ns too good.
+No repair buffer is over its limit (``load_slew9746`` is now a ``buf_8``). The remaining
+capacitance violators are 18 A_DOUT pins (up to 102.6 fF) and 7 logic outputs. The slew
+violators are still led by ``_138597_/A1`` at 3.43 ns. Round 2 would have repaired them and the
+BIST hold miss, but it was not routed, so neither is confirmed by sign-off.
+
+Read-data registers
+~~~~~~~~~~~~~~~~~~~
+
+``flow/sram_capture.tcl`` runs in the placement stage before repair and detailed placement. It
+finds every macro by its master (``RM_IHPSG13_*``), follows each A_DOUT pin's net to the
+register that it loads, and moves that register to the pin's column, one row outside the halo
+on the pin edge. It moved all 448 registers of the ten macros. With placement parasitics the
+largest A_DOUT load fell from 63.8 fF (run 007's ``3_place.odb``) to 13.8 fF, and the worst
+setup slack after placement stayed at -0.78 ns. This has not yet been through routing, so the
+routed figure (102.6 fF at the slow corner in run 007) is still to be measured.
+
+The signal ports are moved from their bond pads' TopMetal2 to the same bond pads' Metal5, so no
+signal lies above the routing layers. The bond pad carries every metal, and no wire is routed
+to a port.
 
 The routing stage writes its database before it extracts for its own report, for the same
 reason. Written after extraction, the first routed database lost every patch, and the GDS had

@@ -2,10 +2,65 @@ set ::clock_tree_built 1
 set out $::env(STAGE_DIR)
 source flow/settings.tcl
 
+# Round 0 is the routed database. Each later round is one repair, route and extraction.
+set last_round 1
+set round $::env(ECO_ROUND)
+set rounds_file $out/5_4_eco_rounds.txt
+proc round_db {round} {
+  if {$round == 0} {
+    return $::out/5_3_route.odb
+  }
+  return $::out/5_4_eco_$round.odb
+}
+
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
   read_liberty $lib
 }
-read_db $out/5_3_route.odb
+
+# FINAL DATABASE
+# The best round's database gets its port pins moved and becomes final.odb.
+if {[info exists ::env(ECO_FINAL)]} {
+  set best [lindex [exec tail -n 1 $out/5_4_eco_best.txt] 0]
+  read_db [round_db $best]
+  set block [ord::get_db_block]
+
+  # place_bondpad draws each port on its bond pad's TopMetal2. The bond pad carries
+  # every metal, so a signal port is drawn on the bond pad's Metal5 instead, within the
+  # routing layers. Supply ports stay on TopMetal2. No wire is routed to a port, so the
+  # move comes after routing.
+  set port_layer [[ord::get_db_tech] findLayer Metal5]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set moved [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $moved $port_layer {*}$box
+      }
+      $moved setPlacementStatus $status
+    }
+  }
+  write_db $out/final.odb
+  write_def $out/final.def
+
+  set rounds [open $rounds_file]
+  foreach line [split [read $rounds] "\n"] {
+    if {[lindex $line 0] eq $best} {
+      lassign $line - setup hold slew cap
+    }
+  }
+  close $rounds
+  puts "final.odb is round $best"
+  puts [format "EXTRACTED AFTER ROUND %d: setup %.3f ns hold %.3f ns slew violators %d cap violators %d" \
+    $best $setup $hold $slew $cap]
+  exit
+}
+
+read_db [round_db $round]
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -13,7 +68,7 @@ set block [ord::get_db_block]
 # back (DRT-1010). flow/eco_extract.tcl extracts in a session of its own, and this
 # one reads its SPEF files onto the routed database as it was written.
 foreach corner {slow fast} {
-  read_spef -name $corner $out/5_4_eco_$corner.spef
+  read_spef -name $corner $out/5_4_eco_${round}_$corner.spef
 }
 
 # MODES AND CORNERS
@@ -30,8 +85,35 @@ foreach mode $modes {
   lappend scenes ${mode}_slow ${mode}_fast
 }
 
-# Nets that repair adds or changes are estimated from the platform's layer values.
+# The layer values give repair its wire lengths for new buffers.
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Pads drive and take the board's loads, so their pins stay as they are.
+set_dont_touch [get_nets -of_objects [get_pins pad_*/pad]]
+
+proc worst_slack {kind} {
+  set worst 1e9
+  foreach name $::scenes {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] $kind]]
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
+# Output pads carry the 5 pF board load above their Liberty limits, so their pins are
+# left out of the violator counts.
+proc violators {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line] && ![string match "pad_*/pad" [lindex $line 0]]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [llength [lsort -unique $pins]]
+}
 
 proc report_scenes {title} {
   puts $title
@@ -61,7 +143,51 @@ proc net_pins {} {
   return $pins
 }
 
-report_scenes "EXTRACTED BEFORE REPAIR"
+# EXTRACTED TIMING
+report_scenes "EXTRACTED SCENES OF ROUND $round"
+set extracted_setup [worst_slack max]
+set extracted_hold [worst_slack min]
+set slew_count [violators -max_slew]
+set cap_count [violators -max_capacitance]
+puts [format "EXTRACTED AFTER ROUND %d: setup %.3f ns hold %.3f ns slew violators %d cap violators %d" \
+  $round $extracted_setup $extracted_hold $slew_count $cap_count]
+if {$round == 0} {
+  file delete $rounds_file
+}
+set rounds [open $rounds_file a]
+puts $rounds [list $round $extracted_setup $extracted_hold $slew_count $cap_count]
+close $rounds
+
+# NEXT ROUND OR STOP
+# Another round follows while the worst setup slack or the violator count improves.
+# The best round has the least negative setup and hold slack, then the fewest violators.
+set rounds [open $rounds_file]
+set history [lmap line [split [string trim [read $rounds]] "\n"] {string trim $line}]
+close $rounds
+set improved 1
+if {[llength $history] > 1} {
+  lassign [lindex $history end-1] - setup_before - slew_before cap_before
+  set improved [expr {$extracted_setup > $setup_before + 0.005
+    || $slew_count + $cap_count < $slew_before + $cap_before}]
+}
+if {$round >= $last_round || !$improved} {
+  set ranked [lsort -command {apply {{a b} {
+    lassign $a - setup_a hold_a slew_a cap_a
+    lassign $b - setup_b hold_b slew_b cap_b
+    set score_a [expr {min($setup_a, 0) + min($hold_a, 0)}]
+    set score_b [expr {min($setup_b, 0) + min($hold_b, 0)}]
+    if {$score_a != $score_b} {
+      return [expr {$score_a > $score_b ? -1 : 1}]
+    }
+    return [expr {$slew_a + $cap_a - $slew_b - $cap_b}]
+  }}} $history]
+  set best [lindex $ranked 0 0]
+  set file [open $out/5_4_eco_best.txt w]
+  puts $file $best
+  close $file
+  puts "no further round, best round $best"
+  exit
+}
 
 # REPAIR
 # Only the fill is taken out. The decap cells are spacers too, and must stay.
@@ -80,10 +206,18 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# The resizer can't estimate here, since an estimate would replace the extracted
+# parasitics of every net (EST-0027 follows). A net that it adds or splits is timed
+# without its new wire until the next round's extraction, whose repair then mends it,
+# so the rounds go on while they improve. Repair buffers start at sg13g2_buf_2 for the
+# same reason: a buf_1 that repair put in here once drove 405 fF with 2.08 ns of slew
+# after routing.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-report_scenes "ESTIMATED AFTER REPAIR"
+report_scenes "REPAIRED IN ROUND [expr {$round + 1}], BEFORE ROUTING"
 
 # LEGALIZE
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -117,7 +251,7 @@ dict for {name signature} [net_pins] {
   incr touched
 }
 puts "nets routed again: $touched"
-global_route -end_incremental -congestion_report_file $out/logs/5_4_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/logs/5_4_eco_${round}_congestion.rpt
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231), on a net that
@@ -125,7 +259,7 @@ global_route -end_incremental -congestion_report_file $out/logs/5_4_eco_congesti
 # database (DRT-1010, a non-orthogonal segment where a via meets a jog). Every
 # signal wire is then removed, the guides are kept, and the design is routed again.
 set started [clock seconds]
-set route_options [list -output_drc $out/logs/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set route_options [list -output_drc $out/logs/5_4_eco_${round}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 if {[catch {detailed_route {*}$route_options} message]} {
   if {![regexp {DRT-(1231|1010)} $message]} {
     error $message
@@ -141,9 +275,9 @@ if {[catch {detailed_route {*}$route_options} message]} {
 puts [format "detailed route %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 
 # ANTENNAS
-set round 0
-while {[check_antennas] > 0 && $round < $antenna_rounds} {
-  incr round
+set antenna_round 0
+while {[check_antennas] > 0 && $antenna_round < $antenna_rounds} {
+  incr antenna_round
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
   detailed_route {*}$route_options
 }
@@ -154,13 +288,13 @@ global_connect
 check_placement
 
 # REPORTS
-puts [format "routing time %.1f min, antenna rounds %d" [expr {([clock seconds] - $started) / 60.0}] $round]
-check_antennas -report_file $out/logs/5_4_eco_antennas.rpt
+puts [format "routing time %.1f min, antenna rounds %d" [expr {([clock seconds] - $started) / 60.0}] $antenna_round]
+check_antennas -report_file $out/logs/5_4_eco_${round}_antennas.rpt
 if {![design_is_routed]} {
   error "some nets are not routed"
 }
 set drc_count 0
-set report [open $out/logs/5_4_eco_drc.rpt]
+set report [open $out/logs/5_4_eco_${round}_drc.rpt]
 foreach line [split [read $report] "\n"] {
   if {[string match "*violation type*" $line]} {
     incr drc_count
@@ -171,28 +305,4 @@ puts "routing violations $drc_count"
 puts "cells [llength [get_cells *]]"
 report_design_area
 
-# PORT PINS
-# place_bondpad draws each port on its bond pad's TopMetal2. The bond pad carries
-# every metal, so a signal port is drawn on the bond pad's Metal5 instead, within the
-# routing layers. Supply ports stay on TopMetal2. No wire is routed to a port, so the
-# move comes after routing.
-set port_layer [[ord::get_db_tech] findLayer Metal5]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-    set status [$bpin getPlacementStatus]
-    odb::dbBPin_destroy $bpin
-    set moved [odb::dbBPin_create $bterm]
-    foreach box $boxes {
-      odb::dbBox_create $moved $port_layer {*}$box
-    }
-    $moved setPlacementStatus $status
-  }
-}
-
-write_db $out/5_4_eco.odb
-write_db $out/final.odb
-write_def $out/final.def
+write_db [round_db [expr {$round + 1}]]

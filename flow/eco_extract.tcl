@@ -1,5 +1,10 @@
 set out $::env(STAGE_DIR)
-read_db $out/5_3_route.odb
+set round $::env(ECO_ROUND)
+if {$round == 0} {
+  read_db $out/5_3_route.odb
+} else {
+  read_db $out/5_4_eco_$round.odb
+}
 
 # EXTRACTION
 # The database carries the cut resistances that setRC.tcl gives the estimates,
@@ -20,15 +25,15 @@ foreach line [split [read $tech_lef] "\n"] {
 close $tech_lef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/5_4_eco_nominal.spef
+write_spef $out/5_4_eco_${round}_nominal.spef
 
 # The kit's rules are nominal only. The slow corner takes 12% more capacitance and
 # the fast one 12% less, the spread of the kit's other rule sets, as in sign-off.
-set spef [open $out/5_4_eco_nominal.spef]
+set spef [open $out/5_4_eco_${round}_nominal.spef]
 set spef_text [read $spef]
 close $spef
 foreach {corner scale} {slow 1.12 fast 0.88} {
-  set spef [open $out/5_4_eco_$corner.spef w]
+  set spef [open $out/5_4_eco_${round}_$corner.spef w]
   puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef_text]
   close $spef
 }

@@ -1,5 +1,6 @@
 source flow/common.tcl
 load_stage 3_2_stitch.odb
+source flow/sram_capture.tcl
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
@@ -29,6 +30,18 @@ report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_c
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Largest load on a read-data pin, against the macro's 64 fF limit
+set largest {0 none}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ A_DOUT*"] {
+  sta::redirect_string_begin
+  report_net -digits 4 [get_full_name [get_nets -of_objects $pin]]
+  regexp {Total capacitance: ([\d.]+)} [sta::redirect_string_end] - load
+  if {$load > [lindex $largest 0]} {
+    set largest [list $load [get_full_name $pin]]
+  }
+}
+puts [format "largest A_DOUT load %.1f fF on %s" [expr {[lindex $largest 0] * 1000}] [lindex $largest 1]]
 report_design_area
 
 save_stage 3_place.odb
