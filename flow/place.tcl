@@ -16,7 +16,7 @@ detailed_placement
 
 # SETUP REPAIR
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 check_placement
 check_power_grid -net VDD
