@@ -166,6 +166,7 @@ check-faults: $(STAGE_DIR)/3_2_stitch.odb
 	! CHECK_DB=$(STAGE_DIR)/3_2_stitch.odb CHECK_EDIT=tests/cases/floorplan_faults.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_faults.log 2>&1
 	grep -c "^FAIL" $(LOGS)/check_floorplan_faults.log
+	grep "^FAIL core supply pads joined to VDD and VSS" $(LOGS)/check_floorplan_faults.log
 	! CHECK_DB=$(STAGE_DIR)/3_2_stitch.odb CHECK_CHAINS=tests/cases/scan_chains_faults.txt \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_chains_faults.log 2>&1
 	grep "^FAIL two scan chains" $(LOGS)/check_chains_faults.log

@@ -172,11 +172,12 @@ so the core side is
    S = \sqrt{(A_{cells} + 964{,}891\ \mu m^2) / 0.52}
 
 with the width rounded to the 0.48 um site and the height to the 3.78 um row. At the RTL
-freeze this gave a core of 1,878.72 x 1,878.66 um and a square die of 2,599 um. Both are now
-fixed numbers in ``flow/settings.tcl`` (``die_size``, ``core_box``), so that a netlist change
-after the freeze moves no pad, SRAM or strap. The floorplan stage measures the starting
-utilization against that core and prints it, and ``scripts/check_floorplan.tcl`` holds it to
-52% within a point.
+freeze this gave a square die of 2,599 um, which is now fixed in ``flow/settings.tcl``
+(``die_size``), so that a netlist change after the freeze moves no pad. The bus stages added
+after the freeze raised the cell area by 4%, so the core box (``core_box``) was widened to
+what the pad ring leaves with an 8 um core ring 3 um inside the pad cells: 1,905.60 x 1,901.34
+um. The floorplan stage measures the starting utilization against that core and prints it,
+and ``scripts/check_floorplan.tcl`` holds it to 52% within a point.
 
 The die adds 360 um on each side: 70 um of seal ring offset, the 70 um bond pads, the 180 um
 pad cells, and 40 um between the pads and the core for the core ring (4.5 um offset, two 12 um
@@ -252,7 +253,7 @@ they abut another pad. The corners take ``sg13g2_Corner``, and every pad gets a 
 Power grid
 ----------
 
-- Core ring on TopMetal1 (vertical sides) and TopMetal2 (horizontal sides), 12 um wide with
+- Core ring on TopMetal1 (vertical sides) and TopMetal2 (horizontal sides), 8 um wide with
   3 um spacing, 4.5 um outside the core, joined by ``-connect_to_pads`` to the core supply
   pins of every pad cell. The pad ring's ``vdd`` and ``vss`` pins take the nets VDD and VSS
   before ``connect_by_abutment``. Without those rules, abutment makes the ring nets of its own

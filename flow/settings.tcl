@@ -1,9 +1,9 @@
 # FLOORPLAN
 # The die was fixed at RTL freeze from the netlist of that day at 52% starting utilization,
 # so that later netlist changes move no pad, SRAM or strap. The core takes what the pad
-# ring and a 10 um core ring leave, about 6 um from the pad cells.
+# ring and an 8 um core ring leave, 3 um from the pad cells.
 set die_size 2599.0
-set core_box {353.28 355.32 2245.44 2241.54}
+set core_box {346.56 347.76 2252.16 2249.10}
 set site_width 0.48
 set row_height 3.78
 set track_pitch_y 0.42
@@ -43,7 +43,7 @@ set framer_channel 200.0            ;# relay framer between the queue rows
 set sequencer_channel 200.0         ;# slot sequencer between the south strip and the queues
 
 # POWER GRID
-set ring_width 10.0
+set ring_width 8.0
 set ring_spacing 3.0
 set ring_offset 4.5
 set rail_width 0.44

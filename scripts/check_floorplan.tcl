@@ -172,6 +172,21 @@ foreach side {west east north south} {
 set all_supply [concat {*}[dict values $supply]]
 check [expr {[llength [lsearch -all $all_supply vdd]] == 5 && [llength [lsearch -all $all_supply vss]] == 5}] "five VDD and five VSS core pads"
 
+# The pad ring's core supply pins must be on the core's nets, or no supply pad feeds the core.
+set stray {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach {pin net_name} {vdd VDD vss VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name)} {
+      lappend stray [$inst getName]/$pin
+    }
+  }
+}
+check [expr {[llength $stray] == 0}] "core supply pads joined to VDD and VSS ([llength $stray] pad pins elsewhere [lrange $stray 0 3])"
+
 # Half of the east edge: modulator south, host transmit data north.
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 foreach inst [$block getInsts] {
