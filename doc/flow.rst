@@ -179,12 +179,11 @@ what the pad ring leaves with an 8 um core ring 3 um inside the pad cells: 1,905
 um. The floorplan stage measures the starting utilization against that core and prints it,
 and ``scripts/check_floorplan.tcl`` holds it to 52% within a point.
 
-The die adds 360 um on each side: 70 um of seal ring offset, the 70 um bond pads, the 180 um
-pad cells, and 40 um between the pads and the core for the core ring (4.5 um offset, two 12 um
-rings and 3 um between them, 31.5 um in all). The pad row is then ``D - 640`` um long. The
-longest segment is the south half of the east edge with eleven modulator pads, which needs
-11 x 81 + 1 = 892 um, so the pads bind the die only for a core under 1,704 um. The die is
-square.
+From the die edge, the 70 um seal ring offset, the 70 um bond pads and the 180 um pad cells
+take 320 um, and the core ring (4.5 um offset, two 8 um rings and 3 um between them, 23.5 um in
+all) leaves 3 um to the pad cells. The pad row is then ``D - 640`` um long. The longest segment
+is the south half of the east edge with eleven modulator pads, which needs 11 x 81 + 1 = 892
+um, far below the 979 um half row. The die is square.
 
 Floorplan
 ---------
