@@ -7,7 +7,8 @@ FINAL_NETLIST ?= $(CHECK_DIR)/final.v
 SPARE_PREFIX ?= spare_
 SIGNOFF_PARASITICS ?= build/signoff/divest_isl/parasitics
 CLOCK_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-OWN_CHECKS = check-clock-tree check-clock-slew check-final-floorplan check-decap check-spares check-scan-shift check-known-after-reset
+OWN_CHECKS = check-clock-tree check-clock-slew check-final-floorplan check-decap check-spares check-scan-shift check-known-after-reset \
+  check-bist-replay
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS)
 
@@ -78,6 +79,10 @@ check-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
 check-known-after-reset:
 	python3 scripts/known_after_reset.py $(CHECK_DIR)/known_after_reset | tee $(CHECK_DIR)/known_after_reset.log
 
+# MEMORY BIST
+check-bist-replay: $(FINAL_NETLIST) tests/cases/mbist.vec
+	python3 scripts/bist_replay.py $(FINAL_NETLIST) $(CHECK_DIR)/bist_replay | tee $(CHECK_DIR)/bist_replay.log
+
 # FAULTS
 # Each own check runs once on a known bad input and must fail on it for the named reason.
 FAULT_DIR = $(CHECK_DIR)/faults
@@ -97,6 +102,7 @@ check-own-faults: $(FINAL_DB) $(START_DB) $(FINAL_NETLIST) $(SCAN_CHAINS)
 	  $(OPENROAD) scripts/check_final_floorplan.tcl > $(FAULT_DIR)/final_floorplan.log 2>&1
 	grep "^FAIL pads and SRAMs unchanged" $(FAULT_DIR)/final_floorplan.log
 	grep "^FAIL core supply pads on the north side" $(FAULT_DIR)/final_floorplan.log
+	grep "^FAIL core supply pads joined to VDD and VSS" $(FAULT_DIR)/final_floorplan.log
 	! CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/decap_faults.tcl \
 	  $(OPENROAD) scripts/check_decap.tcl > $(FAULT_DIR)/decap.log 2>&1
 	grep "^FAIL decap" $(FAULT_DIR)/decap.log
@@ -112,3 +118,7 @@ check-own-faults: $(FINAL_DB) $(START_DB) $(FINAL_NETLIST) $(SCAN_CHAINS)
 	! python3 scripts/known_after_reset.py $(FAULT_DIR)/known_after_reset --unknown rst_n \
 	  > $(FAULT_DIR)/known_after_reset.log 2>&1
 	grep "^FAIL mod_valid unknown" $(FAULT_DIR)/known_after_reset.log
+	! python3 scripts/bist_replay.py $(FINAL_NETLIST) $(FAULT_DIR)/bist_replay --stuck rq_sram3:5 \
+	  > $(FAULT_DIR)/bist_replay.log 2>&1
+	grep "^  FAIL rq_sram3: fail bit 11 is 1" $(FAULT_DIR)/bist_replay.log
+	grep "^FAIL SRAMs failed: rq_sram3$$" $(FAULT_DIR)/bist_replay.log
