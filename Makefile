@@ -206,11 +206,16 @@ include scripts/checks.mk
 # when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)
 
+# SIGNOFF_ARGS="--record" renews runs/signoff.csv from this run; "--release" applies the release bars.
+SIGNOFF_ARGS ?=
+
 signoff: $(STAGE_DIR)/final.gds handoff
 	status=0; \
-	signoff run signoff/divest_isl.toml 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/divest_isl.toml $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) -k check-own SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(LOGS)/check_own.log || status=1; \
 	$(MAKE) -k check-own-faults SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(LOGS)/check_own_faults.log || status=1; \
 	exit $$status
 
 .PHONY: signoff
+include scripts/reports.mk
+include formal/formal.mk
