@@ -112,7 +112,7 @@ point to point to one receiver, with trace and receiver together at most 5 pF. A
 slows the clock and its data alike, but the budgets below were met only at 5 pF.
 
 The arrivals below are read from the hand-off timing models with 5 pF on each output, after
-the rising edge of ``clk`` at its pin, on run 007's layout. The data change at least 4.0 ns
+the rising edge of ``clk`` at its pin, on run 009's layout. The data change at least 3.8 ns
 after the rising edge of their forwarded clock at every corner, which is the hold time that the
 far end gets.
 
@@ -124,21 +124,21 @@ far end gets.
      - typical
      - fast
    * - ``mod_clk``
-     - 7.61 ns
-     - 4.65 ns
-     - 3.15 ns
+     - 7.42 ns
+     - 4.54 ns
+     - 3.09 ns
    * - ``mod_sym``, ``mod_valid``, ``mod_tx_en``
-     - 11.68 to 12.42 ns
-     - 9.11 to 9.53 ns
-     - 7.78 to 8.05 ns
+     - 11.65 to 12.27 ns
+     - 9.10 to 9.46 ns
+     - 7.77 to 8.00 ns
    * - ``host_clk``
-     - 8.12 ns
-     - 4.93 ns
-     - 3.29 ns
+     - 7.10 ns
+     - 4.38 ns
+     - 3.03 ns
    * - ``host_rx_ready``, ``host_tx_data``, ``host_tx_valid``
-     - 13.37 to 14.72 ns
-     - 10.17 to 10.96 ns
-     - 8.49 to 8.95 ns
+     - 11.00 to 11.94 ns
+     - 8.70 to 9.31 ns
+     - 7.53 to 7.93 ns
 
 Resets
 ------
@@ -302,10 +302,9 @@ the final DEF and the functional, shift and BIST SDC.
      - abstract of the whole die as one block, with every signal pin on its bond pad
        (Metal5), the core grid as the VDD and VSS pins (TopMetal2) and Metal1 to TopMetal1
        blocked over the die
-     - in run 007's abstract the supply bond pads appear as pins of the pad ring's own nets,
-       named after a corner cell (``IO_CORNER_NORTH_WEST_INST.vdd_RING`` for the VDD pads, and
-       so on), because that layout left the supply pads off VDD and VSS. Its pins IOVDD and
-       IOVSS have no shapes
+     - the inside of the die. In run 007's abstract the supply bond pads were pins of the pad
+       ring's own nets, because that layout left the supply pads off VDD and VSS; from run 009
+       they are pins of VDD, VSS, IOVDD and IOVSS
    * - Liberty
      - ``divest_isl_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - the functional mode's timing model at each corner, written in a session with only that
@@ -397,9 +396,8 @@ too.
 slow delays, a SPEF without one net, an SDC line that names a port the chip does not have, a
 missing LEF, and the GDS before seal ring and fill.
 
-The read-back slacks of run 007's views agree with the sign-off figures of the same layout at
-every corner and mode, to the picosecond. Run 007 is not signed off, and its slow setup slack
-is negative in both.
+The read-back slacks of run 009's views, each corner timed in a session of its own, are
+below.
 
 .. list-table::
    :header-rows: 1
@@ -412,16 +410,16 @@ is negative in both.
      - hold typical
      - hold fast
    * - ``func``, ``mbist``
-     - -0.904 ns
-     - 1.953 ns
-     - 2.570 ns
-     - -0.093 ns
-     - -0.073 ns
-     - -0.066 ns
-   * - ``shift``
      - 0.065 ns
-     - 3.120 ns
-     - 4.416 ns
-     - -0.093 ns
-     - -0.073 ns
-     - -0.066 ns
+     - 1.896 ns
+     - 2.481 ns
+     - 0.146 ns
+     - 0.096 ns
+     - 0.070 ns
+   * - ``shift``
+     - 0.379 ns
+     - 3.285 ns
+     - 4.803 ns
+     - 0.146 ns
+     - 0.096 ns
+     - 0.070 ns

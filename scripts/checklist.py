@@ -119,7 +119,7 @@ def all_log_lines(log_name, pattern, label):
     text = own_logs.get(log_name)
     if text is None:
         return (None, False)
-    lines = [(found.group(1), found.group(2)) for found in re.finditer(rf"^(PASS|FAIL) ({pattern}.*)$", text, re.M)]
+    lines = [(found.group(1), found.group(2)) for found in re.finditer(rf"^ *(PASS|FAIL) ({pattern}.*)$", text, re.M)]
     if not lines:
         return (None, False)
     failed = [line for status, line in lines if status == "FAIL"]
@@ -172,9 +172,9 @@ for corner in ["slow", "typ", "fast"]:
         [from_log(log, "clk insertion delay")], ["check_clock_tree"])
     add(f"Core clock skew at most 0.7 ns, {corner} corner", "scripts/check_clock_tree.tcl",
         [from_log(log, "clk skew")], ["check_clock_tree"])
-slew_logs = sorted(name for name in own_logs if fnmatch.fnmatch(name, "check_clock_slew*.log"))
+slew_logs = sorted(name for name in own_logs if fnmatch.fnmatch(name, "clock_slew_*.log"))
 slew_parts = [all_log_lines(name, "", name) for name in slew_logs] or [(None, False)]
-add("Clock-path slew at every clock pin, each corner and mode", "own clock slew check (check_clock_slew*.log)",
+add("Clock-path slew at every clock pin, each corner and mode", "scripts/check_clock_slew.tcl (clock_slew_*.log)",
     slew_parts, ["clock_slew"])
 
 # FLOORPLAN
