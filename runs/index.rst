@@ -88,3 +88,23 @@ until the design is routed. Area is the standard-cell area in the core after the
      - 0
      - 1,046,452
      - :doc:`007_frozen_rtl`
+   * - 008
+     - 4daf3c7
+     - detailed route and one repair round
+     - -0.01 (own STA, one corner)
+     - not recorded
+     - +0.068
+     - 0
+     - 0 router
+     - not recorded
+     - :doc:`008_bus_stage_trial`
+   * - 009
+     - 44ef30a
+     - whole sign-off run (release)
+     - +0.228 (setup); +0.065 (recovery)
+     - 0.00
+     - +0.070
+     - 0
+     - 0
+     - 1,092,011
+     - :doc:`009_release`

@@ -1,0 +1,103 @@
+Release 1.0
+===========
+
+Release 1.0 of DIVEST-ISL is the design of commit 44ef30a, as built from a clean checkout by
+run 009 (``make signoff SIGNOFF_ARGS="--record --release"``), with the documents and
+``runs/signoff.csv`` that record that run added on top. Between the two commits no RTL,
+constraint or flow stage changes. The Makefile gets back the arguments of ``make signoff`` and
+the ``reports`` and ``formal`` targets, ``scripts/checks.mk`` gets back the BIST replay check
+and one fault case, and the checklist generator reads the own checks' log names, all of which
+a copy of older files had dropped; none of them changes the layout. The release run's record is ``runs/009_release.rst``.
+
+Verdict
+-------
+
+The design is not signed off. The sign-off command's verdict on run 009 was::
+
+   SIGNOFF FAIL divest_isl (not signed off): 26 passed; failed: slack; open: electrical, record;
+   not applicable: lock, frozen, rebuilt, levels, faults
+
+The slack check failed only on a pending row under which nothing failed any more, and the
+record check was open because ``runs/signoff.csv`` did not exist yet. Run 009's Makefile had
+lost the arguments of ``make signoff``, so the recording run and the release run of the sign-off
+command were started by hand on run 009's build, with the pending rows of this release:
+
+- ``signoff run signoff/divest_isl.toml --release``::
+
+     SIGNOFF FAIL divest_isl (not signed off): 27 passed; failed: electrical, record;
+     not applicable: lock, frozen, rebuilt, levels, faults
+
+  With the release bars, the open electrical item fails, and ``record`` failed because the
+  recording run had not yet written ``runs/signoff.csv``.
+- ``signoff run signoff/divest_isl.toml --record``: ``SIGNOFF OPEN divest_isl (not signed off): 27 passed; open: electrical``, with 18 figures written to ``runs/signoff.csv``.
+
+Hand-off
+--------
+
+``make signoff`` builds every view below into ``build/divest_isl/handoff``, and reads each one
+back into the tool that consumes it. The `integration notes <integration.rst>`__ give what
+each view holds and leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - file or page
+   * - merged final GDS, with seal ring and fill
+     - ``divest_isl.gds``
+   * - LEF abstract
+     - ``divest_isl.lef``
+   * - Liberty at slow, typical and fast
+     - ``divest_isl_slow.lib``, ``divest_isl_typ.lib``, ``divest_isl_fast.lib``
+   * - final netlist
+     - ``divest_isl.v``
+   * - SPEF at each corner
+     - ``divest_isl_slow.spef``, ``divest_isl_typ.spef``, ``divest_isl_fast.spef``
+   * - SDC of each mode
+     - ``divest_isl_func.sdc``, ``divest_isl_shift.sdc``, ``divest_isl_mbist.sdc``
+   * - pinout
+     - `pinout <pinout.rst>`__, generated from the final DEF
+   * - memory BIST vectors
+     - ``tests/cases/mbist.svf`` and ``tests/cases/mbist.vec``, replayed on the final netlist
+       by ``make check-bist-replay`` (`test specification <spec/test.rst>`__)
+   * - IR report
+     - `IR report <ir.rst>`__, generated from run 009
+   * - tapeout checklist
+     - `checklist <checklist.rst>`__, generated from run 009
+
+Open items
+----------
+
+Each is a row of ``signoff/pending`` with its figure.
+
+- Electrical (``divest_isl:electrical``): 58 slew pins over at slow in func and shift, all on
+  ``u_tap.pin_capture``, which drives the 31 boundary-scan capture gates around the pad ring
+  from one register with no buffer (3.07 ns against 2.507); 7 capacitance pins at slow, worst
+  349 fF against 300, on bus-stage write-data registers toward ``slot_seq`` and one gate; one
+  fanout of 9 against 8. The one post-route repair round did not reach these nets.
+
+Outside the sign-off command, the equivalence proof set up for mutant 7 is undecided, and
+mutants 12, 94, 102 and 104 survive on argument only (`verification <verification.rst>`__).
+The bench's runs took 52 s in all on a loaded machine, over the 40 s that the sign-off command
+advises.
+
+Changes since run 007
+---------------------
+
+- A register stage in front of each unit on the register bus, the packet class registered with
+  the type byte, a write-data register of its own, and per-queue relay counters, for run 007's
+  setup report. The change was reviewed before it was made, and its findings are rows B1 to
+  B9 of the `design review <design_review.rst>`__. Every register access takes one more
+  ``clk`` cycle.
+- The pad ring's supply pins joined to VDD and VSS. Up to run 007 the ten core supply pads fed
+  a ring net of their own, and the core was fed only at its straps in analysis.
+- The die fixed at 2,599 um, with the core box widened inside it and an 8 um core ring.
+- Layer values fitted to run 007's extraction, and setup and hold margins derived from the
+  rest of the difference.
+- Post-route repair in rounds that end on extracted figures, without ``sg13g2_buf_1`` in its
+  buffering. One round is allowed, for the run time.
+- SRAM read-data registers placed at their macros' pin edges.
+- Clock tree: clock gates on the nearest trunk stage, falling-edge branches every 400 um, a
+  clock slew step, and a 0.23 ns clock-path transition limit with its own check.
+- Memory BIST replay on the final netlist, pinout, hand-off read-back, IR report and checklist.
+- The testbench kills mutant 5 and holds the register bus cases.
