@@ -3,7 +3,7 @@ set out $::env(STAGE_DIR)
 source flow/settings.tcl
 
 # Round 0 is the routed database. Each later round is one repair, route and extraction.
-set last_round 1
+set last_round 3
 set round $::env(ECO_ROUND)
 set rounds_file $out/5_4_eco_rounds.txt
 proc round_db {round} {
@@ -85,8 +85,10 @@ foreach mode $modes {
   lappend scenes ${mode}_slow ${mode}_fast
 }
 
-# The layer values give repair its wire lengths for new buffers.
+# The layer values give repair its wire lengths for new buffers: the platform's,
+# then the project's fitted ones (flow/layer_rc.tcl), as in every other stage.
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 
 # Pads drive and take the board's loads, so their pins stay as they are.
 set_dont_touch [get_nets -of_objects [get_pins pad_*/pad]]
@@ -123,6 +125,26 @@ proc report_scenes {title} {
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   }
+}
+
+# Nets with a pin over a slew, capacitance or fanout limit, pads' board pins aside.
+proc violating_nets {} {
+  set nets {}
+  foreach check {-max_slew -max_capacitance -max_fanout} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[string match "*(VIOLATED)*" $line] && ![string match "pad_*/pad" [lindex $line 0]]} {
+        set pin [sta::find_pin [lindex $line 0]]
+        if {$pin eq "NULL" || $pin eq ""} {
+          error "violator [lindex $line 0] is not a pin"
+        }
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 # Every pin of a signal net, with its cell, master and place.
@@ -170,7 +192,10 @@ if {[llength $history] > 1} {
   set improved [expr {$extracted_setup > $setup_before + 0.005
     || $slew_count + $cap_count < $slew_before + $cap_before}]
 }
-if {$round >= $last_round || !$improved} {
+# A round with no slew or capacitance violator and no hold miss leaves the rest to
+# sign-off: the setup figure here is not sign-off's where forwarded clocks mix corners.
+set clean [expr {$slew_count + $cap_count == 0 && $extracted_hold >= 0}]
+if {$round >= $last_round || !$improved || $clean} {
   set ranked [lsort -command {apply {{a b} {
     lassign $a - setup_a hold_a slew_a cap_a
     lassign $b - setup_b hold_b slew_b cap_b
@@ -214,7 +239,73 @@ global_route -start_incremental
 # same reason: a buf_1 that repair put in here once drove 405 fF with 2.08 ns of slew
 # after routing.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
+
+# NETS HELD CONSTANT
+# The constraints hold u_tap.extest and u_tap.pin_capture at 0 in every mode, and
+# repair_design leaves a net whose driver is constant. Both nets switch in EXTEST and
+# SAMPLE, and pin_capture runs to the capture gates all round the pad ring (31 pins,
+# 3.07 ns of slew in run 009). The case analysis is lifted for repair_design, in each
+# mode, and set again before timing repair.
+set held_pins {u_tap.extest*/Q u_tap.pin_capture*/Q}
+set command_mode [sta::cmd_mode_name]
+foreach mode $modes {
+  set_mode $mode
+  foreach pattern $held_pins {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      error "no pin matches $pattern"
+    }
+    unset_case_analysis $pins
+  }
+}
+set violating [violating_nets]
 repair_design
+set pins_repaired [net_pins]
+
+# NETS REPAIR LEFT
+# repair_design judges a net by its Steiner tree and the layer values. A net whose
+# extracted route detours (run 009: 400 um apart, 165 fF of wire from an o21ai_1) can
+# break a limit while its tree meets it, and repair then leaves it as it was. Each
+# such net gets a buffer halfway from its driver to the centre of its loads, which
+# drives all the loads.
+set buffered 0
+foreach name $violating {
+  if {![dict exists $pins_repaired $name] || [dict get $pins_before $name] ne [dict get $pins_repaired $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    puts "left as it is: $name"
+    continue
+  }
+  set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads])}]
+  set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([lindex $driver 0] + $load_x) / 2.0 / $dbu}]
+  set y [expr {([lindex $driver 1] + $load_y) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $name -location [list $x $y] -buffer_name eco_split
+  puts [format "buffered %s: %d loads, buffer at (%.1f, %.1f)" $name [llength $loads] $x $y]
+  incr buffered
+}
+puts "nets over a limit before repair: [llength $violating], buffered here: $buffered"
+
+foreach mode $modes {
+  set_mode $mode
+  foreach pattern $held_pins {
+    set_case_analysis 0 [get_pins $pattern]
+  }
+}
+set_mode $command_mode
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 report_scenes "REPAIRED IN ROUND [expr {$round + 1}], BEFORE ROUTING"
