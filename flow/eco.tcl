@@ -93,11 +93,56 @@ source flow/layer_rc.tcl
 # Pads drive and take the board's loads, so their pins stay as they are.
 set_dont_touch [get_nets -of_objects [get_pins pad_*/pad]]
 
+# FORWARDED CLOCKS
+# The modulator and host ports are timed against clocks forwarded on their own pins. With
+# both corners loaded, a generated clock's latency mixes them (slow data against a fast
+# strobe, -0.32 ns on mod_valid in run 010, met at sign-off), so their groups are printed
+# but left out of the worst slack, and sign-off judges them one corner at a time.
+set forwarded_groups {mod_clk host_clk}
+
+# Worst slack of each path group in a scene.
+proc group_slacks {scene kind} {
+  sta::redirect_string_begin
+  report_checks -scenes $scene -path_delay $kind -format slack_only -digits 3
+  set text [sta::redirect_string_end]
+  set slacks [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S.*\S)\s+(-?[0-9.]+)$} $line - group slack]} {
+      dict set slacks $group $slack
+    } elseif {[string trim $line] ne "" && ![regexp {^(Group\s+Slack|-+)$} [string trim $line]]} {
+      error "unparsed slack line in $scene: $line"
+    }
+  }
+  if {[dict size $slacks] == 0} {
+    error "no path group in $scene"
+  }
+  return $slacks
+}
+
+proc scene_slack {scene kind} {
+  set worst 1e9
+  dict for {group slack} [group_slacks $scene $kind] {
+    if {$group ni $::forwarded_groups} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc forwarded_slack {scene kind} {
+  set worst 1e9
+  dict for {group slack} [group_slacks $scene $kind] {
+    if {$group in $::forwarded_groups} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
 proc worst_slack {kind} {
   set worst 1e9
   foreach name $::scenes {
-    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] $kind]]
-    set worst [expr {min($worst, $slack)}]
+    set worst [expr {min($worst, [scene_slack $name $kind])}]
   }
   return $worst
 }
@@ -120,10 +165,8 @@ proc violators {check} {
 proc report_scenes {title} {
   puts $title
   foreach name $::scenes {
-    set scene [sta::find_scene $name]
-    puts [format "%-12s setup %8.3f ns  hold %8.3f ns" $name \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    puts [format "%-12s setup %8.3f ns  hold %8.3f ns  forwarded-clock ports: setup %8.3f ns  hold %8.3f ns" \
+      $name [scene_slack $name max] [scene_slack $name min] [forwarded_slack $name max] [forwarded_slack $name min]]
   }
 }
 
@@ -192,9 +235,8 @@ if {[llength $history] > 1} {
   set improved [expr {$extracted_setup > $setup_before + 0.005
     || $slew_count + $cap_count < $slew_before + $cap_before}]
 }
-# A round with no slew or capacitance violator and no hold miss leaves the rest to
-# sign-off: the setup figure here is not sign-off's where forwarded clocks mix corners.
-set clean [expr {$slew_count + $cap_count == 0 && $extracted_hold >= 0}]
+# A round with no violator and no setup or hold miss needs no further round.
+set clean [expr {$slew_count + $cap_count == 0 && $extracted_setup >= 0 && $extracted_hold >= 0}]
 if {$round >= $last_round || !$improved || $clean} {
   set ranked [lsort -command {apply {{a b} {
     lassign $a - setup_a hold_a slew_a cap_a
@@ -245,11 +287,12 @@ set_dont_use [get_lib_cells */sg13g2_buf_1]
 # repair_design leaves a net whose driver is constant. Both nets switch in EXTEST and
 # SAMPLE, and pin_capture runs to the capture gates all round the pad ring (31 pins,
 # 3.07 ns of slew in run 009). The case analysis is lifted for repair_design, in each
-# mode, and set again before timing repair.
+# mode, and set again before timing repair. A mode's constraints are edited through one
+# of its scenes (set_mode leaves the command mode as it was).
 set held_pins {u_tap.extest*/Q u_tap.pin_capture*/Q}
-set command_mode [sta::cmd_mode_name]
+set command_scene [sta::cmd_scene]
 foreach mode $modes {
-  set_mode $mode
+  sta::set_cmd_scene [sta::find_scene ${mode}_slow]
   foreach pattern $held_pins {
     set pins [get_pins -quiet $pattern]
     if {[llength $pins] == 0} {
@@ -300,13 +343,30 @@ foreach name $violating {
 puts "nets over a limit before repair: [llength $violating], buffered here: $buffered"
 
 foreach mode $modes {
-  set_mode $mode
+  sta::set_cmd_scene [sta::find_scene ${mode}_slow]
   foreach pattern $held_pins {
     set_case_analysis 0 [get_pins $pattern]
   }
 }
-set_mode $command_mode
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+sta::set_cmd_scene $command_scene
+# Repair leaves the forwarded-clock ports alone: its view of them mixes corners, and
+# rebuffering a net toward them stopped it with RSZ-0074 (no global route to the pad pin).
+# Sign-off times them one corner at a time (run 010: setup +0.68 ns, hold +3.0 ns).
+foreach mode $modes {
+  sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+  set_false_path -to [get_clocks $forwarded_groups]
+}
+sta::set_cmd_scene $command_scene
+# On a database that an earlier round routed, rebuffering can stop with RSZ-0074 (a net
+# whose incremental global route reaches only some of its pins). Setup repair then runs
+# again without new buffers, sizing and swapping only.
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
+  if {![string match "*RSZ-0074*" $message]} {
+    error $message
+  }
+  puts "setup repair stopped with $message, repairing again without buffering"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
+}
 repair_timing -hold -hold_margin $hold_margin
 report_scenes "REPAIRED IN ROUND [expr {$round + 1}], BEFORE ROUTING"
 
