@@ -398,25 +398,15 @@ Surviving mutants
 -----------------
 
 The mutants check of the sign-off command draws 30 mutants over all modules and 20 more in
-control logic. On the default draw of the frozen RTL the bench caught 26 and 17, and it now
-catches 27 and 17. The table gives what became of each survivor. A proof that ends undecided
+control logic. On the default draw of the frozen RTL the bench caught 26 and 17, and it
+caught 27 and 17 in run 009. With the case for mutant 104 it should catch 27 and 18; the
+sign-off command counts a proof of ours as no catch, so mutants 7 and 12 still count as
+survivors there. The table gives what became of each survivor. A proof that ends undecided
 is not a pass, and its mutant stays a survivor.
 
 Mutant 5 is now caught by the search across a sample gap in ``dwell``. On a copy of the RTL
 with the mutant applied, all 16 bins of group 1 (bins 16 to 31) differ, for example 43,732 and
 37,908 where 52 is expected, and the run fails. Without the mutant every bin reads 52.
-
-For mutant 7 we set up an equivalence proof at the relay, which ``make formal`` runs with SBY
-(``formal/formal.mk``). It compares the relay with a copy whose ``rq_sram0`` wrapper carries
-the mutant. Both copies start from zeros, as the proofs of the sign-off command do, and every
-input is free. The relay copies take ``rst_n`` and ``clk_rst_n`` together, since
-``func_rst_n`` is low whenever ``core_rst_n`` is. The SRAM macros are cut out. Each macro's
-read data is one free input shared by both copies, and the proof also requires every macro
-input to be equal in both copies, so that a real macro would return the same data to both. The
-clock gate cell is modelled as its library model gives it (``formal/cells.v``), and both clock
-edges are modelled. The proof is undecided: ``abc pdr`` reached frame 199 after 722 s of
-engine time without a result and was stopped at the target's limit of 1,200 s. The target
-therefore fails, and mutant 7 stays a survivor with the argument below.
 
 .. list-table::
    :header-rows: 1
@@ -429,10 +419,13 @@ therefore fails, and mutant 7 stays a survivor with the argument below.
      - caught by ``dwell``, search across a sample gap
    * - 7
      - ``dout_q`` of the ``rq_sram0`` wrapper without its reset
-     - proof undecided (``make formal``), argued below
+     - proved equivalent at the relay (``make formal``)
    * - 12
      - ``element[2]`` of ``mbist`` lost on the abort path of MARCH
-     - argued below, no proof
+     - proved equivalent at the BIST port (``make formal``)
+   * - 29
+     - ``bist_clear_q`` inverted as the condition that clears ``fail`` in the ``rq_sram0`` collar
+     - needs a failing macro, argued below
    * - 94
      - ``bist_ren_q`` of the ``srch_sram0`` wrapper stuck at 1
      - argued below, no proof
@@ -441,48 +434,96 @@ therefore fails, and mutant 7 stays a survivor with the argument below.
      - argued below, no proof
    * - 104
      - ``slot_start`` of ``slot_seq`` without its reset
-     - argued below, no proof
-   * - 28
-     - ``bist_clear_q`` inverted in the ``rq_sram0`` collar
-     - not reachable from the pins, argued below
+     - caught by ``bist``, hold in the ``slot_start`` cycle
 
-The arguments for the mutants without a proof are kept below. They rest on reading the RTL,
-and no run can fail on them.
+Mutant 104 is observable, and the argument kept for it before was wrong. When ``hold`` rises
+in the cycle of a ``slot_start``, the mutant keeps ``slot_start`` high for that cycle although
+``func_rst_n`` is low. ``rng_time`` is then in reset but its SRAM wrappers are not, so a record
+of reset values (all zeros) is written to words 0 and 1 of record 0. A full run overwrites it,
+but a run aborted in its hold step leaves it in place, against the rule that the hold keeps
+the memory ports idle. The new case at the end of ``bist`` first aborts a run with ``trst_n``
+about 1,300 cycles after the request, which is in the second element (up r0 w1), so every word from
+address 0 up holds all ones. It then arms slot 0 for the cycle in which the next request
+raises ``hold`` and aborts that run with ``trst_n`` 12 ns after the request changes, in the
+hold step. Record 0 must read all ones in its four words. On the clean RTL the run passes. With
+the mutant, record words 0 and 1 read 0 and the run fails, both on an RTL copy and on the
+sign-off command's mutated design of run 009 (``+signoff_mutant=104``, seeds 1 to 3). The
+case adds about 0.15 s to the ``bist`` run on that design (1.1 s to 1.25 s).
+
+For mutant 12 the proof is at ``mbist``, the smallest unit that holds the changed register.
+``formal/mutant12_miter.sv`` runs the controller and a copy with the mutant side by side on the
+same free inputs, from a reset in the first cycle, and asserts that ``hold``, ``busy``,
+``done``, ``fail`` and every bit of ``bist_ctl`` except the background bit are equal in every
+cycle. The background bit (``bist_ctl[13]``) must be equal only when ``bist_ctl`` carries a
+BIST access or a check, because every wrapper registers it only into the A_BIST_DIN copies and
+the collar's expected bit, the macro model takes A_BIST_DIN only in a BIST write, and the
+collar compares only under check. ``abc pdr`` proves it (``DONE (PASS)``) on one thread. On
+the same input four runs took 240 s, 11 s, 105 s and 112 s, within the target's limit of
+1,200 s. To see the set-up fail, the mutant is replaced by an abort that leaves ``aborted``
+clear, so that ``done`` rises after an aborted run::
+
+    make BUILD=build/bad build/bad/formal/mutant12.log MUTANT12_EDIT='s/(        MARCH: begin\n          if \(!request\) begin\n            state <= DRAIN;\n            aborted <= )1.b1;/$${1}1\x27b0;/'
+
+This ends ``DONE (FAIL)`` in 1 s with the ``done`` assertion failing at step 18.
+
+For mutant 7 the proof stays at the relay, because the wrapper's ``rdata`` does differ while
+``core_rst_n`` is low and in the cycle after its release. ``make formal`` compares the relay
+with a copy whose ``rq_sram0`` wrapper carries the mutant, with all inputs free, the relay copies on ``rst_n & clk_rst_n``, the macros cut out with
+their read data shared, both clock edges and the clock gate cell modelled, and both copies
+starting from zeros. ``abc pdr`` could not decide it because the relay outputs alone are far
+from inductive. The miter now also compares every register of the two copies except the
+changed one (``expose -dff``), and the changed register itself through ``seen_dout``, which
+shows ``dout_q`` only while the relay has a tail or byte read pending (``formal_flags``,
+driven from ``tail_pending`` and ``byte_pending``) or the collar has a check registered. These
+added signals only observe, and they are the same in both copies. With them the property is
+inductive at a depth of 6, and ``smtbmc z3`` proves base case and induction (``DONE (PASS)``)
+in 4 s of one thread. The copies are made by ``formal/formal.mk``, which checks that all four
+wrapper instances of each relay copy take ``formal_flags``. To see the set-up fail, the
+mutant is replaced by a read register that keeps its reset but takes the inverted read data::
+
+    make BUILD=build/bad build/bad/formal/mutant7.log MUTANT7_EDIT='s/      dout_q <= dout;/      dout_q <= ~dout;/'
+
+This ends ``DONE (FAIL)`` in 2 s at step 1, on ``seen_dout``. The same change in the earlier
+set-up, which compares only the relay outputs and the macro input registers, fails at step 3
+on the relay output ``bist_fail``.
+
+The proofs now run each in its own folder under ``$(BUILD)/formal``, because SBY reads its file
+list relative to the folder that it is started in. Before, ``formal/mutant7.sby`` named
+``build/formal/mutant7`` directly, so a proof with another ``BUILD`` read stale copies.
+``make formal`` runs both proofs and took 1 min 50 s.
+
+Mutant 29 is not a design redundancy. With it the ``rq_sram0`` collar can set ``fail`` only
+during the clear, so a failing word of that macro would go unreported. No bench run can show
+it, because the macro models never fail and the bench cannot reach inside the design. A
+macro model with a fault that a plusarg switches on (for example one stuck bit at one address
+of ``rq_sram0``), given to the bench through the sign-off configuration, would let ``bist``
+expect the fail bit. The same gap leaves every collar's set path without a test.
+
+The arguments for mutants 94 and 102 stand as before, without a proof. For mutant 94 note that
+the stale word is not only held in ``dout_q``. After a run aborted right after a BIST write,
+``addend`` and ``total`` of the noncoherent sum and, through ``sum``, the ``wdata_q`` registers
+of both search wrappers take it in every cycle while the search is idle, until the next read
+of ``srch_sram0``. They reach a macro only
+through a write and a pin only in test mode, where ``rdata`` returns ``wdata_q``, so a proof at
+``srch_accum`` would have to mask these registers as well.
+
+The arguments for mutants 94 and 102, which have neither test nor proof, rest on reading the
+RTL, and no run can fail on them.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no output changes
-   * - 7
-     - The register takes ``A_DOUT`` at every edge, so it differs only while ``core_rst_n`` is
-       low and up to the first edge after it. The relay is then in reset as well, and its
-       readers take read data only three cycles after a read of their own. The collar
-       compares only under ``bist_check_q``, and test mode returns the write data.
-   * - 12
-     - The element changes only when a run is aborted in element 4 or 5, and only until the
-       next run clears it in ENTER. Outside MARCH it reaches only ``bist_data`` and
-       ``bist_expect``, with every enable low, and the compare of the last read before the
-       abort uses the expected value registered earlier.
    * - 94
      - The pin acts only with ``A_BIST_EN`` high. Each BIST write then also reads, so
        ``A_DOUT`` shows the written word one cycle later, but the collar compares each read
-       three cycles after it, before the write of the same word shows. The next functional
-       read replaces the word before anything uses it.
+       three cycles after it, before the write of the same word shows. Until the next
+       functional read the word reaches only registers that feed a macro through a write or
+       a pin in test mode (see below).
    * - 102
      - The feed reader then works on every second cycle, which still keeps its queue of 16
        chips ahead of the delay line (one chip every four cycles), and a word that arrives in
        an off cycle is read again. After a stop it reads one or two more words until its
        queue is full. Those reads stay inside the code port's priority bound, and the next
        start clears the queue, so the sums, the timing and every other reader are unchanged.
-   * - 104
-     - It takes ``boundary`` at every edge, which is 0 while the sequencer is in reset. It
-       differs only from the assertion of ``func_rst_n`` to the next edge, when its readers
-       are in reset. The one exception is the record port of ``rng_time`` at the start of a
-       BIST hold right after a slot boundary, which writes a reset-state record that the run
-       overwrites. A reset shorter than one cycle, which could carry the stale value past the
-       release, is outside the minimum reset length.
-   * - 28
-     - The collar can then set ``fail`` only during the clear, so a failing word would go
-       unreported. The SRAM models never fail, and the bench cannot inject a fault from the
-       pins, so every run reports a pass either way.

@@ -1,27 +1,54 @@
 # MUTANT PROOFS
 # Each proof compares a unit with a copy that carries one surviving mutant of the sign-off
 # draw. The copies are made here from the RTL, so a proof always runs on the current sources.
+# SBY takes its file list relative to the folder it is started in, so every proof runs in its
+# own folder under FORMAL_DIR, and a BUILD given on the command line is honoured.
 FORMAL_DIR = $(BUILD)/formal
 
 .PHONY: formal
 
-formal: $(FORMAL_DIR)/mutant7.log
+formal: $(FORMAL_DIR)/mutant7.log $(FORMAL_DIR)/mutant12.log
 
 # Mutant 7: the read register of rq_sram0 without its reset. The relay runs on func_rst_n,
-# which is low whenever core_rst_n is, so the relay copies take rst_n & clk_rst_n.
+# which is low whenever core_rst_n is, so the relay copies take rst_n & clk_rst_n. Both wrapper
+# copies also show their read register as seen_dout while formal_flags (a pending tail or byte
+# read of the relay) or a collar check is set, which the proof compares.
+MUTANT7_EDIT ?= s/always_ff \@\(posedge clk or negedge rst_n\) begin\n    if \(!rst_n\) begin\n      dout_q <= .0;\n    end else begin\n      dout_q <= dout;\n    end\n  end/always_ff \@(posedge clk) begin\n    dout_q <= dout;\n  end/
+
 $(FORMAL_DIR)/mutant7.log: formal/mutant7.sby formal/mutant7.ys formal/sram_boxes.v formal/cells.v \
   rtl/relay.sv rtl/rly_framer.sv rtl/clk_gate.sv rtl/sram_512x32.sv rtl/mbist_collar.sv
 	@mkdir -p $(FORMAL_DIR)/mutant7
 	perl -0pe 's/input  logic        rst_n,/input  logic        rst_free,/; s/\n\);\n/\n);\n\n  logic rst_n;\n  assign rst_n = rst_free & clk_rst_n;\n/' \
-	  rtl/relay.sv > $(FORMAL_DIR)/mutant7/relay.sv
+	  rtl/relay.sv | perl -pe 's/^(  sram_512x32 rq_sram\d \()$$/$$1\n    .formal_flags (|{tail_pending, byte_pending}),/' \
+	  > $(FORMAL_DIR)/mutant7/relay.sv
 	perl -pe 's/^module relay \(/module relay_mutant (/; s/^  sram_512x32 rq_sram0 \(/  sram_512x32_mutant rq_sram0 (/' \
 	  $(FORMAL_DIR)/mutant7/relay.sv > $(FORMAL_DIR)/mutant7/relay_mutant.sv
-	perl -0pe 's/^module sram_512x32 \(/module sram_512x32_mutant (/m; s/always_ff \@\(posedge clk or negedge rst_n\) begin\n    if \(!rst_n\) begin\n      dout_q <= .0;\n    end else begin\n      dout_q <= dout;\n    end\n  end/always_ff \@(posedge clk) begin\n    dout_q <= dout;\n  end/' \
-	  rtl/sram_512x32.sv > $(FORMAL_DIR)/mutant7/sram_512x32_mutant.sv
-	! cmp -s rtl/sram_512x32.sv $(FORMAL_DIR)/mutant7/sram_512x32_mutant.sv
-	grep -q "rq_sram0 (" $(FORMAL_DIR)/mutant7/relay_mutant.sv
+	perl -0pe 's/\(\n  input  logic          clk,/(\n  input  logic          formal_flags,\n  input  logic          clk,/; s/\nendmodule\s*$$/\n\n  logic [31:0] seen_dout;\n  assign seen_dout = (bist_check_q || formal_flags) ? dout_q : 32\x27d0;\n\nendmodule\n/' \
+	  rtl/sram_512x32.sv > $(FORMAL_DIR)/mutant7/sram_512x32.sv
+	perl -0pe 's/^module sram_512x32 \(/module sram_512x32_mutant (/m; $(MUTANT7_EDIT)' \
+	  $(FORMAL_DIR)/mutant7/sram_512x32.sv > $(FORMAL_DIR)/mutant7/sram_512x32_mutant.sv
+	! cmp -s $(FORMAL_DIR)/mutant7/sram_512x32.sv $(FORMAL_DIR)/mutant7/sram_512x32_mutant.sv
 	grep -q "sram_512x32_mutant rq_sram0" $(FORMAL_DIR)/mutant7/relay_mutant.sv
 	grep -q "assign rst_n = rst_free & clk_rst_n" $(FORMAL_DIR)/mutant7/relay.sv
-	sby -f -d $(FORMAL_DIR)/mutant7/sby formal/mutant7.sby 2>&1 | tee $@.new > /dev/null
+	test $$(grep -c "formal_flags (" $(FORMAL_DIR)/mutant7/relay_mutant.sv) -eq 4
+	grep -q "assign seen_dout" $(FORMAL_DIR)/mutant7/sram_512x32_mutant.sv
+	cp formal/mutant7.sby formal/mutant7.ys formal/sram_boxes.v formal/cells.v rtl/clk_gate.sv rtl/rly_framer.sv \
+	  rtl/mbist_collar.sv $(FORMAL_DIR)/mutant7/
+	cd $(FORMAL_DIR)/mutant7 && sby -f -d sby mutant7.sby 2>&1 | tee $(abspath $@).new > /dev/null
+	grep -q "DONE (PASS" $@.new
+	mv $@.new $@
+
+# Mutant 12: element[2] of mbist cleared on the abort path of MARCH.
+MUTANT12_EDIT ?= s/(        MARCH: begin\n          if \(!request\) begin\n)/$$1            element <= {1\x27b0, element[1:0]};\n/
+
+$(FORMAL_DIR)/mutant12.log: formal/mutant12.sby formal/mutant12.ys formal/mutant12_miter.sv \
+  rtl/mbist.sv rtl/sync_2ff.sv
+	@mkdir -p $(FORMAL_DIR)/mutant12
+	cp formal/mutant12.sby formal/mutant12.ys formal/mutant12_miter.sv rtl/mbist.sv rtl/sync_2ff.sv $(FORMAL_DIR)/mutant12/
+	perl -0pe 's/^module mbist \(/module mbist_mutant (/m; $(MUTANT12_EDIT)' \
+	  rtl/mbist.sv > $(FORMAL_DIR)/mutant12/mbist_mutant.sv
+	grep -q "^module mbist_mutant (" $(FORMAL_DIR)/mutant12/mbist_mutant.sv
+	test $$(diff rtl/mbist.sv $(FORMAL_DIR)/mutant12/mbist_mutant.sv | grep -c '^>') -eq 2
+	cd $(FORMAL_DIR)/mutant12 && sby -f -d sby mutant12.sby 2>&1 | tee $(abspath $@).new > /dev/null
 	grep -q "DONE (PASS" $@.new
 	mv $@.new $@

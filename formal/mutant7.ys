@@ -6,7 +6,10 @@ proc
 flatten
 chformal -remove
 expose -cut w:rq_sram0.dout w:rq_sram1.dout w:rq_sram2.dout w:rq_sram3.dout
-expose w:rq_sram*.men_q w:rq_sram*.wen_q w:rq_sram*.addr_q w:rq_sram*.wdata_q w:rq_sram*.bist_en_q w:rq_sram*.bist_men_q w:rq_sram*.bist_wen_q w:rq_sram*.bist_ren_q w:rq_sram*.bist_addr_q w:rq_sram*.bist_din
+# Every register but the changed one is compared, and so is the changed one (seen_dout) while a
+# read is pending in the relay or a check in the collar. This makes the comparison inductive.
+expose -dff w:* w:rq_sram0.dout_q %d
+expose w:rq_sram0.seen_dout
 delete t:RM_IHPSG13_1P_512x32_c2_bm_bist
 rename relay gold
 design -stash gold
@@ -19,7 +22,8 @@ proc
 flatten
 chformal -remove
 expose -cut w:rq_sram0.dout w:rq_sram1.dout w:rq_sram2.dout w:rq_sram3.dout
-expose w:rq_sram*.men_q w:rq_sram*.wen_q w:rq_sram*.addr_q w:rq_sram*.wdata_q w:rq_sram*.bist_en_q w:rq_sram*.bist_men_q w:rq_sram*.bist_wen_q w:rq_sram*.bist_ren_q w:rq_sram*.bist_addr_q w:rq_sram*.bist_din
+expose -dff w:* w:rq_sram0.dout_q %d
+expose w:rq_sram0.seen_dout
 delete t:RM_IHPSG13_1P_512x32_c2_bm_bist
 rename relay_mutant gate
 design -stash gate
