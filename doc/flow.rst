@@ -922,13 +922,14 @@ sessions:
 - ``flow/eco.tcl`` reads that database with its SPEF files, defines the six scenes (three
   modes at two corners), and prints the extracted worst setup and hold slack of every scene
   and the number of pins over their slew and capacitance limits (output pads, which carry the
-  board's 5 pF, are not counted). It then runs ``repair_design``, setup repair and hold repair,
-  legalizes the new cells, routes the touched nets again, repairs antennas, fills, and writes
-  ``5_4_eco_N+1.odb``.
+  board's 5 pF, are not counted). It then runs ``repair_design``, buffers the nets that repair
+  left over a limit, runs setup repair and hold repair, legalizes the new cells, routes the
+  touched nets again, repairs antennas, fills, and writes ``5_4_eco_N+1.odb``.
 
 A new round follows while the worst setup slack rises by more than 5 ps or the violator count
-falls, up to ``last_round`` in ``flow/eco.tcl``. Each round costs 25 to 35 minutes of
-routing, so the limit is one repaired round for now. The best round is the one with the least negative sum of
+falls, up to ``last_round`` (3) in ``flow/eco.tcl``, and the rounds stop at the first one with
+no slew or capacitance violator and setup and hold met. A round that repairs a few hundred nets
+costs about 20 minutes, most of it in the router's passes over the whole design. The best round is the one with the least negative sum of
 worst setup and worst hold slack, then the fewest violators. A last session moves the signal
 ports to Metal5 on that round's database and writes ``final.odb`` and ``final.def``. Every
 round's database and log is kept, and the rounds are listed in ``5_4_eco_rounds.txt``. The
@@ -1021,6 +1022,63 @@ No repair buffer is over its limit (``load_slew9746`` is now a ``buf_8``). The r
 capacitance violators are 18 A_DOUT pins (up to 102.6 fF) and 7 logic outputs. The slew
 violators are still led by ``_138597_/A1`` at 3.43 ns. Round 2 would have repaired them and the
 BIST hold miss, but it was not routed, so neither is confirmed by sign-off.
+
+Electrical repair
+~~~~~~~~~~~~~~~~~
+
+After run 009's single round, sign-off found 58 pins over their slew limit and 7 over their
+capacitance limit at the slow corner, in every mode. Two causes left them there.
+
+- The constraints hold ``u_tap.extest`` and ``u_tap.pin_capture`` at 0 (board-test
+  operations that no mode times), and ``repair_design`` skips a net whose driver is constant.
+  ``pin_capture`` runs from one ``sg13g2_sdfrbpq_1`` to 30 capture gates in two groups on the
+  west and east sides of the pad ring (0.39 pF of wire, 3.07 ns of slew against 2.507 ns).
+  The nets switch in EXTEST and SAMPLE, so the stage lifts the case analysis on both outputs
+  for ``repair_design`` and sets it again before timing repair. A mode's constraints are
+  edited through one of its scenes (``sta::set_cmd_scene``), because ``set_mode`` left the
+  command mode on the last mode read.
+- ``repair_design`` judges a net by its Steiner tree and the layer values, while the
+  violation comes from the extracted route. Where the route detours, the tree meets the limit
+  and the net is left as it was. In run 009, ``_025333_`` had 165 fF of wire between pins 400
+  um apart, driven by an ``o21ai_1``, and ``_022415_`` 334 fF from an ``a21o_1``. The stage
+  now takes every net that was over a limit before repair and that repair did not change,
+  and puts an ``sg13g2_buf_4`` halfway between its driver and the centre of its loads, driving
+  all the loads. The stage also takes the fitted layer values (``flow/layer_rc.tcl``) after
+  the platform's, as the other stages do.
+
+The stage's own worst slack had been the forwarded-clock groups' (``mod_clk``, ``host_clk``),
+which mix corners when both are loaded (-0.32 ns on ``mod_valid``, met at sign-off). It could
+not tell a clean round from one with a real miss, so in the trial below the first round stopped
+with a recovery miss of -0.059 ns that sign-off confirmed. Those groups are now printed beside
+the worst slack and left out of it, and setup and hold repair leave the forwarded-clock ports
+alone (``set_false_path`` to those clocks in this session only, since sign-off times them one
+corner at a time with 0.68 ns of setup and 3.0 ns of hold to spare). Setup repair on a
+database routed by an earlier round stopped with RSZ-0074 (an incremental global route that
+reaches only some pins of a net), so after that error it runs again without buffering.
+
+Measured on run 009's routed database (run 010), at eight threads:
+
+=====================  ===========  ==========  ===========  ==========  ===========
+figure                 round 0      round 1     round 1      round 2     round 2
+                       extracted    repaired    extracted    repaired    extracted
+=====================  ===========  ==========  ===========  ==========  ===========
+setup, slow (ns)       -1.118       0.034       -0.059       0.268       0.270
+hold, fast (ns)        -1.145       0.052       0.016        0.070       0.070
+slew violators         110                      0                        0
+cap violators          14                       0                        0
+buffers, repair        45 and 9                             0
+hold buffers           99                                   3
+nets routed again      423                                  8
+routing (min)          11.0                                 5.2
+=====================  ===========  ==========  ===========  ==========  ===========
+
+Round 0 of this trial ran before the scene fix, so its case analysis was lifted in the
+``mbist`` mode only, which was enough for ``repair_design`` to see ``pin_capture``. Rounds 1
+and 2 ran with the stage as committed. Round 0's setup figure is the worst over the scenes
+without the forwarded-clock groups
+(shift mode before repair). The round 1 recovery miss is the reset path to the modulator
+symbol registers through ``fanout10289`` (``buf_2``, 255 fF, 0.81 ns of slew), which the round-0
+repair had created from a net of nine loads. Round 2 sized it up.
 
 Read-data registers
 ~~~~~~~~~~~~~~~~~~~
