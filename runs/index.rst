@@ -108,3 +108,13 @@ until the design is routed. Area is the standard-cell area in the core after the
      - 0
      - 1,092,011
      - :doc:`009_release`
+   * - 010
+     - bbc984c
+     - post-route repair on run 009's routed database
+     - +0.270 (setup); +0.282 (recovery)
+     - 0.00
+     - +0.070
+     - 0
+     - not run
+     - not measured
+     - :doc:`010_eco_electrical`
