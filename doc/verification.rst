@@ -428,10 +428,10 @@ with the mutant applied, all 16 bins of group 1 (bins 16 to 31) differ, for exam
      - needs a failing macro, argued below
    * - 94
      - ``bist_ren_q`` of the ``srch_sram0`` wrapper stuck at 1
-     - argued below, no proof
+     - proved equivalent at ``srch_accum`` with 16 lanes (``make formal``), test mode not covered
    * - 102
      - ``feed_on`` of ``srch_code`` inverted when no search starts
-     - argued below, no proof
+     - not visible at the ports by reading, no proof
    * - 104
      - ``slot_start`` of ``slot_seq`` without its reset
      - caught by ``bist``, hold in the ``slot_start`` cycle
@@ -490,7 +490,7 @@ on the relay output ``bist_fail``.
 The proofs now run each in its own folder under ``$(BUILD)/formal``, because SBY reads its file
 list relative to the folder that it is started in. Before, ``formal/mutant7.sby`` named
 ``build/formal/mutant7`` directly, so a proof with another ``BUILD`` read stale copies.
-``make formal`` runs both proofs and took 1 min 50 s.
+``make formal`` runs every proof (times below, with mutant 94).
 
 Mutant 29 is not a design redundancy. With it the ``rq_sram0`` collar can set ``fail`` only
 during the clear, so a failing word of that macro would go unreported. No bench run can show
@@ -499,31 +499,107 @@ macro model with a fault that a plusarg switches on (for example one stuck bit a
 of ``rq_sram0``), given to the bench through the sign-off configuration, would let ``bist``
 expect the fail bit. The same gap leaves every collar's set path without a test.
 
-The arguments for mutants 94 and 102 stand as before, without a proof. For mutant 94 note that
-the stale word is not only held in ``dout_q``. After a run aborted right after a BIST write,
-``addend`` and ``total`` of the noncoherent sum and, through ``sum``, the ``wdata_q`` registers
-of both search wrappers take it in every cycle while the search is idle, until the next read
-of ``srch_sram0``. They reach a macro only
-through a write and a pin only in test mode, where ``rdata`` returns ``wdata_q``, so a proof at
-``srch_accum`` would have to mask these registers as well.
+Mutant 94 changes the chip only after a BIST write, and only while ``srch_sram0`` has not been
+read since. With ``test_mode`` low the stale word reaches ``addend``, ``total``,
+``commit_sum`` and both wrappers' ``wdata_q``, and none of them is written or answered before the
+next functional read. With ``test_mode`` high a bin read answers ``wdata_q``, so the word can
+reach ``host_tx_data``. The specification gives no value for a host access in test mode, so no
+bench case can expect one.
 
-The arguments for mutants 94 and 102, which have neither test nor proof, rest on reading the
-RTL, and no run can fail on them.
+We prove this at ``srch_accum``, built with 16 lanes as ``divest_isl`` builds it. The proof
+compares the unit with a copy whose ``srch_sram0`` carries the mutant, with ``test_mode`` low.
+The macro is modelled as its read register with a free array word, which both copies share.
+Every register is compared except the ones that can hold the stale word (the read register and
+``dout_q`` of ``srch_sram0``, ``addend``, ``total``, ``commit_sum`` and both ``wdata_q``). Those
+are compared where they are used: the write data in a functional write, the sum in a commit and
+the read data under a collar check. The make rule stops before the proof if the lane count of the
+environment differs from that of ``divest_isl``.
+
+The environment assumes only the timing that the chip gives the unit:
+
+- BIST_EN comes only while the units are held, and for the two cycles after it.
+- A collar check comes two cycles after a BIST read.
+- Bus requests are at least four cycles apart.
+
+Without more, the induction starts from drain states that no dump leads to. In its counterexample
+``drain_count`` wraps from 127 to 0 with ``drain_on`` high and ``drain_base`` at 776, and
+``read_bin`` runs from 1,027 to 1,035 while ``write_bin`` wraps from 2,047 to 2, so bins 0 to 2
+are written with no read five cycles before. We therefore assert these invariants in both copies,
+so they are proved with the equivalence. Here c is ``drain_count``, b is ``drain_base`` and T is
+the unit's ``TAPS`` (twice the lane count, so 32), and the environment takes T and ``DRAIN_END``
+(T + 7) from the unit.
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
-     - why no output changes
-   * - 94
-     - The pin acts only with ``A_BIST_EN`` high. Each BIST write then also reads, so
-       ``A_DOUT`` shows the written word one cycle later, but the collar compares each read
-       three cycles after it, before the write of the same word shows. Until the next
-       functional read the word reaches only registers that feed a macro through a write or
-       a pin in test mode (see below).
-   * - 102
-     - The feed reader then works on every second cycle, which still keeps its queue of 16
-       chips ahead of the delay line (one chip every four cycles), and a word that arrives in
-       an off cycle is read again. After a stop it reads one or two more words until its
-       queue is full. Those reads stay inside the code port's priority bound, and the next
-       start clears the queue, so the sums, the timing and every other reader are unchanged.
+   * - condition
+     - invariant
+     - at 16 lanes
+   * - always
+     - b is a multiple of T
+     - multiple of 32
+   * - ``drain_on``
+     - c is 1 to T + 7, ``state`` is RUN and ``sample_next`` is at most c
+     - c is 1 to 39
+   * - ``drain_on``
+     - ``read_bin`` = b + min(max(c - 2, 0), T) and ``write_bin`` = b + max(c - 7, 0)
+     - reads stop at c = 34
+   * - not ``drain_on``
+     - c is 0 or T + 8
+     - c is 0 or 40
+   * - ``bank_dump``
+     - ``state`` is RUN, ``sample_next`` is 0 and ``drain_on`` is low
+     -
+
+From c = 7 to T + 2 these give ``read_bin`` = ``write_bin`` + 5, so every write follows the read
+of its bin on the other macro. The bound on ``sample_next`` keeps ``drain_base`` and
+``drain_first`` steady through a drain, because they change only at sample 2,045.
+
+Every run uses ``smtbmc z3`` at depth 12. SBY runs the base case and the induction side by side,
+so a run takes two threads. Each edited invariant fails in the induction step, because no drain
+is reached within 12 cycles of reset and the base case cannot reach it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - without the invariants
+     - ``DONE (UNKNOWN)``, induction fails on the equivalence (``seen_write1``)
+     - 5 min 55 s
+   * - with the invariants
+     - ``DONE (PASS)``, base case 24 s, induction 2 min 46 s
+     - 2 min 48 s
+   * - invariants written for 32 lanes (64, 66, 71, 72)
+     - ``DONE (UNKNOWN)``, induction fails on b being a multiple of 64
+     - 3 min 53 s
+   * - read offset of the invariant changed from 2 to 1
+     - ``DONE (UNKNOWN)``, induction fails on the ``read_bin`` invariant
+     - 4 min 44 s
+   * - upper bound of c changed from T + 7 to T + 6
+     - ``DONE (UNKNOWN)``, induction fails on the bound of c
+     - 3 min 39 s
+   * - ``A_BIST_REN`` tied low instead of high
+     - ``DONE (FAIL)`` at step 3 on ``seen_check0``
+     - 2 s
+
+The bad input is run as::
+
+    make BUILD=build/bad build/bad/formal/mutant94.log MUTANT94_EDIT='s/\.A_BIST_REN  \(bist_ren_q\)/.A_BIST_REN  (1\x27b0)/'
+
+All three proofs of ``make formal`` take 4 min 42 s (mutant 7 in 5 s, mutant 12 in 1 min 46 s,
+mutant 94 in 2 min 48 s). The proofs of mutants 7 and 12 cover ``relay`` and ``mbist``, which
+have no lane count. Test mode is not covered by the proof.
+
+Mutant 102 cannot be proved equivalent at ``srch_code``, because it does differ there. After a
+stop, and after reset, the mutant raises ``code_req`` two cycles later and reads one or two code
+words, where the clean unit stays idle. A lockstep BMC of the two units shows this at step 3.
+These reads change no port of the chip. A code read has no side effect. The tracking reads and
+the sequencer's read-ahead have priority over the search, and a relay read waits at most one
+cycle per search grant, well inside the framer's 16-tick start. Within a search the reader works
+on every second cycle, which still fills the queue before PREP's 256 cycles end and refills it
+faster than the delay line drains it. The next start clears the queue. A word that arrives in an
+off cycle is read again from the same address, and frames swap only at slot boundaries, where a
+running search is aborted. A lockstep proof would need the code port with all of its readers and
+the lane bank, that is most of the core. So the argument stays, without a proof.

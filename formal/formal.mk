@@ -7,7 +7,7 @@ FORMAL_DIR = $(BUILD)/formal
 
 .PHONY: formal
 
-formal: $(FORMAL_DIR)/mutant7.log $(FORMAL_DIR)/mutant12.log
+formal: $(FORMAL_DIR)/mutant7.log $(FORMAL_DIR)/mutant12.log $(FORMAL_DIR)/mutant94.log
 
 # Mutant 7: the read register of rq_sram0 without its reset. The relay runs on func_rst_n,
 # which is low whenever core_rst_n is, so the relay copies take rst_n & clk_rst_n. Both wrapper
@@ -50,5 +50,28 @@ $(FORMAL_DIR)/mutant12.log: formal/mutant12.sby formal/mutant12.ys formal/mutant
 	grep -q "^module mbist_mutant (" $(FORMAL_DIR)/mutant12/mbist_mutant.sv
 	test $$(diff rtl/mbist.sv $(FORMAL_DIR)/mutant12/mbist_mutant.sv | grep -c '^>') -eq 2
 	cd $(FORMAL_DIR)/mutant12 && sby -f -d sby mutant12.sby 2>&1 | tee $(abspath $@).new > /dev/null
+	grep -q "DONE (PASS" $@.new
+	mv $@.new $@
+
+# Mutant 94: A_BIST_REN of the srch_sram0 macro stuck at 1, so a BIST write also reads. The
+# proof runs at srch_accum, because the written word reaches addend, total and the write data
+# of both wrappers while the search is idle. The environment must build srch_accum with the lane
+# count of divest_isl, because the drain invariants follow it, so the rule compares the two.
+MUTANT94_EDIT ?= s/\.A_BIST_REN  \(bist_ren_q\)/.A_BIST_REN  (1\x27b1)/
+
+$(FORMAL_DIR)/mutant94.log: formal/mutant94.sby formal/mutant94.ys formal/mutant94_env.sv formal/mutant94_macro.v \
+  rtl/srch_accum.sv rtl/srch_code.sv rtl/srch_energy.sv rtl/sram_512x32.sv rtl/mbist_collar.sv rtl/divest_isl.sv
+	@mkdir -p $(FORMAL_DIR)/mutant94
+	test "$$(grep -o 'parameter int LANES = [0-9]*' rtl/divest_isl.sv)" = \
+	  "$$(grep -o 'parameter int LANES = [0-9]*' formal/mutant94_env.sv)"
+	cp formal/mutant94.sby formal/mutant94.ys formal/mutant94_env.sv formal/mutant94_macro.v rtl/srch_accum.sv \
+	  rtl/srch_code.sv rtl/srch_energy.sv rtl/sram_512x32.sv rtl/mbist_collar.sv $(FORMAL_DIR)/mutant94/
+	perl -0pe 's/^module sram_512x32 \(/module sram_512x32_mutant (/m; $(MUTANT94_EDIT)' \
+	  rtl/sram_512x32.sv > $(FORMAL_DIR)/mutant94/sram_512x32_mutant.sv
+	test $$(diff rtl/sram_512x32.sv $(FORMAL_DIR)/mutant94/sram_512x32_mutant.sv | grep -c '^>') -eq 2
+	perl -pe 's/^module srch_accum #\(/module srch_accum_mutant #(/; s/^  sram_512x32 srch_sram0 \(/  sram_512x32_mutant srch_sram0 (/' \
+	  rtl/srch_accum.sv > $(FORMAL_DIR)/mutant94/srch_accum_mutant.sv
+	test $$(diff rtl/srch_accum.sv $(FORMAL_DIR)/mutant94/srch_accum_mutant.sv | grep -c '^>') -eq 2
+	cd $(FORMAL_DIR)/mutant94 && sby -f -d sby mutant94.sby 2>&1 | tee $(abspath $@).new > /dev/null
 	grep -q "DONE (PASS" $@.new
 	mv $@.new $@
