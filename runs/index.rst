@@ -118,3 +118,13 @@ until the design is routed. Area is the standard-cell area in the core after the
      - not run
      - not measured
      - :doc:`010_eco_electrical`
+   * - 011
+     - 1ed3878
+     - whole sign-off run, SIGNOFF PASS
+     - +0.254 (setup); +0.019 (recovery)
+     - 0.00
+     - +0.015
+     - 0
+     - 0
+     - 1,092,282
+     - :doc:`011_signoff_pass`
