@@ -1,5 +1,50 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of DIVEST-ISL is the design of commit 1ed3878, as built from a clean checkout by
+run 011 (``make signoff SIGNOFF_ARGS="--record"``), with that run's records and the proofs of
+surviving mutants added on top. The later commits change no RTL, testbench, constraint, flow
+stage or sign-off setting. The run's record is ``runs/011_signoff_pass.rst``.
+
+Verdict
+~~~~~~~
+
+The design is signed off. The sign-off command's verdict on run 011 was::
+
+   SIGNOFF PASS divest_isl: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The same build with ``signoff run signoff/divest_isl.toml --release`` gave the verdict given in
+the run's record. Every own check passed on the final database and failed on its bad input,
+and the `checklist <checklist.rst>`__ has 43 of 43 rows met. The hand-off views are the same set as in
+release 1.0, built again from run 011's database.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Post-route repair (``flow/eco.tcl``) buffers the two boundary-scan nets that the
+  constraints hold constant, and every net whose extracted route breaks a limit that
+  ``repair_design`` left as it was. The stage takes the fitted layer values, leaves the
+  forwarded-clock groups out of its worst slack and out of repair, edits each mode's
+  constraints through a scene of that mode, and runs up to three rounds, stopping at the
+  first without a miss. Run 009's 58 slew and 7 capacitance pins are now 0.
+- The ``bist`` test has a case in which a hold starts in the cycle of a slot start, which
+  kills mutant 104.
+- ``make formal`` proves mutants 7, 12 and 94 equivalent (`verification <verification.rst>`__).
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is empty. Outside the sign-off command, mutant 29 needs a macro model that
+can fail, mutant 102 is argued without a proof, and the proof of mutant 94 does not cover test
+mode. The recovery margin (0.019 ns) and the hold margin (0.015 ns) are met but below the
+flow's own margins. The bench's runs took 47 s in all on a loaded machine, over the 40 s that
+the sign-off command advises.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of DIVEST-ISL is the design of commit 44ef30a, as built from a clean checkout by
 run 009 (``make signoff SIGNOFF_ARGS="--record --release"``), with the documents and
@@ -10,7 +55,7 @@ and one fault case, and the checklist generator reads the own checks' log names,
 a copy of older files had dropped; none of them changes the layout. The release run's record is ``runs/009_release.rst``.
 
 Verdict
--------
+~~~~~~~
 
 The design is not signed off. The sign-off command's verdict on run 009 was::
 
@@ -32,7 +77,7 @@ command were started by hand on run 009's build, with the pending rows of this r
 - ``signoff run signoff/divest_isl.toml --record``: ``SIGNOFF OPEN divest_isl (not signed off): 27 passed; open: electrical``, with 18 figures written to ``runs/signoff.csv``.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make signoff`` builds every view below into ``build/divest_isl/handoff``, and reads each one
 back into the tool that consumes it. The `integration notes <integration.rst>`__ give what
@@ -66,7 +111,7 @@ each view holds and leaves out.
      - `checklist <checklist.rst>`__, generated from run 009
 
 Open items
-----------
+~~~~~~~~~~
 
 Each is a row of ``signoff/pending`` with its figure.
 
@@ -82,7 +127,7 @@ The bench's runs took 52 s in all on a loaded machine, over the 40 s that the si
 advises.
 
 Changes since run 007
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 - A register stage in front of each unit on the register bus, the packet class registered with
   the type byte, a write-data register of its own, and per-queue relay counters, for run 007's

@@ -220,7 +220,9 @@ Runs
        ``host_rx_ready`` is low for the 7,692 cycles of the hold (within one ``host_clk``
        period), the units restart from reset (registers, queues,
        sequencer, time counter) and transmit again after the frames are reloaded. A full run
-       passes after the aborted one.
+       passes after the aborted one. A last run is requested so that its hold starts in the
+       cycle of a slot start and is aborted in the hold step, and record 0 must keep the ones
+       that an earlier aborted run wrote.
      - R3
    * - ``+test=range``
      - One transmit entry repeated for 265 slots, with the symbol amplitude set to 45 through
