@@ -16,8 +16,12 @@ The design is signed off. The sign-off command's verdict on run 011 was::
 
    SIGNOFF PASS divest_isl: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The same build with ``signoff run signoff/divest_isl.toml --release`` gave the verdict given in
-the run's record. Every own check passed on the final database and failed on its bad input,
+The same build, with the recorded ``runs/signoff.csv``, gave under the release bars::
+
+   signoff run signoff/divest_isl.toml --release
+   SIGNOFF PASS divest_isl: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every own check passed on the final database and failed on its bad input,
 and the `checklist <checklist.rst>`__ has 43 of 43 rows met. The hand-off views are the same set as in
 release 1.0, built again from run 011's database.
 

@@ -14,7 +14,13 @@ Verdict
    SIGNOFF PASS divest_isl: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 ``record`` is not applicable in a recording run: it wrote 18 figures to ``runs/signoff.csv``,
-which was committed in cbea30c. ``lock`` is not applicable because a clean clone carries no
+which was committed in cbea30c. The sign-off command then ran once more on the same build with
+the release bars, where ``record`` compares the run with that file::
+
+   signoff run signoff/divest_isl.toml --release
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS divest_isl: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+ ``lock`` is not applicable because a clean clone carries no
 copy of the locked limits outside ``signoff/``.
 
 Flow

@@ -48,7 +48,7 @@ The runs are listed in `runs/index.rst`.
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | met |
 | search and hand-off | at most 131,000 cycles per dwell at 16 lanes; hand-off at most 16 cycles | 130,980 and 7 cycles (testbench figures) | met |
 | cells | about 32,000 (estimate) | 48,451 logic cells and 8,844 registers at LANES = 16 | over the estimate (16 lanes is the nearest) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in run 011 (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable) | signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in run 011 (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable), and SIGNOFF PASS with `--release` on the same build (29 pass, record included) | signed off |
 
 ## What is closed and what is open
 
