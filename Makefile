@@ -219,3 +219,4 @@ signoff: $(STAGE_DIR)/final.gds handoff
 .PHONY: signoff
 include scripts/reports.mk
 include formal/formal.mk
+include eco/eco1.mk
