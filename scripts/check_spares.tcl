@@ -36,67 +36,137 @@ check [expr {[dict size $groups] > 0}] "spare groups named ${prefix}N_ ([dict si
 
 # CONTENTS
 # Each group holds two flops, two NAND, two NOR, two inverters and a mux, with every
-# input on a tie cell, which also keeps the flops out of the scan chains.
+# input on a tie cell, which also keeps the flops out of the scan chains. An ECO takes
+# spares into use by wiring them, so only the cells still free make a group complete,
+# and only complete groups count for coverage.
 set families {flop {sg13g2_df* sg13g2_sdf*} nand sg13g2_nand* nor sg13g2_nor* inverter sg13g2_inv* mux sg13g2_mux*}
 set wanted {flop 2 nand 2 nor 2 inverter 2 mux 1}
+
+proc tie_cell {inst} {
+  string match sg13g2_tie* [[$inst getMaster] getName]
+}
+
+proc signal_pins {inst direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq $direction && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# A cell is in use when an output has a load or an input has a driver other than a tie cell.
+proc in_use {inst} {
+  foreach iterm [signal_pins $inst OUTPUT] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && [$other getIoType] in {INPUT INOUT}} {
+        return 1
+      }
+    }
+  }
+  foreach iterm [signal_pins $inst INPUT] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} {
+        return 1
+      }
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && ![tie_cell [$other getInst]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set used {}
 set short {}
 set loose {}
 set centres {}
 dict for {group insts} $groups {
-  set found {}
+  set free {}
   set x0 Inf
   set y0 Inf
   set x1 -Inf
   set y1 -Inf
   foreach inst $insts {
-    set master [[$inst getMaster] getName]
-    dict for {family patterns} $families {
-      foreach pattern $patterns {
-        if {[string match $pattern $master]} {
-          dict incr found $family
-        }
-      }
-    }
-    if {![string match sg13g2_tie* $master]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-          continue
-        }
-        set net [$iterm getNet]
-        set tied 0
-        if {$net ne "NULL"} {
-          foreach other [$net getITerms] {
-            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-              set tied 1
-            }
-          }
-        }
-        if {!$tied} {
-          lappend loose [$iterm getName]
-        }
-      }
-    }
     set box [$inst getBBox]
     set x0 [expr {min($x0, [microns [$box xMin]])}]
     set y0 [expr {min($y0, [microns [$box yMin]])}]
     set x1 [expr {max($x1, [microns [$box xMax]])}]
     set y1 [expr {max($y1, [microns [$box yMax]])}]
-  }
-  dict for {family count} $wanted {
-    if {![dict exists $found $family] || [dict get $found $family] < $count} {
-      lappend short "$group $family"
+    if {[tie_cell $inst]} {
+      continue
+    }
+    if {[in_use $inst]} {
+      lappend used [$inst getName]
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    dict for {family patterns} $families {
+      foreach pattern $patterns {
+        if {[string match $pattern $master]} {
+          dict incr free $family
+        }
+      }
+    }
+    foreach iterm [signal_pins $inst INPUT] {
+      set net [$iterm getNet]
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [tie_cell [$other getInst]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend loose [$iterm getName]
+      }
     }
   }
-  lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  set missing {}
+  dict for {family count} $wanted {
+    set have [expr {[dict exists $free $family] ? [dict get $free $family] : 0}]
+    if {$have < $count} {
+      lappend missing "$family $have of $count"
+    }
+  }
+  if {[llength $missing] > 0} {
+    lappend short "$group ([join $missing {, }])"
+  } else {
+    lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
 }
-check [expr {[llength $short] == 0}] "every group complete ([llength $short] short [lrange $short 0 4])"
+set in_use_note "NOTE spare cells in use: [llength $used]"
+if {[llength $used] > 0} {
+  append in_use_note " ([join $used {, }])"
+}
+puts $in_use_note
+set complete_note "NOTE groups complete: [llength $centres] of [dict size $groups]"
+if {[llength $short] > 0} {
+  append complete_note ", left out of coverage: [join $short {; }]"
+}
+puts $complete_note
 check [expr {[llength $loose] == 0}] "every spare input tied off ([llength $loose] loose [lrange $loose 0 4])"
 
 # COVERAGE
-# Distance from core points to the centre of the nearest group, SRAM footprints
-# included. The farthest core point lies on a corner of the core, where a bisector
-# of two centres meets the core edge, or on a point equidistant from three centres,
-# so only those are tried, and the result is exact.
+# Distance from core points to the centre of the nearest complete group, SRAM
+# footprints included. The farthest core point lies on a corner of the core, where a
+# bisector of two centres meets the core edge, or on a point equidistant from three
+# centres, so only those are tried, and the result is exact.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]

@@ -57,7 +57,9 @@ check-clock-slew: $(FINAL_DB)
 # FLOORPLAN
 # The starting utilization is defined before repair, so it is judged on the globally
 # placed database, and the final one must keep that floorplan.
-check-final-floorplan: $(FINAL_DB) check
+FLOORPLAN_CHECK ?= check
+
+check-final-floorplan: $(FINAL_DB) $(FLOORPLAN_CHECK)
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DB=$(FINAL_DB) CHECK_START_DB=$(START_DB) $(OPENROAD) scripts/check_final_floorplan.tcl \
 	  2>&1 | tee $(CHECK_DIR)/final_floorplan.log | grep -E "^(FAIL|check_final_floorplan)"
@@ -70,14 +72,21 @@ check-decap: $(FINAL_DB)
 check-spares: $(FINAL_DB)
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DB=$(FINAL_DB) SPARE_PREFIX=$(SPARE_PREFIX) $(OPENROAD) scripts/check_spares.tcl \
-	  2>&1 | tee $(CHECK_DIR)/spares.log | grep -E "^(PASS farthest|FAIL|check_spares)"
+	  2>&1 | tee $(CHECK_DIR)/spares.log | grep -E "^(PASS farthest|NOTE|FAIL|check_spares)"
 
 # SIMULATION
 check-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/scan_shift | tee $(CHECK_DIR)/scan_shift.log
 
-check-known-after-reset:
-	python3 scripts/known_after_reset.py $(CHECK_DIR)/known_after_reset | tee $(CHECK_DIR)/known_after_reset.log
+# The four-state run reads the RTL that KNOWN_DESIGN names, or the gate netlist
+# KNOWN_NETLIST where that is set (for example $(FINAL_NETLIST)).
+KNOWN_DESIGN ?= design.json
+KNOWN_NETLIST ?=
+KNOWN_SOURCE = $(if $(KNOWN_NETLIST),--netlist $(KNOWN_NETLIST),--design $(KNOWN_DESIGN))
+
+check-known-after-reset: $(KNOWN_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/known_after_reset.py $(CHECK_DIR)/known_after_reset $(KNOWN_SOURCE) | tee $(CHECK_DIR)/known_after_reset.log
 
 # MEMORY BIST
 check-bist-replay: $(FINAL_NETLIST) tests/cases/mbist.vec
@@ -87,7 +96,7 @@ check-bist-replay: $(FINAL_NETLIST) tests/cases/mbist.vec
 # Each own check runs once on a known bad input and must fail on it for the named reason.
 FAULT_DIR = $(CHECK_DIR)/faults
 
-check-own-faults: $(FINAL_DB) $(START_DB) $(FINAL_NETLIST) $(SCAN_CHAINS)
+check-own-faults: $(FINAL_DB) $(START_DB) $(FINAL_NETLIST) $(SCAN_CHAINS) $(KNOWN_NETLIST)
 	@mkdir -p $(FAULT_DIR)
 	spef=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef; [ -f $$spef ] || spef=; \
 	! CHECK_DB=$(FINAL_DB) CHECK_CORNER=slow CHECK_SPEF=$$spef CHECK_EDIT=tests/cases/clock_tree_faults.tcl \
@@ -115,7 +124,7 @@ check-own-faults: $(FINAL_DB) $(START_DB) $(FINAL_NETLIST) $(SCAN_CHAINS)
 	! python3 scripts/scan_shift.py $(FAULT_DIR)/broken_chain.v $(SCAN_CHAINS) $(FAULT_DIR)/scan_shift \
 	  > $(FAULT_DIR)/scan_shift.log 2>&1
 	grep -E "^FAIL chain [0-9]+: .* [1-9][0-9]* wrong" $(FAULT_DIR)/scan_shift.log
-	! python3 scripts/known_after_reset.py $(FAULT_DIR)/known_after_reset --unknown rst_n \
+	! python3 scripts/known_after_reset.py $(FAULT_DIR)/known_after_reset $(KNOWN_SOURCE) --unknown rst_n \
 	  > $(FAULT_DIR)/known_after_reset.log 2>&1
 	grep "^FAIL mod_valid unknown" $(FAULT_DIR)/known_after_reset.log
 	! python3 scripts/bist_replay.py $(FINAL_NETLIST) $(FAULT_DIR)/bist_replay --stuck rq_sram3:5 \

@@ -7,6 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from scan_shift import CELL_MODELS, cell_models
+
 REPO = Path(__file__).resolve().parent.parent
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 MODELS = [
@@ -22,6 +24,7 @@ MODELS = [
 # Resets are held for the specification's minimum lengths, with every clock running.
 RESET_NS = {"rst_n": 68.08, "adc_rst_n": 68.08, "trst_n": 100.0}
 RUN_NS = 20000.0
+TIMEOUT_S = 1800
 
 # Outputs that must be 0 or 1 from the last reset release on, each with the test for
 # unknown. tdo may float while its enable is low.
@@ -91,26 +94,48 @@ def bench(unknown):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Four-state simulation of the RTL top through reset.")
+    parser = argparse.ArgumentParser(description="Four-state simulation of the top through reset, on the RTL or a netlist.")
     parser.add_argument("work", help="folder for the bench and the logs")
+    parser.add_argument("--design", default=str(REPO / "design.json"), help="design.json naming the RTL files")
+    parser.add_argument("--netlist", help="gate netlist of the top, simulated in place of the RTL")
     parser.add_argument("--unknown", help="an input left unknown for the whole run, for the failing test case")
     args = parser.parse_args()
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     (work / "known_after_reset_bench.v").write_text(bench(args.unknown))
-    sources = [str(REPO / name) for name in json.loads((REPO / "design.json").read_text())["files"]]
+    models = [str(model) for model in MODELS]
+    if args.netlist:
+        netlist = Path(args.netlist)
+        if not netlist.is_file():
+            fail(f"no netlist {netlist}")
+        sources = [str(netlist)]
+
+        # The clock tree is evaluated in zero time, so the netlist takes the cell models with
+        # a delay on every flop output. The bond pad is metal alone and gets an empty module.
+        models = [str(model) for model in cell_models(work) + [model for model in MODELS if model not in CELL_MODELS]]
+        if re.search(r"^\s*bondpad_70x70\s", netlist.read_text(), re.M):
+            (work / "bondpad.v").write_text("module bondpad_70x70 (pad);\n  inout pad;\nendmodule\n")
+            models.append(str(work / "bondpad.v"))
+    else:
+        design = Path(args.design)
+        if not design.is_file():
+            fail(f"no design description {design}")
+        sources = [str(REPO / name) for name in json.loads(design.read_text())["files"]]
 
     # SIMULATION
     # Icarus has no concurrent assertions, so it leaves them out.
     compiled = work / "known_after_reset.vvp"
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", "known_after_reset_bench",
-               "-o", str(compiled), str(work / "known_after_reset_bench.v")] + sources + [str(model) for model in MODELS]
+               "-o", str(compiled), str(work / "known_after_reset_bench.v")] + sources + models
     build = subprocess.run(command, capture_output=True, text=True)
     (work / "iverilog.log").write_text(build.stdout + build.stderr)
     if build.returncode != 0:
         fail(f"iverilog stopped ({work / 'iverilog.log'})")
-    run = subprocess.run(["vvp", "-n", str(compiled)], capture_output=True, text=True)
+    try:
+        run = subprocess.run(["vvp", "-n", str(compiled)], capture_output=True, text=True, timeout=TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        fail(f"simulation ran past {TIMEOUT_S} s")
     (work / "vvp.log").write_text(run.stdout + run.stderr)
     if run.returncode != 0 or "DONE" not in run.stdout:
         fail(f"simulation did not finish ({work / 'vvp.log'})")
