@@ -201,19 +201,26 @@ include flow/handoff.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-# The whole run: every stage to GDS and the hand-off views, the sign-off command in all
-# modes, then the project's own checks and their known bad inputs. Each part runs even
-# when an earlier one fails, and the target fails if any of them did.
+# The whole run: every stage to GDS and the hand-off views of 1.1, then the sign-off
+# command and the project's own checks with their known bad inputs. Revision 1.2 (ECO 1)
+# starts from the 1.1 final database as soon as that is built and goes side by side, from
+# its own views to its own sign-off and checks, into its own log. Each part runs even when
+# an earlier one fails, and the target fails if any of them did.
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)
 
 # SIGNOFF_ARGS="--record" renews runs/signoff.csv from this run; "--release" applies the release bars.
 SIGNOFF_ARGS ?=
 
 signoff: $(STAGE_DIR)/final.gds handoff
+	@mkdir -p $(ECO1_LOGS)
 	status=0; \
+	$(MAKE) --no-print-directory eco1-signoff -o $(STAGE_DIR)/final.odb > $(ECO1_LOGS)/signoff_all.log 2>&1 & eco1=$$!; \
 	signoff run signoff/divest_isl.toml $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) -k check-own SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(LOGS)/check_own.log || status=1; \
 	$(MAKE) -k check-own-faults SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(LOGS)/check_own_faults.log || status=1; \
+	wait $$eco1 || status=1; \
+	echo "revision 1.2 (ECO 1), $(ECO1_LOGS)/signoff_all.log:"; \
+	grep -E "^(SIGNOFF|FAIL|PASS farthest|NOTE|check_|Error|make.*Error)" $(ECO1_LOGS)/signoff_all.log; \
 	exit $$status
 
 .PHONY: signoff

@@ -4,7 +4,7 @@
 ECO1_DIR = $(BUILD)/divest_isl_eco1
 ECO1_SRC = $(ECO1_DIR)/src
 ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/bench.patch
-ECO1_COPY = design.json Makefile constraints eco flow formal model rtl scripts tb tests
+ECO1_COPY = design.json Makefile constraints doc eco flow formal model rtl scripts tb tests
 ECO1_LOGS = $(ECO1_DIR)/logs
 ECO1_OUT = $(BUILD)/signoff/divest_isl_eco1
 
@@ -41,11 +41,18 @@ eco1-synth: $(ECO1_SYNTH)
 
 # LAYOUT
 $(ECO1_DIR)/eco1.sum: FORCE
-	$(call stamp,$(STAGE_DIR)/final.odb flow/eco1.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
+	$(call stamp,$(STAGE_DIR)/final.odb flow/eco1.tcl flow/eco1_timing.tcl flow/settings.tcl $(SDC_FILE))
 
+# The stage ends on extracted timing at the touched endpoints, before and after the edit.
 $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def &: $(ECO1_DIR)/eco1.sum $(STAGE_DIR)/final.odb
 	@mkdir -p $(ECO1_LOGS)
-	ECO1_DIR=$(ECO1_DIR) $(OPENROAD) flow/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/eco1.log | grep -E "^(eco1|changed|spare|rerouted|worst|FAIL)"
+	ECO1_DIR=$(ECO1_DIR) $(OPENROAD) flow/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/eco1.log | grep -E "^(eco1|changed|spare)"
+	for label in before after; do \
+	  ECO1_DIR=$(ECO1_DIR) ECO1_TIMING=$$label $(OPENROAD) flow/eco1_timing.tcl > $(ECO1_LOGS)/eco1_timing_$$label.log 2>&1 & \
+	done; \
+	status=0; for job in 1 2; do wait -n || status=1; done; \
+	grep -hE "^(endpoint|worst|Error)" $(ECO1_LOGS)/eco1_timing_before.log $(ECO1_LOGS)/eco1_timing_after.log; \
+	exit $$status
 
 eco1: $(ECO1_DIR)/final.odb
 
@@ -63,7 +70,7 @@ eco1-handoff: eco1-gds
 # The 1.1 start database and scan chains stand, since the ECO moves no cell and leaves the
 # chains as they were.
 ECO1_CHECK_VARS = START_DB=$(STAGE_DIR)/3_1_global.odb SCAN_CHAINS=$(STAGE_DIR)/scan_chains.txt \
-  SIGNOFF_PARASITICS=$(ECO1_OUT)/parasitics FLOORPLAN_CHECK= KNOWN_DESIGN=$(ECO1_DIR)/design.json
+  SIGNOFF_PARASITICS=$(ECO1_OUT)/parasitics FLOORPLAN_CHECK= KNOWN_NETLIST=$(ECO1_DIR)/checks/final.v
 
 eco1-check-own: $(ECO1_DIR)/final.odb
 	$(ECO1_MAKE) -k check-own $(ECO1_CHECK_VARS)
@@ -72,9 +79,31 @@ eco1-check-own-faults: $(ECO1_DIR)/final.odb
 	$(ECO1_MAKE) -k check-own-faults $(ECO1_CHECK_VARS)
 
 # SIGN-OFF
+# ECO1_SIGNOFF_ARGS lets the ECO record its rows while 1.1 runs under the release bars.
+ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 eco1-signoff: eco1-gds eco1-handoff $(ECO1_SYNTH)
 	status=0; \
-	signoff run signoff/divest_isl_eco1.toml $(SIGNOFF_ARGS) 2>&1 | tee $(ECO1_LOGS)/signoff.log || status=1; \
-	$(MAKE) -k eco1-check-own 2>&1 | tee $(ECO1_LOGS)/check_own.log || status=1; \
-	$(MAKE) -k eco1-check-own-faults 2>&1 | tee $(ECO1_LOGS)/check_own_faults.log || status=1; \
+	signoff run signoff/divest_isl_eco1.toml $(ECO1_SIGNOFF_ARGS) 2>&1 | tee $(ECO1_LOGS)/signoff.log || status=1; \
+	$(MAKE) -k eco1-check-own -o $(STAGE_DIR)/final.odb 2>&1 | tee $(ECO1_LOGS)/check_own.log || status=1; \
+	$(MAKE) -k eco1-check-own-faults -o $(STAGE_DIR)/final.odb 2>&1 | tee $(ECO1_LOGS)/check_own_faults.log || status=1; \
 	exit $$status
+
+# FORMAL
+# The tail, the start and end rules and the board reset, proved on the patched framer for
+# the cases that the chip's pins can't produce, and the tail properties seen to fail on 1.1.
+ECO1_FORMAL = $(ECO1_DIR)/formal
+
+.PHONY: eco1-formal
+eco1-formal: $(ECO1_DIR)/design.json
+	rm -rf $(ECO1_FORMAL)
+	mkdir -p $(ECO1_FORMAL)
+	cp eco/eco1/formal/framer_tail.sby eco/eco1/formal/framer_tail.sv eco/eco1/formal/framer_probe.sv formal/cells.v \
+	  $(ECO1_SRC)/rtl/clk_gate.sv $(ECO1_SRC)/rtl/rly_framer.sv $(ECO1_FORMAL)/
+	cp rtl/rly_framer.sv $(ECO1_FORMAL)/rly_framer_1v1.sv
+	grep -q mod_tx_tail $(ECO1_FORMAL)/rly_framer.sv
+	! grep -q mod_tx_tail $(ECO1_FORMAL)/rly_framer_1v1.sv
+	cd $(ECO1_FORMAL) && sby -f -j 4 framer_tail.sby tail rules symbols cover rev11_fail > framer_tail.log 2>&1; \
+	  for task in tail rules symbols cover; do grep "\[framer_tail_$$task\] DONE (PASS, rc=0)" framer_tail.log || exit 1; done; \
+	  grep "\[framer_tail_rev11_fail\] DONE (FAIL, rc=0)" framer_tail.log && \
+	  grep -q "failed assertion framer_tail.tail_high" framer_tail.log && grep -q "failed assertion framer_tail.tail_only" framer_tail.log

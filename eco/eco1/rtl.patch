@@ -4,17 +4,19 @@
    output logic [7:0]  mod_sym,
    output logic        mod_valid,
    output logic        mod_tx_en,
-+  output logic        tx_running,         // T0 to T1, without the enable tail
++  output logic        mod_tx_en_q,        // T0 to T1, without the enable tail
    output logic        tx_epoch,
  
    // SLOT CONTROL
-@@ -403,19 +404,27 @@
-     end
-   end
+@@ -378,7 +379,6 @@
+   // cycle, so a memory BIST hold changes them just after a mod_clk rising edge.
+   logic [7:0] mod_sym_q;
+   logic       mod_valid_q;
+-  logic       mod_tx_en_q;
  
-+  assign tx_running = mod_tx_en_q;
-+
-   // PIN REGISTERS
+   always_ff @(posedge clk or negedge clk_rst_n) begin
+     if (!clk_rst_n) begin
+@@ -407,6 +407,10 @@
    // The pins are launched on the falling edge of clk, half a cycle after the edge on which
    // mod_clk rises, so that at the pads they change midway between mod_clk edges instead of
    // racing the clock. Only the boundary-scan mux may sit between these flops and the pads.
@@ -25,18 +27,24 @@
    always_ff @(negedge clk or negedge clk_rst_n) begin
      if (!clk_rst_n) begin
        mod_sym <= 8'h00;
-       mod_valid <= 1'b0;
-       mod_tx_en <= 1'b0;
-+      mod_tx_tail <= 2'b00;
+@@ -415,10 +419,16 @@
      end else begin
        mod_sym <= mod_sym_q;
        mod_valid <= mod_valid_q;
 -      mod_tx_en <= mod_tx_en_q;
 +      mod_tx_en <= mod_tx_en_q | mod_tx_tail[0] | mod_tx_tail[1];
-+      mod_tx_tail <= {mod_tx_tail[0], mod_tx_en_q};
      end
    end
  
++  // The tail copies have no reset. A board reset holds mod_tx_en_q at 0, so they are 0 from
++  // its second falling clk edge on, well inside the minimum reset length.
++  always_ff @(negedge clk) begin
++    mod_tx_tail <= {mod_tx_tail[0], mod_tx_en_q};
++  end
++
+   // LINK TIMING AND FETCH DEADLINES
+   // The board reset pin is part of every disable condition because the reset synchronizer
+   // can start high in simulation and only clears at the first clk edge.
 --- a/rtl/relay.sv
 +++ b/rtl/relay.sv
 @@ -288,6 +288,7 @@
@@ -51,7 +59,7 @@
      .mod_sym      (mod_sym),
      .mod_valid    (mod_valid),
      .mod_tx_en    (mod_tx_en),
-+    .tx_running   (tx_running),
++    .mod_tx_en_q  (tx_running),
      .tx_epoch     (tx_epoch),
      .tx_enable    (tx_enable),
      .tx_code_sel  (tx_code_sel),
