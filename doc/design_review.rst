@@ -249,3 +249,56 @@ specification.
 - Hand-off, 7 of 16 cycles, measured at 7 by the testbench.
 - Clock insertion, about 2.95 of 3.5 ns.
 - IR limit scaled to 1.6% at the workload's own power.
+
+Revision 1.2
+------------
+
+The change of revision 1.2 (``mod_tx_en`` held for one ``mod_clk`` period after T1, made as a
+metal-only change with spare cells) was reviewed before it was made, from the requirements,
+the specification and the proposed change only: the RTL patch, and the spare cells and nets
+that the layout change would use. The cases worked were a transmission that ends, a restart
+with new settings, a transmission that ends with the next starting at the first permitted
+edge, ``tx_enable`` low for a single ``clk`` cycle, a memory BIST hold that starts inside the
+tail and one that starts mid-transmission, a board reset inside the tail, scan shift and
+capture with the new flops outside the chains, and boundary-scan SAMPLE and EXTEST on
+``mod_tx_en``. The patched RTL gave the specified pins in every case. The layout plan was
+checked for the clock and reset of the new flops, setup and hold at both corners, fanout and
+slew, the FRAMES bit 32 read and the spare coverage left over. No fault breaks a value at the
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The two tail flops are functional flops outside the scan chains. In capture the
+       ``mod_tx_en`` pin flop takes the OR of ``mod_tx_en_q`` and both tail flops, so a pattern
+       generator that treats them as unknown loses that capture whenever ``mod_tx_en_q`` is 0,
+       and the stuck-at faults of the tail flops and their three gates are not detected.
+     - low
+     - The test specification lists them as non-scan flops reset by ``clk_rst_n`` and says how
+       a pattern generator must model or mask them. Spare cells can't join a chain in a
+       metal-only change.
+     - scan shift of both chains on the revision 1.2 netlist (``make eco1-check-own``), which
+       must show the chains unchanged
+   * - E2
+     - The specification described 1.1 only. A testbench written from it fails on 1.2 at T1,
+       at the start of a memory BIST hold, and at FRAMES bit 32, which no longer equals the
+       ``mod_tx_en`` pin.
+     - low
+     - The relay specification, the interface page and the integration notes give both
+       revisions, and bit 32 is defined as running from T0 to T1 in both.
+     - the revision 1.2 testbench, written from the revised pages (runs test=frames, test=bist,
+       test=resets and test=tap)
+   * - E3
+     - The spare cells, their tie cells and tie nets are dont_touch, so the planned edit stops
+       with ODB-0370 and ODB-0372 when it disconnects a tie.
+     - low
+     - The ECO stage releases the used cells and their ties, removes the tie nets left
+       without a load, and sets dont_touch again on the used cells.
+     - ``make eco1``

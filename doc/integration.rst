@@ -5,7 +5,8 @@ DIVEST-ISL is a square die in IHP SG13G2 with 78 pads in a kit pad ring. It need
 two board clocks and three resets, and it forwards two clocks of its own to the modulator and to
 the host. These notes give what the board and the terminal have to provide, and what the
 hand-off views contain. The ports and their behaviour are in `the interface page
-<interface.rst>`__, and the design is in `the specification <spec.rst>`__.
+<interface.rst>`__, and the design is in `the specification <spec.rst>`__. The notes hold for
+revisions 1.1 and 1.2 alike, except for the modulator behaviour in the last section.
 
 Pinout
 ------
@@ -423,3 +424,44 @@ below.
      - 0.146 ns
      - 0.096 ns
      - 0.070 ns
+
+Revision 1.2
+------------
+
+Revision 1.2 is made on the 1.1 layout by a change of metal only. It changes one behaviour at
+the modulator pins:
+
+- At the end of a transmission ``mod_sym`` and ``mod_valid`` go to zero at the same
+  ``mod_clk`` edge as in 1.1, but ``mod_tx_en`` stays high for one more ``mod_clk`` period
+  (17.02 ns). It falls half a ``clk`` cycle after the next rising edge of ``mod_clk``, so the
+  modulator's output stage sees one symbol period with its enable high and no data before it
+  is switched off.
+- The same tail follows when a memory BIST run stops the output.
+- A board reset (``rst_n``) still clears all three pins at once.
+- When the next transmission starts at the edge that ends the tail, ``mod_tx_en`` stays high
+  without a gap, and the first symbol still comes 16 ``mod_clk`` periods after that start.
+
+The modulator must accept ``mod_tx_en`` high with ``mod_valid`` low for one period at the end
+of each transmission, as it already does for the 16 periods at its start. Board logic that
+takes the end of a transmission from ``mod_tx_en`` sees it one period later than in 1.1, and
+logic that takes it from ``mod_valid`` sees no change.
+
+The following are the same in both revisions:
+
+- the pinout, the pads and the board timing budgets,
+- the constraints of every mode,
+- the ports of every hand-off view,
+- the register map, including FRAMES bit 32, which is high only while a transmission runs and
+  does not show the tail,
+- the IDCODE, the pin-to-timestamp latency and the hand-off bound,
+- the scan chains.
+
+The two flops added to the ``mod_tx_en`` path are spare flops, which are not on the chains, so
+the chains keep the length and order given in ``build/divest_isl/scan_chains.txt``.
+
+``make eco1-handoff`` builds the 1.2 views into ``build/divest_isl_eco1/handoff/``, with the
+same file names and read-back checks as the 1.1 views, from the edited 1.1 database
+(``make eco1`` builds it, and ``make eco1-gds`` the merged GDS alone). ``make handoff`` still
+builds the 1.1 views into ``build/divest_isl/handoff/`` from the same checkout. The output
+arrivals and read-back slacks above come from run 009's views. For 1.2 they are read from the
+1.2 views, whose read-back logs are in ``build/divest_isl_eco1/handoff/readback/``.

@@ -63,10 +63,15 @@ Ports
      - out
      -
      - ``clk`` / 2, forwarded
-   * - ``mod_sym[7:0]``, ``mod_valid``, ``mod_tx_en``
+   * - ``mod_sym[7:0]``, ``mod_valid``
      - out
      - ``mod_clk``
-     - symbols to the modulator, symbol valid, transmitter enable
+     - symbols to the modulator, symbol valid
+   * - ``mod_tx_en``
+     - out
+     - ``mod_clk``
+     - transmitter enable, falling with ``mod_valid`` in revision 1.1 and one ``mod_clk``
+       period after it in revision 1.2
    * - ``tck``, ``tms``, ``tdi``, ``trst_n``
      - in
      - ``tck``
@@ -114,6 +119,7 @@ Packets have the same frame in both directions:
      - payload
    * - N + 3, N + 4
      - CRC-16, high byte first
+
 The CRC is CRC-16/CCITT (polynomial 0x1021, initial value 0xFFFF, not reflected, no final
 XOR) over the type, the length and the payload. Multi-byte fields are sent high byte first.
 
@@ -167,6 +173,62 @@ The receive link never stalls on relay data: a relay packet that does not fit it
 and discarded. ``host_rx_ready`` is low in reset, from the last byte of a write or read until
 the transmit FIFO has taken its answer, and while a relay answer waits for room in that FIFO.
 
+Modulator link
+--------------
+
+A transmit slot reaches the modulator as a transmission that starts at a rising edge T0 of
+``mod_clk`` and ends at a rising edge T1, as the Transmission section of the relay framer
+specification defines them. The pins change half a ``clk`` cycle after the edge named in the
+table. The two revisions differ only in ``mod_tx_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``mod_sym``, ``mod_valid``
+     - ``mod_tx_en``, revision 1.1
+     - ``mod_tx_en``, revision 1.2
+   * - T0
+     - 0
+     - rises
+     - rises
+   * - 16th edge after T0, and every edge after it until T1
+     - a symbol, with ``mod_valid`` high
+     - high
+     - high
+   * - T1
+     - 0
+     - falls
+     - stays high
+   * - first edge after T1, unless it is a new T0
+     - 0
+     - low
+     - falls
+   * - new T0 at the first edge after T1
+     - 0, first symbol at the 16th edge after the new T0
+     - rises again after one period low
+     - stays high without a gap
+   * - new T0 with ``tx_enable`` held high (new settings)
+     - 0, first symbol at the 16th edge after the new T0
+     - stays high
+     - stays high
+   * - first edge after a memory BIST hold starts, during a transmission
+     - 0
+     - falls
+     - stays high, falls at the next edge
+   * - memory BIST hold that starts in the period after T1
+     - 0
+     - low
+     - falls at the first edge after T1 as usual
+   * - board reset (``rst_n`` asserted)
+     - 0 at once
+     - low at once
+     - low at once, also in the period after T1
+
+In revision 1.2 ``mod_tx_en`` is therefore high in every ``mod_clk`` period from T0 to T1 and in
+the period that starts at T1, until a board reset. ``mod_clk`` keeps running through a memory
+BIST hold, so the tail always ends.
+
 Registers
 ---------
 
@@ -211,7 +273,7 @@ Where requests meet
    * - peer record written during a range request
      - the write waits until the result is computed
    * - memory BIST start during functional traffic
-     - every functional unit is held in reset for the run, its ports idle, and restarts from reset afterwards
+     - every functional unit is held in reset for the run, its ports idle, and restarts from reset afterwards. The modulator pins go idle as the modulator link table gives, so in revision 1.2 ``mod_tx_en`` falls one ``mod_clk`` period after the others
    * - clear by register write and a counted event in the same cycle
      - the clear wins and the event is not counted. This holds for the relay queues' drop and abort counts, ``FRAMES``, and the host interface's error counters. A count at 0xFFFF stays there until cleared
    * - ``SMP_MATCH`` write that arms a capture and a matching sample in the same cycle

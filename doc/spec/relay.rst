@@ -4,7 +4,8 @@ Relay framer
 ``relay`` keeps four byte queues of relay data and, in a transmit slot, sends the terminal's
 own code to the modulator with queued data spread over it. The host interface fills the
 queues one packet at a time. The framer empties them one frame at a time, at one data bit per
-code period.
+code period. Revisions 1.1 and 1.2 differ only in when ``mod_tx_en`` falls, and this page gives
+both.
 
 Queues
 ------
@@ -45,14 +46,26 @@ in which ``mod_clk`` is low, so every symbol register of the framer loads at a r
 falls one ``clk`` cycle later.
 
 ``mod_sym``, ``mod_valid`` and ``mod_tx_en`` are driven by a second rank of flops on the falling
-edge of ``clk``, one per pin, with no logic between these flops and the ports. They copy the
-symbol registers half a ``clk`` cycle (4.26 ns) after each rising edge of ``mod_clk``, so at the
-pads the symbols change midway between edges of the forwarded clock instead of racing it.
+edge of ``clk``, one per pin. No logic sits between these flops and the ports except the
+boundary-scan mux in the chip top. They copy the symbol registers half a ``clk`` cycle
+(4.26 ns) after each rising edge of ``mod_clk``, so at the pads the symbols change midway
+between edges of the forwarded clock instead of racing it.
 The modulator samples them at the next rising edge of ``mod_clk``, one and a half ``clk`` cycles
 after the launch, and the hold is checked against the rising edge half a cycle before it. The
 assertion ``mod_on_enable`` checks that the symbol registers and the pins keep their value
 from the sample after one such edge to the next. It holds through a memory BIST hold, and only
 a board reset is excluded.
+
+In revision 1.2 two more flops on the falling edge of ``clk`` (``mod_tx_tail``) hold copies of
+the symbol register ``mod_tx_en_q`` from the last two falling edges. The D input of the
+``mod_tx_en`` pin flop is the OR of ``mod_tx_en_q`` and both copies, and the path from the pin
+flop to the port is the same as in 1.1. ``mod_tx_en_q`` changes only at a rising edge of
+``mod_clk`` and a ``mod_clk`` period holds two falling edges of ``clk``, so the pin stays high
+for exactly one period after the symbol register falls. The tail flops have no reset. While
+``clk_rst_n`` is asserted ``mod_tx_en_q`` is 0, so both copies are 0 from the second falling
+edge of ``clk`` in the reset on, well inside the minimum reset length, and no tail follows a
+board reset. The boundary-scan cell of ``mod_tx_en`` captures the pin flop, so SAMPLE sees the
+tail.
 
 Transmission
 ------------
@@ -65,8 +78,14 @@ A transmission follows ``tx_enable``.
 2. At the 16th rising edge of ``mod_clk`` after T0 the first symbol appears with
    ``mod_valid``. From then on a symbol is sent at every rising edge of ``mod_clk``.
 3. Let T1 be the first rising edge of ``mod_clk`` at least two ``clk`` edges after an edge at
-   which ``tx_enable`` falls. At T1 ``mod_tx_en``, ``mod_valid`` and ``mod_sym`` go to zero
-   together. A single ``clk`` cycle with ``tx_enable`` low is enough to end a transmission.
+   which ``tx_enable`` falls. At T1 ``mod_valid`` and ``mod_sym`` go to zero. A single ``clk``
+   cycle with ``tx_enable`` low is enough to end a transmission.
+4. In revision 1.1 ``mod_tx_en`` goes to zero at T1 together with the other pins. In revision
+   1.2 it stays high for one more ``mod_clk`` period and goes to zero at the next rising edge
+   of ``mod_clk``, so the modulator's output stage sees one symbol period with its enable high
+   and no data before it is switched off.
+
+The pins show each of these changes half a ``clk`` cycle after its edge.
 
 The settings latched at T0 hold for the whole transmission. Adjacent transmit slots keep
 ``tx_enable`` high, and when their settings are equal they form one transmission, whose code
@@ -77,7 +96,10 @@ edge of ``mod_clk`` at least two ``clk`` edges after the change. That edge is a 
 the new settings. A frame cut off by the restart consumes nothing.
 
 After T1 a new transmission can start at the next rising edge of ``mod_clk`` at which the start
-rule holds.
+rule holds. The earliest is the first rising edge after T1, at which the 1.2 tail ends. A new
+T0 there leaves ``mod_tx_en`` low for one ``mod_clk`` period in 1.1, while in 1.2 it stays high
+without a gap. The first symbol still comes at the 16th rising edge of ``mod_clk`` after the
+new T0.
 
 Symbols
 -------
@@ -227,12 +249,17 @@ Registers
      - 32
      - read
      - 0
-     - a transmission is running (``mod_tx_en``)
+     - a transmission is running, from T0 to T1
 
-Counts are 16 bits wide, saturate at 0xFFFF, and are incremented in the cycle after their event. A write of any value to QUEUEq clears both of
-its counts, and a write to FRAMES clears both frame counts. The amplitude is taken at each
-symbol, so a write takes effect at once. Every address from 0x0070 to 0x007F is acknowledged
-two cycles after its bus request. The others read as zero and ignore writes.
+Counts are 16 bits wide, saturate at 0xFFFF, and are incremented in the cycle after their
+event. A write of any value to QUEUEq clears both of its counts, and a write to FRAMES clears
+both frame counts. The amplitude is taken at each symbol, so a write takes effect at once.
+Every address from 0x0070 to 0x007F is acknowledged two cycles after its bus request. The
+others read as zero and ignore writes.
+
+FRAMES bit 32 has the same meaning in both revisions and does not show the 1.2 tail of
+``mod_tx_en``. In 1.1 it reads the ``mod_tx_en`` pin flop, which equals ``mod_tx_en_q`` at every
+rising ``clk`` edge. In 1.2 it reads ``mod_tx_en_q`` itself.
 
 Ports
 -----
@@ -286,15 +313,18 @@ to 64 and ends any transmission. While it is asserted ``tx_epoch`` is low and no
 packet. A memory BIST run holds this reset, so every queue is empty after the run.
 
 The symbol registers and the pin flops are not reset by ``rst_n``. The symbol registers are
-cleared in every enable cycle while it is asserted, so ``mod_sym``, ``mod_valid`` and
-``mod_tx_en`` fall half a ``clk`` cycle after the first rising edge of ``mod_clk`` after a memory
-BIST hold starts, and they change again only half a cycle after rising edges of ``mod_clk``
-once it ends.
+cleared in every enable cycle while it is asserted, so they clear at the first rising edge of
+``mod_clk`` after a memory BIST hold starts, and ``mod_sym`` and ``mod_valid`` fall half a ``clk``
+cycle after that edge. In 1.1 ``mod_tx_en`` falls with them. In 1.2 it falls one ``mod_clk``
+period later, after the same tail as at T1, and a hold that starts inside a tail lets it end
+at its usual edge. Once the hold ends, the pins change again only half a cycle after rising
+edges of ``mod_clk``.
 
 ``clk_rst_n`` resets the ``mod_clk`` divider, the symbol registers, the pin flops and the SRAM
-wrappers, so a board reset clears the outputs at once. The SRAM wrappers stay out of the
-functional reset because their BIST registers must run while the functional logic is held. ``mod_clk`` is low while ``clk_rst_n`` is asserted and
-rises at the first ``clk`` edge after it ends.
+wrappers, so a board reset clears all three outputs at once in both revisions, also in the
+middle of a tail, and the 1.2 tail flops clear within it as given above. The SRAM wrappers stay out of the functional reset
+because their BIST registers must run while the functional logic is held. ``mod_clk`` is low
+while ``clk_rst_n`` is asserted and rises at the first ``clk`` edge after it ends.
 
 The unit needs its reset for one ``clk`` cycle. The minimum reset length of the chip is given
 with the other resets in the specification.

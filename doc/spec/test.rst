@@ -531,3 +531,11 @@ them and not two. In the synthesized netlist they are the flops whose names end 
 ``mod_tx_en``, ``u_core.u_host_if.rx_ready``, and ``u_core.u_host_if.u_tx.tx_data[7:0]`` and
 ``tx_valid``). The BIST controller and the collars run on ``clk`` and are scanned like any
 other logic.
+
+In revision 1.2 the two ``mod_tx_tail`` flops of the framer also load on the falling edge of
+``clk``. They are spare flops wired in by the metal-only change, so they stay off the chains
+and have no reset. In capture the ``mod_tx_en`` pin flop takes the OR of
+``mod_tx_en_q`` and both tail flops, whose values follow the last two bits shifted through
+``mod_tx_en_q``. A pattern generator must model them as such, or mask the ``mod_tx_en`` pin
+flop in capture, and the faults of the tail flops and their three gates are not covered by
+scan.
