@@ -220,8 +220,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
-# Spares and their tie nets are dont_touch. The used cells are released, their ties let go,
-# and the tie nets that are left without a load are removed with them.
+# Spares and their tie nets are dont_touch. The used cells are released and let go of their
+# ties. Each tie keeps its net, which then has no load, because a tie cell left with no
+# connection at all reads as a removed cell in a netlist.
 foreach spare $used {
   $spare setDoNotTouch 0
   foreach iterm [$spare getITerms] {
@@ -231,15 +232,6 @@ foreach spare $used {
     }
     $net setDoNotTouch 0
     $iterm disconnect
-    if {[llength [loads $net]] == 0} {
-      set tie [driver $net]
-      if {$tie ne "NULL"} {
-        [$tie getInst] setDoNotTouch 0
-        $tie disconnect
-        [$tie getInst] setDoNotTouch 1
-      }
-      odb::dbNet_destroy $net
-    }
   }
 }
 
@@ -290,7 +282,7 @@ foreach spare $used {
 }
 
 # TOUCHED NETS
-# A net whose pins changed loses its wires. Removed tie nets took theirs with them.
+# A net whose pins changed loses its wires, the tie nets too.
 set pins_after [net_pins]
 set touched {}
 dict for {name signature} $pins_after {
@@ -299,13 +291,7 @@ dict for {name signature} $pins_after {
   }
   lappend touched $name
 }
-set removed 0
-dict for {name signature} $pins_before {
-  if {![dict exists $pins_after $name]} {
-    incr removed
-  }
-}
-puts "changed nets [llength $touched], removed tie nets $removed"
+puts "changed nets [llength $touched]"
 foreach name $touched {
   puts "changed net $name"
 }

@@ -60,6 +60,7 @@ module framer_tail (
   logic [124:0] seen;
   logic [124:0] seen_last;             // every value of seen one step earlier
   logic [3:0]   reset_steps = 4'b0000; // rst_n low in the last four steps
+  logic [7:0]   board_steps = 8'h00;   // clk_rst_n low in the last eight steps
 
   assign settings = {tx_code_sel, tx_queue_sel, tx_data_off};
   assign slot_inputs = {tx_enable, settings, amplitude, code_ack, code_word, queue_level, queue_head, byte_ack,
@@ -69,6 +70,7 @@ module framer_tail (
   always @($global_clock) begin
     seen_last <= seen;
     reset_steps <= {reset_steps[2:0], !rst_n};
+    board_steps <= {board_steps[6:0], !clk_rst_n};
   end
 
   logic       last_rst_n;
@@ -86,8 +88,9 @@ module framer_tail (
   // The resets leave reset_sync flops that launch on a rising clk edge. A release is taken at the
   // falling-edge step after that edge, which gives the flops on both edges the same first active
   // edge as in the chip. rst_n is func_rst_n, low whenever core_rst_n is low and held for at least
-  // two cycles, since a memory BIST hold lasts seven or more. The slot, code and queue inputs
-  // come from flops on the rising edge of clk.
+  // two cycles, since a memory BIST hold lasts seven or more. A board reset lasts at least four
+  // cycles (the specification's minimum is eight), which the tail flops need, having no reset.
+  // The slot, code and queue inputs come from flops on the rising edge of clk.
   always_comb begin
     if (first) begin
       assume (!clk_rst_n);
@@ -96,7 +99,7 @@ module framer_tail (
     assume (clk_rst_n || !rst_n);
 
     if (clk_rst_n && !last_clk_rst_n) begin
-      assume (!clk);
+      assume (!clk && board_steps == 8'hff);
     end
 
     if (rst_n && !last_rst_n) begin
