@@ -15,7 +15,8 @@ rev11_fail: mode bmc
 rev11_fail: depth 40
 rev11_fail: expect fail
 multiclock on
-timeout 900
+~symbols: timeout 900
+symbols: timeout 2700
 
 [engines]
 proof: abc pdr
