@@ -17,9 +17,11 @@ parser.add_argument("run", help="run name, as in runs/")
 parser.add_argument("commit", help="commit of the flow that built the run")
 parser.add_argument("--root", default=".", help="checkout holding signoff/ and doc/ir.rst")
 parser.add_argument("--out", default="doc/checklist.rst")
+parser.add_argument("--ir", default="doc/ir.rst", help="the IR report of the same run")
+parser.add_argument("--name", default="divest_isl", help="sign-off configuration, for the open items")
 args = parser.parse_args()
 
-NAME = "divest_isl"
+NAME = args.name
 MODES = ["func", "shift", "mbist"]
 SLOW, FAST = "slow_1p08V_125C", "fast_1p32V_m40C"
 NOT_MEASURED = "not measured"
@@ -49,7 +51,7 @@ except (OSError, ValueError) as error:
 checks = report.get("checks", {})
 figures = report.get("figures", {})
 
-with open(os.path.join(args.root, f"signoff/{NAME}.limits.toml"), "rb") as handle:
+with open(os.path.join(args.root, "signoff/divest_isl.limits.toml"), "rb") as handle:
     limits = tomllib.load(handle)
 pending = []
 for line in (read_text(os.path.join(args.root, "signoff/pending")) or "").splitlines():
@@ -220,7 +222,7 @@ add("Signals on Metal1 to Metal5, TopMetal1 and TopMetal2 for ring and grid", "s
     [f"{NAME}:routing"])
 
 # POWER
-ir_doc = read_text(os.path.join(args.root, "doc/ir.rst"))
+ir_doc = read_text(os.path.join(args.root, args.ir))
 ir_parts = [from_item("ir", "drop/VDD"), from_item("ir", "drop/VSS")]
 if ir_doc is None or shown_path(args.signoff_dir) not in ir_doc.splitlines()[0] or args.run not in ir_doc.splitlines()[0]:
     ir_parts.append((None, False))
