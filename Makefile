@@ -211,7 +211,7 @@ SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)
 # SIGNOFF_ARGS="--record" renews runs/signoff.csv from this run; "--release" applies the release bars.
 SIGNOFF_ARGS ?=
 
-signoff: $(STAGE_DIR)/final.gds handoff
+signoff: $(STAGE_DIR)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
 	@mkdir -p $(ECO1_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory eco1-signoff -o $(STAGE_DIR)/final.odb > $(ECO1_LOGS)/signoff_all.log 2>&1 & eco1=$$!; \

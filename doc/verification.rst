@@ -605,3 +605,70 @@ faster than the delay line drains it. The next start clears the queue. A word th
 off cycle is read again from the same address, and frames swap only at slot boundaries, where a
 running search is aborted. A lockstep proof would need the code port with all of its readers and
 the lane bank, that is most of the core. So the argument stays, without a proof.
+
+Revision 1.2
+------------
+
+Revision 1.2 is verified with the same bench, patched by ``eco/eco1/bench.patch`` into the
+ECO's copy of the project (``make eco1-src``), so that 1.1 keeps its own bench. The patch
+brings the modulator monitor to 1.2's link: after T1 it requires ``mod_tx_en`` high with
+``mod_valid`` low and ``mod_sym`` at 0 for exactly one ``mod_clk`` period, then low, and it
+fails a missing, longer or data-carrying tail. The cases are added to existing runs, so the
+bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - check
+   * - transmission that ends, and a restart with new settings at a slot boundary
+     - frames
+     - T0, the restart edge (no tail, ``mod_tx_en`` held) and T1 against the slot cycles, then the tail
+   * - STOP and RUN sent back to back
+     - frames
+     - tail, the gap, the new T0, the first symbol 16 edges after it
+   * - FRAMES bit 32
+     - frames
+     - eight timed reads at equal offsets from T0 and from T1 read opposite values, so the bit
+       runs from T0 to T1 and does not show the tail
+   * - memory BIST hold mid-transmission, and one that starts inside the tail
+     - bist
+     - the tail follows the hold's clear of the symbol registers, and a hold inside the tail
+       lets it end at its edge
+   * - board reset one cycle into the tail
+     - resets
+     - all three pins at 0 within 0.5 ns, and the reset state after it
+   * - SAMPLE with its capture edge in the tail, and EXTEST during a transmission
+     - tap
+     - SAMPLE captures ``mod_tx_en`` 1 and ``mod_valid`` 0; EXTEST drives the pad from the
+       boundary register
+
+Each tail case fails on the 1.1 RTL with the patched bench (for example "STOP: mod_tx_en fell
+in cycle 1054942, T1 in cycle 1054942, 0 tails"); the restart, bit 32 and EXTEST cases pass
+there too, since 1.1 shares them.
+
+Two cases of the design review can't be made from the chip's pins, because ``tx_enable``
+comes from the slot sequencer, which holds it for whole slots: ``tx_enable`` low for a single
+``clk`` cycle, and a new T0 on the edge at which the tail ends. They are proved on the patched
+framer instead (``make eco1-formal``, ``eco/eco1/formal``), with the framer's inputs free
+except for the reset rules, ``test_mode`` at 0 and slot inputs that change only at rising
+``clk`` edges:
+
+- the tail: the pin stays high exactly one ``mod_clk`` period after T1, and never goes low when
+  a new T0 falls on the tail's edge (abc pdr, unbounded);
+- the start and end rules, a single low cycle of ``tx_enable`` ending the transmission, and a
+  board reset clearing all three pins at once (abc pdr, unbounded);
+- ``mod_valid`` and ``mod_sym`` at 0 from T1 to the first symbol, which comes at the 16th rising
+  edge of ``mod_clk`` after T0, also after a T0 on the tail's edge (abc pdr, unbounded);
+- covers that reach both cases, a BIST hold and a board reset inside the tail (smtbmc z3,
+  depth 100);
+- the tail properties fail on the 1.1 framer at the falling edge that shows T1.
+
+The tail flops have no reset, so the proofs assume a board reset of at least four ``clk``
+cycles, half the specified minimum. Each property was seen to fail on a bad framer: the tail
+properties on 1.1, the first-symbol property with START_TICKS at 14, the end rules without
+``stop_q``, the board reset property with the pin flops off ``clk_rst_n``, the pin stability
+with the pin flops on the rising edge, and the ``mod_clk`` properties with the divider off its
+reset or held while ``tx_enable`` is high. Scan shift through both chains with the tail flops
+outside them is checked on the revision 1.2 netlist by ``make eco1-check-own``.

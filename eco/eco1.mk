@@ -58,13 +58,18 @@ eco1: $(ECO1_DIR)/final.odb
 
 # GDS AND VIEWS
 # The 1.1 rules serve, pointed at the ECO's folder and kept from remaking its database.
-ECO1_MAKE = $(MAKE) --no-print-directory STAGE_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.odb -o $(ECO1_DIR)/final.def
+ECO1_MAKE = $(MAKE) --no-print-directory STAGE_DIR=$(ECO1_DIR) ECO1_INNER=1 -o $(ECO1_DIR)/final.odb -o $(ECO1_DIR)/final.def
 
 eco1-gds: $(ECO1_DIR)/final.odb
 	$(ECO1_MAKE) gds
 
 eco1-handoff: eco1-gds
 	$(ECO1_MAKE) handoff
+
+# make handoff builds the views of both revisions, except inside the ECO's own calls.
+ifndef ECO1_INNER
+handoff: eco1-handoff
+endif
 
 # OWN CHECKS
 # The 1.1 start database and scan chains stand, since the ECO moves no cell and leaves the
