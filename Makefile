@@ -39,7 +39,13 @@ help:
 	@echo "make check       floorplan and settings check on the globally placed design"
 	@echo "make check-faults the floorplan and constraint checks on known bad inputs, which must fail"
 	@echo "make picture     the placement picture for the README"
-	@echo "make ci          what CI runs: signoff's lock, design and bench, ci-flow, signoff --early"
+	@echo "make ci          what CI runs: signoff's lock, design and bench of both revisions, ci-flow, signoff --early"
+	@echo "make eco1-src    revision 1.2: the project copied to build/divest_isl_eco1/src with eco/eco1/*.patch applied"
+	@echo "make eco1-synth  synthesis of the patched copy, for equivalence and gate-level simulation"
+	@echo "make eco1        metal-only change of the 1.1 final database with spare cells, timed before and after"
+	@echo "make eco1-gds    merged GDS of revision 1.2 with seal ring and fill (eco1-handoff: its views)"
+	@echo "make eco1-formal proofs of the mod_tx_en tail on the patched framer (about 15 minutes)"
+	@echo "make eco1-signoff sign-off command and own checks on revision 1.2 (eco1-reports: its IR report and checklist)"
 	@echo "A stage is redone when the content of its inputs changes."
 
 # STAMPS
@@ -179,6 +185,8 @@ check-faults: $(STAGE_DIR)/3_2_stitch.odb
 
 ci:
 	signoff run signoff/divest_isl.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco1-src
+	signoff run signoff/divest_isl_eco1.toml --only lock,design,bench
 	$(MAKE) ci-flow
 	$(MAKE) check-faults
 	signoff run signoff/divest_isl.toml --early $(STAGE_DIR)/3_2_stitch.odb
