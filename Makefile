@@ -228,7 +228,7 @@ signoff: $(STAGE_DIR)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
 	$(MAKE) -k check-own-faults SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(LOGS)/check_own_faults.log || status=1; \
 	wait $$eco1 || status=1; \
 	echo "revision 1.2 (ECO 1), $(ECO1_LOGS)/signoff_all.log:"; \
-	grep -E "^(SIGNOFF|FAIL|PASS farthest|NOTE|check_|Error|make.*Error)" $(ECO1_LOGS)/signoff_all.log; \
+	grep -E "^(SIGNOFF|FAIL|PASS farthest|NOTE|check_|scan_shift|known_after_reset|bist_replay|Error|make.*Error)" $(ECO1_LOGS)/signoff_all.log; \
 	exit $$status
 
 .PHONY: signoff

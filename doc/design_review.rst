@@ -299,6 +299,7 @@ pins.
      - The spare cells, their tie cells and tie nets are dont_touch, so the planned edit stops
        with ODB-0370 and ODB-0372 when it disconnects a tie.
      - low
-     - The ECO stage releases the used cells and their ties, removes the tie nets left
-       without a load, and sets dont_touch again on the used cells.
+     - The ECO stage releases the used cells and their tie nets, takes the inputs off the
+       ties, and sets dont_touch again on the used cells. Each tie keeps its net, with no
+       load.
      - ``make eco1``

@@ -35,7 +35,7 @@ Spare cells used
 
 ``flow/eco1.tcl`` takes the free spare cells nearest the framer's ten pin registers (centre at
 2170.7, 1366.5 um). A spare is free while its output drives nothing and every input sits on its
-tie cell. All five come from group 73.
+tie cell. All six come from group 73.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +70,11 @@ tie cell. All five come from group 73.
      - 2179.7, 1341.9
      - 24.8
      - NAND of both, to the D pin of the ``mod_tx_en`` pin flop
+   * - ``spare_73_inv1``
+     - sg13g2_inv_1
+     - 2198.4, 1341.9
+     - 36.4
+     - left on its tie, holds RESET_B of both tail flops high
 
 Clock and reset of the new flops
 --------------------------------
@@ -96,10 +101,11 @@ The leaves of the reset tree nearby drive eight loads each, the fanout limit.
 Nets changed
 ------------
 
-Ten nets change their pins and are routed again, and the five tie nets of the used spares are
-removed. The stage destroys the wires of exactly these nets between the start and the end of
-incremental global routing, routes them in detail with every other wire standing, and stops if
-the route leaves a violation, an antenna fault or an open net.
+Fifteen nets change their pins and are routed again: the ten below and the tie nets of the
+five spares whose inputs were taken, which keep their tie cell with no load. The stage
+destroys the wires of exactly these nets between the start and the end of incremental
+global routing, routes them in detail with every other wire standing, and stops if the
+route leaves a violation, an antenna fault or an open net.
 
 .. list-table::
    :header-rows: 1
@@ -110,27 +116,56 @@ the route leaves a violation, an antenna fault or an open net.
      - loses the pin flop's D, gains ``mod_tx_tail[0]`` D and the NOR
    * - ``mod_tx_tail[0]``, ``mod_tx_tail[1]``, ``mod_tx_tail_none``, ``mod_tx_tail_last_n``, ``mod_tx_en_next``
      - new
-   * - ``net8590``
-     - gains the clocks of both tail flops
    * - ``mod_tx_tail_reset_off``
      - new, from ``spare_73_inv1`` to the RESET_B pins of both tail flops
+   * - ``net8590``
+     - gains the clocks of both tail flops
    * - ``_027075_``
      - loses the FRAMES bit 32 read (keeps the boundary-scan capture)
    * - ``_012011_``
      - the inverted ``mod_tx_en_q``, gains the FRAMES bit 32 read
-   * - ``spare_73_*_low`` (5)
-     - removed with the ties' loads
+   * - ``spare_73_flop0_low`` and four more
+     - lose their loads
 
-``nets_rerouted`` is bounded at 40 in ``signoff/divest_isl_eco1.toml``: the 15 nets above, and
-room for as many neighbours again that the detailed router may reroute to clear a violation
-around the new wires.
+``nets_rerouted`` is bounded at 40 in ``signoff/divest_isl_eco1.toml``: the 15 nets above,
+and room for 25 neighbours that the detailed router may route again to clear a violation
+beside the new wires (it took 2 in the trials of run 012).
+
+Frozen check
+------------
+
+``signoff/divest_isl_eco1.toml`` compares the ECO's final database with the 1.1 final
+database that ``make`` builds. It keeps the base layers (every cell, filler and decap in its
+place), the pins, the outline, and TopMetal1 and TopMetal2 with their vias, which carry the
+power grid. The netlist, the logic and the clock tree are left out, since they change by
+design, and so are Metal1 to Metal5, on which the 15 nets are routed again. Its own goals
+bound the cells added, removed, resized and moved at 0 and the nets routed again at 40. Run
+013 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - base layers, pins, outline
+     - 0 changes
+   * - TopMetal1, TopMetal2, TopVia1, TopVia2
+     - 0 changes
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - nets routed again
+     - 15
+
+A first trial removed the tie nets of the used spares, and the check then counted the five
+tie cells as removed, since a cell with no connection is written as an empty instance. The
+ties now keep their nets with no load (run 012).
 
 Timing at the touched endpoints
 -------------------------------
 
 The stage extracts the 1.1 and the 1.2 databases alike (the repair stage's rules and corner
-scaling) and times every mode at both corners. Figures in ns, func mode, from the build of
-run 012.
+scaling) and times every mode at both corners. Figures in ns, func mode, from the ECO stage
+of run 013. The sign-off figures of both revisions are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -142,27 +177,33 @@ run 012.
      - hold fast, 1.2
    * - ``mod_tx_en`` pin flop, D
      - 2.946
-     - 2.700
+     - 2.709
      - 3.949
-     - 0.226
+     - 0.229
+   * - ``mod_tx_tail[0]``, D (from ``mod_tx_en_q``, half a cycle)
+     - 
+     - 3.099
+     - 
+     - 3.863
    * - ``mod_tx_tail[1]``, D
      - 
-     - 7.681
+     - 7.691
      - 
-     - 0.099
+     - 0.097
    * - ``reg_rdata[32]``, D
      - 0.926
      - 2.003
      - 0.482
-     - 0.483
-   * - worst of the design (recovery on the ``mod_sym`` pin flops)
+     - 0.482
+   * - worst of the design, forwarded-clock groups aside (recovery of the ``mod_sym`` pin flops)
      - 0.019
-     - 0.005
+     - 0.011
      - 0.015
      - 0.015
 
-The recovery path of the ``mod_sym`` pin flops lost 14 ps although its nets keep their pins:
-the router moved the wire of ``net3075`` beside the new wires, which added 2 fF to
-``fanout3076``. The hold of the pin flop's D fell from 3.9 ns to 0.23 ns because it now comes
-from a falling-edge flop on the same clock net, and the ``mod_tx_tail[1]`` hold is the shortest
-new path at 99 ps.
+The recovery of the ``mod_sym`` pin flops lost 8 ps, though none of their nets changed pins:
+the new net ``mod_tx_en_next`` runs beside ``net3075``, the weak reset branch in that path,
+and adds 0.7 fF of coupling to it. The hold of the pin flop's D fell
+from 3.9 ns to 0.23 ns, because it now comes from a falling-edge flop on the same clock net,
+and ``mod_tx_tail[1]`` has the shortest new path at 97 ps. No pin outside the pads is over a
+slew, capacitance or fanout limit after the change.

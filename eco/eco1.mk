@@ -114,12 +114,13 @@ eco1-formal: $(ECO1_DIR)/design.json
 	  grep -q "failed assertion framer_tail.tail_high" framer_tail.log && grep -q "failed assertion framer_tail.tail_only" framer_tail.log
 
 # REPORTS
-# The IR report and the tapeout checklist of revision 1.2, from its sign-off run.
+# The IR report and the tapeout checklist of revision 1.2, from its sign-off run. The
+# floorplan rows read the 1.1 check of the placed database, since the ECO moves nothing.
 .PHONY: eco1-reports
 eco1-reports:
 	status=0; \
 	python3 scripts/ir_report.py $(ECO1_OUT) $(ECO1_DIR) "$(REPORT_RUN)" $(REPORT_COMMIT) \
 	  --out doc/eco1_ir.rst --images doc/img/eco1 || status=1; \
 	python3 scripts/checklist.py $(ECO1_OUT) $(ECO1_DIR) "$(REPORT_RUN)" $(REPORT_COMMIT) \
-	  --out doc/eco1_checklist.rst --ir doc/eco1_ir.rst --name divest_isl_eco1 || status=1; \
+	  --out doc/eco1_checklist.rst --ir doc/eco1_ir.rst --name divest_isl_eco1 --floorplan-stage $(STAGE_DIR) || status=1; \
 	exit $$status

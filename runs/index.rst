@@ -128,3 +128,23 @@ until the design is routed. Area is the standard-cell area in the core after the
      - 0
      - 1,092,282
      - :doc:`011_signoff_pass`
+   * - 012
+     - 3813311 to ac8c836
+     - ECO stage of revision 1.2 on run 011's final database, three reset choices, one full sign-off
+     - +0.005 to +0.011 (recovery); -0.040 in trial A
+     - 0.00
+     - +0.015
+     - 0
+     - 0 (trial B)
+     - 1,092,282
+     - :doc:`012_eco1_trials`
+   * - 013
+     - a73a2ea, ac8c836
+     - whole run of 1.1 and revision 1.2, SIGNOFF PASS on both
+     - 1.1: +0.254 (setup); +0.019 (recovery). 1.2: +0.254; +0.011
+     - 0.00
+     - +0.015
+     - 0
+     - 0
+     - 1,092,282
+     - :doc:`013_signoff_both`

@@ -19,6 +19,7 @@ parser.add_argument("--root", default=".", help="checkout holding signoff/ and d
 parser.add_argument("--out", default="doc/checklist.rst")
 parser.add_argument("--ir", default="doc/ir.rst", help="the IR report of the same run")
 parser.add_argument("--name", default="divest_isl", help="sign-off configuration, for the open items")
+parser.add_argument("--floorplan-stage", help="stage folder whose placed floorplan was checked, if not stage_dir")
 args = parser.parse_args()
 
 NAME = args.name
@@ -60,8 +61,8 @@ for line in (read_text(os.path.join(args.root, "signoff/pending")) or "").splitl
         pending.append((key, text.strip()))
 
 own_logs = {}
-for pattern in ["checks/*.log", "logs/check_floorplan.log"]:
-    for path in sorted(glob.glob(os.path.join(args.stage_dir, pattern))):
+for folder, pattern in [(args.stage_dir, "checks/*.log"), (args.floorplan_stage or args.stage_dir, "logs/check_floorplan.log")]:
+    for path in sorted(glob.glob(os.path.join(folder, pattern))):
         own_logs[os.path.basename(path)] = read_text(path)
 
 
