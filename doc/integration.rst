@@ -437,7 +437,9 @@ the modulator pins:
   modulator's output stage sees one symbol period with its enable high and no data before it
   is switched off.
 - The same tail follows when a memory BIST run stops the output.
-- A board reset (``rst_n``) still clears all three pins at once.
+- A board reset (``rst_n``) still clears all three pins at once, and it must last its
+  specified minimum, since the two new flops clear only through it (see the relay
+  specification).
 - When the next transmission starts at the edge that ends the tail, ``mod_tx_en`` stays high
   without a gap, and the first symbol still comes 16 ``mod_clk`` periods after that start.
 
@@ -461,7 +463,7 @@ the chains keep the length and order given in ``build/divest_isl/scan_chains.txt
 
 ``make eco1-handoff`` builds the 1.2 views into ``build/divest_isl_eco1/handoff/``, with the
 same file names and read-back checks as the 1.1 views, from the edited 1.1 database
-(``make eco1`` builds it, and ``make eco1-gds`` the merged GDS alone). ``make handoff`` still
-builds the 1.1 views into ``build/divest_isl/handoff/`` from the same checkout. The output
+(``make eco1`` builds it, and ``make eco1-gds`` the merged GDS alone). ``make handoff`` builds
+the 1.1 views into ``build/divest_isl/handoff/`` and then the 1.2 views. The output
 arrivals and read-back slacks above come from run 009's views. For 1.2 they are read from the
 1.2 views, whose read-back logs are in ``build/divest_isl_eco1/handoff/readback/``.

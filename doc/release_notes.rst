@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of DIVEST-ISL is revision 1.2 of the design, made as a metal-only change (ECO 1)
+on the final database of release 1.1, which it leaves as it was. ``make signoff`` builds 1.1
+and then the ECO from a clean checkout and signs off both. The change is described in the
+`ECO document <eco1.rst>`__, and run 013 (``runs/013_signoff_both.rst``) is the whole run.
+
+What changes
+~~~~~~~~~~~~
+
+- ``mod_tx_en`` stays high for one ``mod_clk`` period after T1 and after a memory BIST hold
+  clears the output, then falls at the next rising edge of ``mod_clk``. ``mod_valid`` and
+  ``mod_sym`` go to zero at T1 as before. A board reset still clears all three pins at once,
+  and a new T0 on the tail's edge keeps ``mod_tx_en`` high without a gap.
+- FRAMES bit 32 keeps its meaning: a transmission is running, from T0 to T1.
+- Pins, pads, pinout, constraints, register map, the pin-to-timestamp latency, the hand-off
+  bound and the scan chains are those of 1.1.
+
+Layout
+~~~~~~
+
+Six spare cells of group 73 (two flops, NOR, NAND and two inverters) are wired in by metal
+only. No cell is added, removed, moved or resized, and the base layers, the pins, the outline
+and the top metals are unchanged (sign-off's frozen check against the 1.1 final database).
+Spare group 73 is no longer complete. The farthest core point is then 197.7 um from a
+complete group, within the 200 um target.
+
+Verdict
+~~~~~~~
+
+Both revisions are signed off. Run 013 (``make signoff`` from a clean checkout) gave::
+
+   SIGNOFF PASS divest_isl: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS divest_isl_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The 1.1 run was under the release bars and matched run 011's rows (record 20 of 20). The ECO
+recorded its 18 rows in ``runs/signoff.csv``, and the same build then gave under the release
+bars::
+
+   signoff run signoff/divest_isl_eco1.toml --release
+   SIGNOFF PASS divest_isl_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every own check passed on both final databases and failed on its bad input, and the
+revision 1.2 `checklist <eco1_checklist.rst>`__ has 43 of 43 rows met. ``make handoff`` builds
+the views of both revisions and reads each back.
+
+Known limits
+~~~~~~~~~~~~
+
+- The two tail flops are outside the scan chains and their faults are not covered by scan
+  (`test specification <spec/test.rst>`__).
+- The limits of release 1.1 below still hold for 1.2.
+
 Release 1.1
 -----------
 

@@ -8,8 +8,8 @@ its views, then ran its sign-off under the release bars and its own checks, whil
 patched copy) and signed off with its rows recorded. The clone was made at commit a73a2ea
 and brought to ac8c836 while the 1.1 stages ran, before its ECO stage began. That step
 changed ``flow/eco1.tcl`` (the tie cells of the used spares keep their nets) and the framer
-proofs, which no 1.1 stage reads. The 1.1 build took 57 minutes and the whole run about
-2 hours 35 minutes.
+proofs, which no 1.1 stage reads. The 1.1 build took 57 minutes and the whole run 144
+minutes. The release run of revision 1.2 took 28 minutes.
 
 Verdicts
 --------
@@ -25,7 +25,7 @@ rows to ``runs/signoff.csv`` under ``divest_isl_eco1``, and the same build then 
 the release bars against them::
 
    signoff run signoff/divest_isl_eco1.toml --release --out build/so_release_eco1
-   RELEASE_VERDICT_PLACEHOLDER
+   SIGNOFF PASS divest_isl_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 Every own check passed on both final databases and failed on its bad input.
 
