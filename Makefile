@@ -39,13 +39,7 @@ help:
 	@echo "make check       floorplan and settings check on the globally placed design"
 	@echo "make check-faults the floorplan and constraint checks on known bad inputs, which must fail"
 	@echo "make picture     the placement picture for the README"
-	@echo "make ci          what CI runs: signoff's lock, design and bench of both revisions, ci-flow, signoff --early"
-	@echo "make eco1-src    revision 1.2: the project copied to build/divest_isl_eco1/src with eco/eco1/*.patch applied"
-	@echo "make eco1-synth  synthesis of the patched copy, for equivalence and gate-level simulation"
-	@echo "make eco1        metal-only change of the 1.1 final database with spare cells, timed before and after"
-	@echo "make eco1-gds    merged GDS of revision 1.2 with seal ring and fill (eco1-handoff: its views)"
-	@echo "make eco1-formal proofs of the mod_tx_en tail on the patched framer (about 15 minutes)"
-	@echo "make eco1-signoff sign-off command and own checks on revision 1.2 (eco1-reports: its IR report and checklist)"
+	@echo "make ci          what CI runs: signoff's lock, design, bench, coverage and mutants, ci-flow, signoff --early"
 	@echo "A stage is redone when the content of its inputs changes."
 
 # STAMPS
@@ -185,8 +179,6 @@ check-faults: $(STAGE_DIR)/3_2_stitch.odb
 
 ci:
 	signoff run signoff/divest_isl.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco1-src
-	signoff run signoff/divest_isl_eco1.toml --only lock,design,bench
 	$(MAKE) ci-flow
 	$(MAKE) check-faults
 	signoff run signoff/divest_isl.toml --early $(STAGE_DIR)/3_2_stitch.odb
@@ -209,29 +201,21 @@ include flow/handoff.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-# The whole run: every stage to GDS and the hand-off views of 1.1, then the sign-off
-# command and the project's own checks with their known bad inputs. Revision 1.2 (ECO 1)
-# starts from the 1.1 final database as soon as that is built and goes side by side, from
-# its own views to its own sign-off and checks, into its own log. Each part runs even when
-# an earlier one fails, and the target fails if any of them did.
+# The whole run: every stage to GDS and the hand-off views, then the sign-off command and
+# the project's own checks with their known bad inputs. Each part runs even when an earlier
+# one fails, and the target fails if any of them did.
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)
 
 # SIGNOFF_ARGS="--record" renews runs/signoff.csv from this run; "--release" applies the release bars.
 SIGNOFF_ARGS ?=
 
 signoff: $(STAGE_DIR)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
-	@mkdir -p $(ECO1_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory eco1-signoff -o $(STAGE_DIR)/final.odb > $(ECO1_LOGS)/signoff_all.log 2>&1 & eco1=$$!; \
 	signoff run signoff/divest_isl.toml $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) -k check-own SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(LOGS)/check_own.log || status=1; \
 	$(MAKE) -k check-own-faults SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics 2>&1 | tee $(LOGS)/check_own_faults.log || status=1; \
-	wait $$eco1 || status=1; \
-	echo "revision 1.2 (ECO 1), $(ECO1_LOGS)/signoff_all.log:"; \
-	grep -E "^(SIGNOFF|FAIL|PASS farthest|NOTE|check_|scan_shift|known_after_reset|bist_replay|Error|make.*Error)" $(ECO1_LOGS)/signoff_all.log; \
 	exit $$status
 
 .PHONY: signoff
 include scripts/reports.mk
 include formal/formal.mk
-include eco/eco1.mk

@@ -288,6 +288,7 @@ module relay (
 
   // FRAMER
   logic [6:0] amplitude;
+  logic       tx_running;
 
   rly_framer u_framer (
     .clk          (clk),
@@ -299,6 +300,7 @@ module relay (
     .mod_sym      (mod_sym),
     .mod_valid    (mod_valid),
     .mod_tx_en    (mod_tx_en),
+    .mod_tx_en_q  (tx_running),
     .tx_epoch     (tx_epoch),
     .tx_enable    (tx_enable),
     .tx_code_sel  (tx_code_sel),
@@ -348,7 +350,7 @@ module relay (
     end else if (reg_addr[3:0] == 4'h5) begin
       reg_value[15:0] = data_frames;
       reg_value[31:16] = idle_frames;
-      reg_value[32] = mod_tx_en;
+      reg_value[32] = tx_running;
     end
   end
 

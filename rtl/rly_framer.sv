@@ -11,6 +11,7 @@ module rly_framer (
   output logic [7:0]  mod_sym,
   output logic        mod_valid,
   output logic        mod_tx_en,
+  output logic        mod_tx_en_q,        // T0 to T1, without the enable tail
   output logic        tx_epoch,
 
   // SLOT CONTROL
@@ -378,7 +379,6 @@ module rly_framer (
   // cycle, so a memory BIST hold changes them just after a mod_clk rising edge.
   logic [7:0] mod_sym_q;
   logic       mod_valid_q;
-  logic       mod_tx_en_q;
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
@@ -407,6 +407,10 @@ module rly_framer (
   // The pins are launched on the falling edge of clk, half a cycle after the edge on which
   // mod_clk rises, so that at the pads they change midway between mod_clk edges instead of
   // racing the clock. Only the boundary-scan mux may sit between these flops and the pads.
+  // mod_tx_en_q changes only at a rising edge of mod_clk, so its copies from the last two
+  // falling edges hold mod_tx_en high for one mod_clk period after it falls.
+  logic [1:0] mod_tx_tail;
+
   always_ff @(negedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       mod_sym <= 8'h00;
@@ -415,7 +419,15 @@ module rly_framer (
     end else begin
       mod_sym <= mod_sym_q;
       mod_valid <= mod_valid_q;
-      mod_tx_en <= mod_tx_en_q;
+      mod_tx_en <= mod_tx_en_q | mod_tx_tail[0] | mod_tx_tail[1];
+    end
+  end
+
+  always_ff @(negedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      mod_tx_tail <= 2'b00;
+    end else begin
+      mod_tx_tail <= {mod_tx_tail[0], mod_tx_en_q};
     end
   end
 
