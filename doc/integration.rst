@@ -5,8 +5,9 @@ DIVEST-ISL is a square die in IHP SG13G2 with 78 pads in a kit pad ring. It need
 two board clocks and three resets, and it forwards two clocks of its own to the modulator and to
 the host. These notes give what the board and the terminal have to provide, and what the
 hand-off views contain. The ports and their behaviour are in `the interface page
-<interface.rst>`__, and the design is in `the specification <spec.rst>`__. The notes hold for
-revisions 1.1 and 1.2 alike, except for the modulator behaviour in the last section.
+<interface.rst>`__, and the design is in `the specification <spec.rst>`__. The notes describe
+revision 2.0, which has the pinout, pads, package and board budgets of revision 1.2 and behaves
+as 1.2 at every pin.
 
 Pinout
 ------
@@ -113,9 +114,11 @@ point to point to one receiver, with trace and receiver together at most 5 pF. A
 slows the clock and its data alike, but the budgets below were met only at 5 pF.
 
 The arrivals below are read from the hand-off timing models with 5 pF on each output, after
-the rising edge of ``clk`` at its pin, on run 009's layout. The data change at least 3.8 ns
-after the rising edge of their forwarded clock at every corner, which is the hold time that the
-far end gets.
+the rising edge of ``clk`` at its pin. They were measured on the layout of release 1.1
+(run 009). Revision 2.0 has its own layout and clock tree, so its arrivals are read from its
+own views, and they must keep within the budgets below. On 1.1 the data change at least
+3.8 ns after the rising edge of their forwarded clock at every corner, which is the hold time
+that the far end gets.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +216,25 @@ rising edge of their clock, as the forwarded clock table above shows.
      - 15 ns of the period left to the tester
      -
 
+Modulator enable
+----------------
+
+``mod_tx_en`` rises at the start of a transmission, 16 ``mod_clk`` periods before the first
+symbol, and stays high for one ``mod_clk`` period (17.02 ns) after the last symbol. It falls
+half a ``clk`` cycle after the rising edge of ``mod_clk`` that ends this tail.
+
+- The modulator must accept ``mod_tx_en`` high with ``mod_valid`` low for that period, as it
+  does for the 16 periods at the start.
+- Board logic that takes the end of a transmission from ``mod_tx_en`` sees it one period after
+  ``mod_valid`` falls.
+- When the next transmission starts at the edge that ends the tail, ``mod_tx_en`` stays high
+  without a gap.
+- The same tail follows when a memory BIST run stops the output. A board reset (``rst_n``)
+  clears all three pins at once.
+
+This is the behaviour of revision 1.2. In release 1.1 ``mod_tx_en`` fell together with
+``mod_valid``.
+
 Test pins in functional use
 ---------------------------
 
@@ -242,9 +264,11 @@ so it must stay low in functional use.
 Scan
 ----
 
-Production test drives the two scan chains from ``scan_in[1:0]`` to ``scan_out[1:0]``. Run
-007's chains hold 4,145 and 4,144 flops, and the order of every chain is written to
-``build/divest_isl/scan_chains.txt`` by the stitching step.
+Production test drives the two scan chains from ``scan_in[1:0]`` to ``scan_out[1:0]``. The
+stitching step writes the order of every chain to
+``build/divest_isl/scan_chains.txt``. Revision 2.0 is stitched anew, with the two ``mod_tx_en``
+tail flops on the chains, so its patterns must be generated from its own chain file and not
+from that of 1.1 or 1.2.
 
 - ``test_mode`` is held high for the whole test. It bypasses the reset synchronizers, so
   ``rst_n``, ``adc_rst_n`` and ``trst_n`` act directly, clocks the sample domain from ``clk``,
@@ -303,9 +327,7 @@ the final DEF and the functional, shift and BIST SDC.
      - abstract of the whole die as one block, with every signal pin on its bond pad
        (Metal5), the core grid as the VDD and VSS pins (TopMetal2) and Metal1 to TopMetal1
        blocked over the die
-     - the inside of the die. In run 007's abstract the supply bond pads were pins of the pad
-       ring's own nets, because that layout left the supply pads off VDD and VSS; from run 009
-       they are pins of VDD, VSS, IOVDD and IOVSS
+     - the inside of the die
    * - Liberty
      - ``divest_isl_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - the functional mode's timing model at each corner, written in a session with only that
@@ -372,7 +394,7 @@ after they are launched, and the link outputs are checked one and a half or thre
 cycles later. These relations are in the SDC and in the budgets above. The output arcs count the
 clock tree from the clock pin, so a reader must propagate the clocks. With ideal clocks every
 output appears early by the insertion delay of ``clk`` (3.12, 1.96 and 1.31 ns at slow, typical
-and fast). The supply pins appear in the model as inputs without arcs.
+and fast on release 1.1). The supply pins appear in the model as inputs without arcs.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
@@ -397,8 +419,9 @@ too.
 slow delays, a SPEF without one net, an SDC line that names a port the chip does not have, a
 missing LEF, and the GDS before seal ring and fill.
 
-The read-back slacks of run 009's views, each corner timed in a session of its own, are
-below.
+The read-back slacks of the release 1.1 views (run 009), each corner timed in a session of its
+own, are below. The figures of revision 2.0 come from its own views and are given with its
+release.
 
 .. list-table::
    :header-rows: 1
@@ -424,46 +447,3 @@ below.
      - 0.146 ns
      - 0.096 ns
      - 0.070 ns
-
-Revision 1.2
-------------
-
-Revision 1.2 is made on the 1.1 layout by a change of metal only. It changes one behaviour at
-the modulator pins:
-
-- At the end of a transmission ``mod_sym`` and ``mod_valid`` go to zero at the same
-  ``mod_clk`` edge as in 1.1, but ``mod_tx_en`` stays high for one more ``mod_clk`` period
-  (17.02 ns). It falls half a ``clk`` cycle after the next rising edge of ``mod_clk``, so the
-  modulator's output stage sees one symbol period with its enable high and no data before it
-  is switched off.
-- The same tail follows when a memory BIST run stops the output.
-- A board reset (``rst_n``) still clears all three pins at once, and it must last its
-  specified minimum, since the two new flops clear only through it (see the relay
-  specification).
-- When the next transmission starts at the edge that ends the tail, ``mod_tx_en`` stays high
-  without a gap, and the first symbol still comes 16 ``mod_clk`` periods after that start.
-
-The modulator must accept ``mod_tx_en`` high with ``mod_valid`` low for one period at the end
-of each transmission, as it already does for the 16 periods at its start. Board logic that
-takes the end of a transmission from ``mod_tx_en`` sees it one period later than in 1.1, and
-logic that takes it from ``mod_valid`` sees no change.
-
-The following are the same in both revisions:
-
-- the pinout, the pads and the board timing budgets,
-- the constraints of every mode,
-- the ports of every hand-off view,
-- the register map, including FRAMES bit 32, which is high only while a transmission runs and
-  does not show the tail,
-- the IDCODE, the pin-to-timestamp latency and the hand-off bound,
-- the scan chains.
-
-The two flops added to the ``mod_tx_en`` path are spare flops, which are not on the chains, so
-the chains keep the length and order given in ``build/divest_isl/scan_chains.txt``.
-
-``make eco1-handoff`` builds the 1.2 views into ``build/divest_isl_eco1/handoff/``, with the
-same file names and read-back checks as the 1.1 views, from the edited 1.1 database
-(``make eco1`` builds it, and ``make eco1-gds`` the merged GDS alone). ``make handoff`` builds
-the 1.1 views into ``build/divest_isl/handoff/`` and then the 1.2 views. The output
-arrivals and read-back slacks above come from run 009's views. For 1.2 they are read from the
-1.2 views, whose read-back logs are in ``build/divest_isl_eco1/handoff/readback/``.

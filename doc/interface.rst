@@ -70,8 +70,7 @@ Ports
    * - ``mod_tx_en``
      - out
      - ``mod_clk``
-     - transmitter enable, falling with ``mod_valid`` in revision 1.1 and one ``mod_clk``
-       period after it in revision 1.2
+     - transmitter enable, high through a transmission and one ``mod_clk`` period after it
    * - ``tck``, ``tms``, ``tdi``, ``trst_n``
      - in
      - ``tck``
@@ -179,55 +178,45 @@ Modulator link
 A transmit slot reaches the modulator as a transmission that starts at a rising edge T0 of
 ``mod_clk`` and ends at a rising edge T1, as the Transmission section of the relay framer
 specification defines them. The pins change half a ``clk`` cycle after the edge named in the
-table. The two revisions differ only in ``mod_tx_en``.
+table.
 
 .. list-table::
    :header-rows: 1
 
    * - event
      - ``mod_sym``, ``mod_valid``
-     - ``mod_tx_en``, revision 1.1
-     - ``mod_tx_en``, revision 1.2
+     - ``mod_tx_en``
    * - T0
      - 0
-     - rises
      - rises
    * - 16th edge after T0, and every edge after it until T1
      - a symbol, with ``mod_valid`` high
      - high
-     - high
    * - T1
      - 0
-     - falls
      - stays high
    * - first edge after T1, unless it is a new T0
      - 0
-     - low
      - falls
    * - new T0 at the first edge after T1
      - 0, first symbol at the 16th edge after the new T0
-     - rises again after one period low
      - stays high without a gap
    * - new T0 with ``tx_enable`` held high (new settings)
      - 0, first symbol at the 16th edge after the new T0
      - stays high
-     - stays high
    * - first edge after a memory BIST hold starts, during a transmission
      - 0
-     - falls
      - stays high, falls at the next edge
    * - memory BIST hold that starts in the period after T1
      - 0
-     - low
      - falls at the first edge after T1 as usual
    * - board reset (``rst_n`` asserted)
      - 0 at once
-     - low at once
      - low at once, also in the period after T1
 
-In revision 1.2 ``mod_tx_en`` is therefore high in every ``mod_clk`` period from T0 to T1 and in
-the period that starts at T1, until a board reset. ``mod_clk`` keeps running through a memory
-BIST hold, so the tail always ends.
+``mod_tx_en`` is therefore high in every ``mod_clk`` period from T0 to T1 and in the period that
+starts at T1, until a board reset. ``mod_clk`` keeps running through a memory BIST hold, so the
+tail always ends.
 
 Registers
 ---------
@@ -273,7 +262,7 @@ Where requests meet
    * - peer record written during a range request
      - the write waits until the result is computed
    * - memory BIST start during functional traffic
-     - every functional unit is held in reset for the run, its ports idle, and restarts from reset afterwards. The modulator pins go idle as the modulator link table gives, so in revision 1.2 ``mod_tx_en`` falls one ``mod_clk`` period after the others
+     - every functional unit is held in reset for the run, its ports idle, and restarts from reset afterwards. The modulator pins go idle as the modulator link table gives, so ``mod_tx_en`` falls one ``mod_clk`` period after the others
    * - clear by register write and a counted event in the same cycle
      - the clear wins and the event is not counted. This holds for the relay queues' drop and abort counts, ``FRAMES``, and the host interface's error counters. A count at 0xFFFF stays there until cleared
    * - ``SMP_MATCH`` write that arms a capture and a matching sample in the same cycle

@@ -10,7 +10,8 @@ byte-wide host port.
 
 The chip is one flat design in IHP SG13G2 with 78 pads, ten single-port SRAMs and about
 32,000 standard cells. The core clock runs at 117.5 MHz. The top module is ``divest_isl``,
-which holds the pad ring, the TAP and ``isl_core``.
+which holds the pad ring, the TAP and ``isl_core``. This specification describes revision 2.0,
+and the revision history at the end gives what changed since 1.1.
 
 The board sees the chip as described in `the interface page <interface.rst>`__, and the
 signals between units are in `the unit interface page <units.rst>`__. Each unit has its own
@@ -211,7 +212,7 @@ The first synthesis gave about 45,200 logic cells at LANES = 16 and about 54,000
 LANES = 32, so LANES = 16 comes nearest the 32,000-cell estimate and is the value built. A
 dwell then takes 32 x 4,092 = 130,944 cycles, twice the planned search time, and the search
 goal in the sign-off limits is set for LANES = 16 at 131,000 cycles per dwell. The testbench
-measured 130,980 cycles in run 011, so the goal is met.
+measured 130,980 cycles on release 1.1 (run 011), so the goal is met.
 
 Hand-off
 ~~~~~~~~
@@ -268,10 +269,11 @@ to the next frame are refused with a status, and without a commit the active fra
 
 In a transmit slot the framer sends the own code at two symbols per chip, spread with relay
 data at one bit per code period, and sends idle frames when its queue is empty, so ``mod_valid``
-stays high for the whole slot. In revision 1.2 ``mod_tx_en`` stays high for one ``mod_clk``
-period after the last symbol, as the relay specification gives. A data bit that changes inside
-a search dwell cancels the peak near the middle of the code period, so an entry's DATA_OFF flag
-makes the framer send the bare code. DATA_OFF must be set in every transmit slot during which the peer acquires.
+stays high for the whole slot. ``mod_tx_en`` stays high for one ``mod_clk`` period after the
+last symbol, as the relay specification gives. A data bit that changes inside a search dwell
+cancels the peak near the middle of the code period, so an entry's DATA_OFF flag makes the
+framer send the bare code. DATA_OFF must be set in every transmit slot during which the peer
+acquires.
 
 A configuration packet carries one address and at most 64 data bits. It is held in the parser
 and written only after its CRC passes, so a packet with a corrupted address changes nothing.
@@ -408,8 +410,27 @@ reset by the synchronized ``rst_n`` alone, so both clocks keep running through a
 run. Uncertainty is 0.25 ns for setup and 50 ps for hold on all clocks, with 5% derating.
 
 ``adc_clk`` reaches the sample domain through ``clk_mux``, which selects ``clk`` in test mode.
-Clock gates (``clk_gate`` on sg13g2_slgcp_1, test enable on ``test_mode``) stop idle lane
-groups, the tracking channel and the relay framer.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a ``clk_gate`` (sg13g2_slgcp_1) with its test enable on ``test_mode``, so
+scan opens every gate. The gates are of two kinds.
+
+- Unit gates stop a lane group with its register stage (``group_en``) and the tracking channel
+  while they are idle. Two more load the relay framer's code word registers
+  (``current_word``, ``next_word``), which have no load condition of their own.
+- Bank gates sit in front of every register bank of 16 or more ``clk`` flops that has a load
+  condition. The gate's enable is that load condition, and the flops keep the condition as
+  well, so the function is the same with the gate open or closed. Such banks are found in
+  ``host_if`` and the bus stages, ``relay``, ``rng_time``, ``slot_seq``, the capture tag of
+  ``smp_port``, ``srch_nco``, the lane bank, ``srch_accum`` and ``trk_chan``. A bank inside a
+  lane group or the tracking channel takes that unit's gated clock.
+
+There are about 100 bank gates in front of about 4,300 flops. The ``tck`` and ``adc_clk``
+domains, the reset synchronizers, the SRAM wrapper registers and every bank that loads in each
+cycle stay on the ungated clock. The bank table and the power plan are in
+`the power note <power.rst>`__.
 
 Resets
 ------
@@ -433,6 +454,8 @@ There are three resets, each active low.
      - 2 ``tck`` periods, 100 ns
 
 Each reset is asserted asynchronously and released through a ``reset_sync`` in its own domain.
+The synchronized resets reach their flops through buffer trees built by the flow, and the
+recovery and removal checks cover their delay.
 The minimum lengths assume that ``clk`` and ``adc_clk`` run during ``rst_n`` and ``adc_rst_n``,
 and ``tck`` during ``trst_n``.
 
@@ -462,8 +485,8 @@ No port accepts a transfer while the logic behind it is in reset. ``host_rx_read
 A memory BIST run holds the functional ``clk`` units in reset with their memory ports idle,
 switches A_BIST_EN on a ``clk`` edge with an idle cycle on each side, runs March C- on all ten
 macros, and restarts the units through reset when it ends. The modulator pins go low at a
-rising edge of ``mod_clk`` after the hold starts, as the relay specification gives, with the
-one-period tail of ``mod_tx_en`` in revision 1.2. ``trst_n`` never drives A_BIST_EN.
+rising edge of ``mod_clk`` after the hold starts, as the relay specification gives, and
+``mod_tx_en`` follows one period later after its usual tail. ``trst_n`` never drives A_BIST_EN.
 The run overwrites all ten SRAMs, so the host must load the frames again afterwards.
 
 In test mode the reset synchronizers are bypassed, so scan controls the resets directly.
@@ -707,10 +730,13 @@ within 3.5 ns at the slow corner, with at most 0.7 ns of skew over all of them.
 - Below each tap the tree builder connects the sinks with a fanout of at most 8.
 
 About 10,000 flops and the 20 SRAM clock pins give some 625 sinks per tap, which takes four
-levels at fanout 8 (8^3 = 512 < 625), one of them the clock gate. The delay estimate below uses
-sg13g2_buf_8 from the kit's slow-corner Liberty driving 0.5 mm of clock wire (0.072 pF at the
-flow's clock wire capacitance) and the next buffer. That is about 0.18 ns of cell delay and
-0.05 ns of wire delay, or about 0.5 ns per mm.
+levels at fanout 8 (8^3 = 512 < 625). Each bank gate drives its registers directly, so it is
+the last of these levels for them. Inside a lane group or the tracking channel the unit gate
+sits above the bank gates.
+
+The delay estimate below uses sg13g2_buf_8 from the kit's slow-corner Liberty driving 0.5 mm
+of clock wire (0.072 pF at the flow's clock wire capacitance) and the next buffer. That is
+about 0.18 ns of cell delay and 0.05 ns of wire delay, or about 0.5 ns per mm.
 
 .. list-table::
    :header-rows: 1
@@ -785,7 +811,9 @@ Sign-off
 --------
 
 There is one level, ``divest_isl``, flat. Its limits are in ``signoff/divest_isl.limits.toml``,
-and the command's checks are not repeated. Project scripts measure the rest:
+and the command's checks are not repeated. Revision 2.0 must keep 0.05 ns of setup and hold
+slack, recovery and removal included, in every mode and corner. Project scripts measure the
+rest:
 
 - insertion delay and skew of ``clk`` at each corner,
 - starting utilization, pad sides and supply pads,
@@ -796,15 +824,18 @@ and the command's checks are not repeated. Project scripts measure the rest:
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1f723ff. The last changes before the freeze came from the first
-whole sign-off runs: a byte merge in ``relay`` that Yosys and Verilator read differently, and
-registers that synthesis merged across the SRAM wrappers and inside the search, which left
-distant macros on one flop and kept the netlist from pairing with the RTL. A later change to
-``rtl/`` needs a reason from a report, a review finding or a failing test, given in its commit
-message and in ``runs/``.
+The RTL of release 1.1 was frozen at commit 1f723ff. The last changes before that freeze came
+from the first whole sign-off runs: a byte merge in ``relay`` that Yosys and Verilator read
+differently, and registers that synthesis merged across the SRAM wrappers and inside the
+search, which left distant macros on one flop and kept the netlist from pairing with the RTL.
+A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test,
+given in its commit message and in ``runs/``.
 
-One change was made after the freeze, for the setup misses of run 007. Its slow-corner setup
-report (mode func, 8.51 ns) has 184 failing endpoints, worst -0.90 ns, in these groups:
+For revision 2.0 the RTL takes the ``mod_tx_en`` tail in ``rly_framer`` and the bank gates.
+It behaves as revision 1.2 at every port and register.
+
+One change was made after the 1.1 freeze, for the setup misses of run 007. Its slow-corner
+setup report (mode func, 8.51 ns) has 184 failing endpoints, worst -0.90 ns, in these groups:
 
 .. list-table::
    :header-rows: 1
@@ -875,3 +906,16 @@ We worked these cases through the change:
 - An abort is registered with the queue that ``open_queue`` names in the abort cycle. No
   header can be accepted in the cycle after an abort, so this is the queue that was counted
   before.
+
+Revision history
+----------------
+
+- 1.1 is the first full build, from synthesis to the merged GDS.
+- 1.2 adds the ``mod_tx_en`` tail as a metal-only change on the 1.1 layout. Its two tail flops
+  were spare flops, without reset and outside the scan chains.
+- 2.0 is an all-layer re-spin for about 20% less power at the peak workload. It keeps the
+  function, pins, package, outline and floorplan of 1.2. The tail is ordinary RTL, register
+  banks get clock gates, the clock tree is lighter and the reset trees are built by a flow
+  stage.
+
+1.1 and 1.2 are built from commit 848eb4c (tag v1.2).

@@ -9,10 +9,15 @@ Resets
 ------
 
 ``func_rst_n`` is the synchronized ``rst_n`` with the memory BIST hold added, so a BIST run
-resets every functional unit. ``core_rst_n`` alone drives the forwarded clock dividers in
-``relay`` and ``host_if`` (``clk_rst_n``) and every SRAM wrapper (``clk_rst_n`` in ``relay``,
-``mem_rst_n`` in the other owners), so ``mod_clk`` and ``host_clk`` keep running and the
-wrappers stay out of reset through a BIST run. ``smp_port`` synchronizes ``adc_rst_n`` itself.
+resets every functional unit. ``core_rst_n`` alone drives these:
+
+- the forwarded clock dividers, the link hold and the link output registers of ``relay`` and
+  ``host_if`` (``clk_rst_n``), among them the framer's ``mod_tx_en`` tail flops,
+- the bus stages and ``mbist``,
+- every SRAM wrapper (``clk_rst_n`` in ``relay``, ``mem_rst_n`` in the other owners).
+
+``mod_clk`` and ``host_clk`` therefore keep running and the wrappers stay out of reset through
+a BIST run. ``smp_port`` synchronizes ``adc_rst_n`` itself.
 
 A request presented to an SRAM wrapper in cycle t gives its read data in cycle t + 3: the
 wrapper registers the request, the macro reads on the next edge, and the wrapper registers

@@ -140,3 +140,19 @@ reason = "the state register leaves reset as IDLE and every item assigns a liste
 [power]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# REVISION 2.0 TARGETS
+# About 20% below the 87.32 mW of release 1.1 in the same peak slot of the same bench, and
+# timing margins that the 1.1 closure did not leave (recovery and removal count as setup and
+# hold).
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05

@@ -4,8 +4,7 @@ Relay framer
 ``relay`` keeps four byte queues of relay data and, in a transmit slot, sends the terminal's
 own code to the modulator with queued data spread over it. The host interface fills the
 queues one packet at a time. The framer empties them one frame at a time, at one data bit per
-code period. Revisions 1.1 and 1.2 differ only in when ``mod_tx_en`` falls, and this page gives
-both.
+code period.
 
 Queues
 ------
@@ -56,16 +55,13 @@ assertion ``mod_on_enable`` checks that the symbol registers and the pins keep t
 from the sample after one such edge to the next. It holds through a memory BIST hold, and only
 a board reset is excluded.
 
-In revision 1.2 two more flops on the falling edge of ``clk`` (``mod_tx_tail``) hold copies of
-the symbol register ``mod_tx_en_q`` from the last two falling edges. The D input of the
-``mod_tx_en`` pin flop is the OR of ``mod_tx_en_q`` and both copies, and the path from the pin
-flop to the port is the same as in 1.1. ``mod_tx_en_q`` changes only at a rising edge of
-``mod_clk`` and a ``mod_clk`` period holds two falling edges of ``clk``, so the pin stays high
-for exactly one period after the symbol register falls. The tail flops have no reset. While
-``clk_rst_n`` is asserted ``mod_tx_en_q`` is 0, so both copies are 0 from the second falling
-edge of ``clk`` in the reset on, well inside the minimum reset length, and no tail follows a
-board reset. The boundary-scan cell of ``mod_tx_en`` captures the pin flop, so SAMPLE sees the
-tail.
+Two more flops on the falling edge of ``clk`` (``mod_tx_tail``) hold copies of the symbol
+register ``mod_tx_en_q`` from the last two falling edges. The D input of the ``mod_tx_en`` pin
+flop is the OR of ``mod_tx_en_q`` and both copies. ``mod_tx_en_q`` changes only at a rising
+edge of ``mod_clk``, and a ``mod_clk`` period holds two falling edges of ``clk``, so the pin
+stays high for exactly one period after the symbol register falls. The tail flops are reset by
+``clk_rst_n`` like the pin flops. The boundary-scan cell of ``mod_tx_en`` captures the pin
+flop, so SAMPLE sees the tail.
 
 Transmission
 ------------
@@ -80,10 +76,9 @@ A transmission follows ``tx_enable``.
 3. Let T1 be the first rising edge of ``mod_clk`` at least two ``clk`` edges after an edge at
    which ``tx_enable`` falls. At T1 ``mod_valid`` and ``mod_sym`` go to zero. A single ``clk``
    cycle with ``tx_enable`` low is enough to end a transmission.
-4. In revision 1.1 ``mod_tx_en`` goes to zero at T1 together with the other pins. In revision
-   1.2 it stays high for one more ``mod_clk`` period and goes to zero at the next rising edge
-   of ``mod_clk``, so the modulator's output stage sees one symbol period with its enable high
-   and no data before it is switched off.
+4. ``mod_tx_en`` stays high for one more ``mod_clk`` period and goes to zero at the next rising
+   edge of ``mod_clk``, so the modulator's output stage sees one symbol period with its enable
+   high and no data before it is switched off.
 
 The pins show each of these changes half a ``clk`` cycle after its edge.
 
@@ -96,10 +91,9 @@ edge of ``mod_clk`` at least two ``clk`` edges after the change. That edge is a 
 the new settings. A frame cut off by the restart consumes nothing.
 
 After T1 a new transmission can start at the next rising edge of ``mod_clk`` at which the start
-rule holds. The earliest is the first rising edge after T1, at which the 1.2 tail ends. A new
-T0 there leaves ``mod_tx_en`` low for one ``mod_clk`` period in 1.1, while in 1.2 it stays high
-without a gap. The first symbol still comes at the 16th rising edge of ``mod_clk`` after the
-new T0.
+rule holds. The earliest is the first rising edge after T1, at which the tail ends. A new T0
+there keeps ``mod_tx_en`` high without a gap. The first symbol still comes at the 16th rising
+edge of ``mod_clk`` after the new T0.
 
 Symbols
 -------
@@ -257,9 +251,7 @@ both frame counts. The amplitude is taken at each symbol, so a write takes effec
 Every address from 0x0070 to 0x007F is acknowledged two cycles after its bus request. The
 others read as zero and ignore writes.
 
-FRAMES bit 32 has the same meaning in both revisions and does not show the 1.2 tail of
-``mod_tx_en``. In 1.1 it reads the ``mod_tx_en`` pin flop, which equals ``mod_tx_en_q`` at every
-rising ``clk`` edge. In 1.2 it reads ``mod_tx_en_q`` itself.
+FRAMES bit 32 reads ``mod_tx_en_q``, so it does not show the tail of ``mod_tx_en``.
 
 Ports
 -----
@@ -275,8 +267,8 @@ Ports
      - core clock and functional reset (``func_rst_n``)
    * - ``clk_rst_n``
      - in
-     - reset of the ``mod_clk`` divider, the symbol registers, the pin flops and the SRAM
-       wrappers (``core_rst_n``)
+     - reset of the ``mod_clk`` divider, the symbol registers, the pin and tail flops and the
+       SRAM wrappers (``core_rst_n``)
    * - ``board_rst_n``
      - in
      - the ``rst_n`` pin, used only by the assertions
@@ -314,17 +306,16 @@ packet. A memory BIST run holds this reset, so every queue is empty after the ru
 
 The symbol registers and the pin flops are not reset by ``rst_n``. The symbol registers are
 cleared in every enable cycle while it is asserted, so they clear at the first rising edge of
-``mod_clk`` after a memory BIST hold starts, and ``mod_sym`` and ``mod_valid`` fall half a ``clk``
-cycle after that edge. In 1.1 ``mod_tx_en`` falls with them. In 1.2 it falls one ``mod_clk``
-period later, after the same tail as at T1, and a hold that starts inside a tail lets it end
-at its usual edge. Once the hold ends, the pins change again only half a cycle after rising
-edges of ``mod_clk``.
+``mod_clk`` after a memory BIST hold starts, and ``mod_sym`` and ``mod_valid`` fall half a
+``clk`` cycle after that edge. ``mod_tx_en`` falls one ``mod_clk`` period later, after the same
+tail as at T1, and a hold that starts inside a tail lets it end at its usual edge. Once the
+hold ends, the pins change again only half a cycle after rising edges of ``mod_clk``.
 
-``clk_rst_n`` resets the ``mod_clk`` divider, the symbol registers, the pin flops and the SRAM
-wrappers, so a board reset clears all three outputs at once in both revisions, also in the
-middle of a tail, and the 1.2 tail flops clear within it as given above. The SRAM wrappers stay out of the functional reset
-because their BIST registers must run while the functional logic is held. ``mod_clk`` is low
-while ``clk_rst_n`` is asserted and rises at the first ``clk`` edge after it ends.
+``clk_rst_n`` resets the ``mod_clk`` divider, the symbol registers, the pin flops, the tail
+flops and the SRAM wrappers, so a board reset clears all three outputs at once, also in the
+middle of a tail. The SRAM wrappers stay out of the functional reset because their BIST
+registers must run while the functional logic is held. ``mod_clk`` is low while ``clk_rst_n``
+is asserted and rises at the first ``clk`` edge after it ends.
 
 The unit needs its reset for one ``clk`` cycle. The minimum reset length of the chip is given
 with the other resets in the specification.

@@ -524,18 +524,11 @@ Shift runs at 20 MHz on ``clk``. The TAP and the boundary-scan register, which r
 and the spare flops stay off the chains, and no chain ends on the first stage of a
 synchronizer.
 
-The 20 modulator and host link pin flops load on the falling edge of ``clk``. They must sit at
-the ends of the chains, after every rising-edge flop, so that each shift moves one bit through
-them and not two. In the synthesized netlist they are the flops whose names end in
-``$_DFF_NN0_`` below ``u_core`` (``u_core.u_relay.u_framer.mod_sym[7:0]``, ``mod_valid`` and
-``mod_tx_en``, ``u_core.u_host_if.rx_ready``, and ``u_core.u_host_if.u_tx.tx_data[7:0]`` and
-``tx_valid``). The BIST controller and the collars run on ``clk`` and are scanned like any
+The 20 modulator and host link pin flops and the framer's two ``mod_tx_tail`` flops load on
+the falling edge of ``clk``. These 22 flops must sit at the ends of the chains, after every
+rising-edge flop, so that each shift moves one bit through them and not two. In the synthesized
+netlist they are the flops whose names end in ``$_DFF_NN0_`` below ``u_core``
+(``u_core.u_relay.u_framer.mod_sym[7:0]``, ``mod_valid``, ``mod_tx_en`` and
+``mod_tx_tail[1:0]``, ``u_core.u_host_if.rx_ready``, and ``u_core.u_host_if.u_tx.tx_data[7:0]``
+and ``tx_valid``). The BIST controller and the collars run on ``clk`` and are scanned like any
 other logic.
-
-In revision 1.2 the two ``mod_tx_tail`` flops of the framer also load on the falling edge of
-``clk``. They are spare flops wired in by the metal-only change, so they stay off the chains
-and have no reset. In capture the ``mod_tx_en`` pin flop takes the OR of
-``mod_tx_en_q`` and both tail flops, whose values follow the last two bits shifted through
-``mod_tx_en_q``. A pattern generator must model them as such, or mask the ``mod_tx_en`` pin
-flop in capture, and the faults of the tail flops and their three gates are not covered by
-scan.

@@ -313,7 +313,8 @@ A hand-off is taken only while ``trk_enable`` is high, so a slot with HANDOFF mu
 TRACK set. ``trk_doppler`` is not used.
 
 ``func_rst_n`` clears everything. The channel then has no code phase and gives no epoch until the
-next hand-off. The registers sit on the ungated clock and answer whether or not the channel runs.
+next hand-off. The registers are not behind the channel's gate and answer whether or not the
+channel runs.
 
 Registers
 ---------
