@@ -7,6 +7,7 @@ module bus_stage #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // FROM THE HOST INTERFACE
   input  logic        bus_req,
@@ -26,21 +27,34 @@ module bus_stage #(
   assign selected = bus_req
                     & (((bus_addr & BLOCK_MASK) == BLOCK_BASE) | ((bus_addr & WINDOW_MASK) == WINDOW_BASE));
 
-  // The fields are held until the next request to this unit, because the units read them up
-  // to the ack and a write may wait there for a running computation.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_req <= 1'b0;
+    end else begin
+      reg_req <= selected;
+    end
+  end
+
+  // The fields are held until the next request to this unit, because the units read them up
+  // to the ack and a write may wait there for a running computation.
+  logic request_gclk;
+
+  clk_gate u_request_gate (
+    .clk     (clk),
+    .enable  (selected),
+    .test_en (test_mode),
+    .gclk    (request_gclk)
+  );
+
+  always_ff @(posedge request_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       reg_we <= 1'b0;
       reg_addr <= 16'h0000;
       reg_wdata <= 64'h0;
-    end else begin
-      reg_req <= selected;
-      if (selected) begin
-        reg_we <= bus_we;
-        reg_addr <= bus_addr;
-        reg_wdata <= bus_wdata;
-      end
+    end else if (selected) begin
+      reg_we <= bus_we;
+      reg_addr <= bus_addr;
+      reg_wdata <= bus_wdata;
     end
   end
 

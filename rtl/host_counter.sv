@@ -2,12 +2,23 @@
 module host_counter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  logic        increment,
   output logic [15:0] count
 );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_gclk;
+
+  // The gate opens on every event, and the flops still hold at saturation.
+  clk_gate u_count_gate (
+    .clk     (clk),
+    .enable  (clear || increment),
+    .test_en (test_mode),
+    .gclk    (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 16'h0000;
     end else if (clear) begin

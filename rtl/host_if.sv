@@ -268,7 +268,16 @@ module host_if (
                      | {48'h0, {16{own_select[5]}} & drain_count}
                      | {48'h0, {16{own_select[6]}} & refused_count};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic scratch_gclk;
+
+  clk_gate u_scratch_gate (
+    .clk     (clk),
+    .enable  (own_write && own_select[1]),
+    .test_en (test_mode),
+    .gclk    (scratch_gclk)
+  );
+
+  always_ff @(posedge scratch_gclk or negedge rst_n) begin
     if (!rst_n) begin
       scratch_q <= 64'h0;
     end else if (own_write && own_select[1]) begin
@@ -279,6 +288,7 @@ module host_if (
   host_counter u_crc_count (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .clear     (own_write && own_select[2]),
     .increment (crc_fail),
     .count     (crc_count)
@@ -287,6 +297,7 @@ module host_if (
   host_counter u_format_count (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .clear     (own_write && own_select[3]),
     .increment (format_error),
     .count     (format_count)
@@ -295,6 +306,7 @@ module host_if (
   host_counter u_gap_count (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .clear     (own_write && own_select[4]),
     .increment (gap_timeout),
     .count     (gap_count)
@@ -303,6 +315,7 @@ module host_if (
   host_counter u_drain_count (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .clear     (own_write && own_select[5]),
     .increment (drained),
     .count     (drain_count)
@@ -311,6 +324,7 @@ module host_if (
   host_counter u_refused_count (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .clear     (own_write && own_select[6]),
     .increment (refused_write),
     .count     (refused_count)
@@ -326,15 +340,11 @@ module host_if (
       is_relay_q <= 1'b0;
       length_q <= 8'h00;
       count_q <= 8'h00;
-      crc_q <= 16'hFFFF;
-      addr_q <= 16'h0000;
       data_q <= 64'h0;
       drain_q <= 1'b0;
       gap_q <= 10'd0;
       wait_q <= 6'd0;
       reg_req <= 1'b0;
-      reg_addr <= 16'h0000;
-      reg_wdata <= 64'h0;
       rly_hdr_valid <= 1'b0;
       rly_wr_valid <= 1'b0;
       rly_wr_data <= 8'h00;
@@ -376,7 +386,6 @@ module host_if (
           HUNT: begin
             if (rx_byte_q == SYNC) begin
               state <= TYPE;
-              crc_q <= 16'hFFFF;
             end
           end
 
@@ -386,11 +395,8 @@ module host_if (
               is_write_q <= rx_byte_q == TYPE_WRITE;
               is_read_q <= rx_byte_q == TYPE_READ;
               is_relay_q <= rx_byte_q[7:2] == 6'b000100;
-              crc_q <= crc_next;
               state <= LENGTH;
-            end else if (rx_byte_q == SYNC) begin
-              crc_q <= 16'hFFFF;
-            end else begin
+            end else if (rx_byte_q != SYNC) begin
               state <= HUNT;
             end
           end
@@ -399,11 +405,9 @@ module host_if (
             if (length_ok) begin
               length_q <= rx_byte_q;
               count_q <= 8'd1;
-              crc_q <= crc_next;
               rly_hdr_valid <= is_relay_q;
               state <= PAYLOAD;
             end else if (rx_byte_q == SYNC) begin
-              crc_q <= 16'hFFFF;
               state <= TYPE;
             end else begin
               state <= HUNT;
@@ -411,11 +415,7 @@ module host_if (
           end
 
           PAYLOAD: begin
-            crc_q <= crc_next;
             count_q <= count_q + 8'd1;
-            if (is_register && count_q <= 8'd2) begin
-              addr_q <= {addr_q[7:0], rx_byte_q};
-            end
             if (is_register && count_q > 8'd2) begin
               data_q <= {data_q[55:0], rx_byte_q};
             end
@@ -429,12 +429,10 @@ module host_if (
           end
 
           CRC_HIGH: begin
-            crc_q <= crc_next;
             state <= CRC_LOW;
           end
 
           CRC_LOW: begin
-            crc_q <= crc_next;
             state <= CHECK;
           end
 
@@ -474,8 +472,6 @@ module host_if (
               data_q <= 64'h0;
             end
             reg_req <= 1'b1;
-            reg_addr <= addr_q;
-            reg_wdata <= data_q & {64{is_write_q}};
             wait_q <= 6'd0;
             state <= WAIT_ACK;
           end
@@ -508,9 +504,99 @@ module host_if (
     end
   end
 
+  // RECEIVE CRC
+  logic crc_gclk;
+
+  clk_gate u_crc_gate (
+    .clk     (clk),
+    .enable  (rx_take_q),
+    .test_en (test_mode),
+    .gclk    (crc_gclk)
+  );
+
+  always_ff @(posedge crc_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_q <= 16'hFFFF;
+    end else if (rx_take_q) begin
+      case (state)
+        HUNT: begin
+          if (rx_byte_q == SYNC) begin
+            crc_q <= 16'hFFFF;
+          end
+        end
+
+        TYPE: begin
+          if (type_ok) begin
+            crc_q <= crc_next;
+          end else if (rx_byte_q == SYNC) begin
+            crc_q <= 16'hFFFF;
+          end
+        end
+
+        LENGTH: begin
+          if (length_ok) begin
+            crc_q <= crc_next;
+          end else if (rx_byte_q == SYNC) begin
+            crc_q <= 16'hFFFF;
+          end
+        end
+
+        PAYLOAD, CRC_HIGH, CRC_LOW: begin
+          crc_q <= crc_next;
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // PACKET ADDRESS
+  logic addr_load;
+  logic addr_gclk;
+
+  assign addr_load = rx_take_q & (state == PAYLOAD) & is_register & (count_q <= 8'd2);
+
+  clk_gate u_addr_gate (
+    .clk     (clk),
+    .enable  (addr_load),
+    .test_en (test_mode),
+    .gclk    (addr_gclk)
+  );
+
+  always_ff @(posedge addr_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_q <= 16'h0000;
+    end else if (addr_load) begin
+      addr_q <= {addr_q[7:0], rx_byte_q};
+    end
+  end
+
   // REGISTER BUS
   // reg_addr and reg_wdata are copies of addr_q and data_q loaded with the request, so the bus
   // load stays off the parser and off the answer's CRC. A read carries zero write data.
+  logic request_load;
+  logic request_gclk;
+
+  assign request_load = (state == EXECUTE) & ~own_address;
+
+  clk_gate u_request_gate (
+    .clk     (clk),
+    .enable  (request_load),
+    .test_en (test_mode),
+    .gclk    (request_gclk)
+  );
+
+  always_ff @(posedge request_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_addr <= 16'h0000;
+      reg_wdata <= 64'h0;
+    end else if (request_load) begin
+      reg_addr <= addr_q;
+      reg_wdata <= data_q & {64{is_write_q}};
+    end
+  end
+
   assign reg_we = is_write_q;
 
   // RELAY HEADER
@@ -522,6 +608,7 @@ module host_if (
     .clk         (clk),
     .rst_n       (rst_n),
     .clk_rst_n   (clk_rst_n),
+    .test_mode   (test_mode),
     .board_rst_n (board_rst_n),
     .host_en     (host_en),
     .hold        (hold),

@@ -3,6 +3,7 @@ module host_tx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clk_rst_n,
+  input  logic        test_mode,
   input  logic        board_rst_n,    // reset pin, for the assertions only
   input  logic        host_en,
   input  logic        hold,
@@ -125,27 +126,54 @@ module host_tx (
       build_status <= 2'd0;
       build_queue <= 2'd0;
       build_index <= 4'd0;
-      build_crc <= 16'hFFFF;
     end else if (ans_accept) begin
       build_busy <= 1'b1;
       build_kind <= ans_kind;
       build_status <= ans_status;
       build_queue <= ans_queue;
       build_index <= 4'd0;
-      build_crc <= 16'hFFFF;
     end else if (build_busy) begin
       build_index <= build_index + 4'd1;
-      if (build_crc_en) begin
-        build_crc <= build_crc_next;
-      end
       if (build_index == build_last) begin
         build_busy <= 1'b0;
       end
     end
   end
 
+  // ANSWER CRC
+  logic crc_load;
+  logic crc_gclk;
+
+  assign crc_load = ans_accept | (build_busy & build_crc_en);
+
+  clk_gate u_crc_gate (
+    .clk     (clk),
+    .enable  (crc_load),
+    .test_en (test_mode),
+    .gclk    (crc_gclk)
+  );
+
+  always_ff @(posedge crc_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      build_crc <= 16'hFFFF;
+    end else if (ans_accept) begin
+      build_crc <= 16'hFFFF;
+    end else if (build_busy && build_crc_en) begin
+      build_crc <= build_crc_next;
+    end
+  end
+
   // FIFO WRITE
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic fifo_gclk;
+
+  clk_gate u_fifo_gate (
+    .clk     (clk),
+    .enable  (build_busy),
+    .test_en (test_mode),
+    .gclk    (fifo_gclk)
+  );
+
+  always_ff @(posedge fifo_gclk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr <= 5'd0;
       for (int i = 0; i < DEPTH; i++) begin

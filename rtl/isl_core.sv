@@ -204,6 +204,7 @@ module isl_core #(
   ) u_smp_stage (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .bus_req   (bus_req),
     .bus_we    (bus_we),
     .bus_addr  (bus_addr),
@@ -222,6 +223,7 @@ module isl_core #(
   ) u_srch_stage (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .bus_req   (bus_req),
     .bus_we    (bus_we),
     .bus_addr  (bus_addr),
@@ -240,6 +242,7 @@ module isl_core #(
   ) u_trk_stage (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .bus_req   (bus_req),
     .bus_we    (bus_we),
     .bus_addr  (bus_addr),
@@ -258,6 +261,7 @@ module isl_core #(
   ) u_rng_stage (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .bus_req   (bus_req),
     .bus_we    (bus_we),
     .bus_addr  (bus_addr),
@@ -276,6 +280,7 @@ module isl_core #(
   ) u_seq_stage (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .bus_req   (bus_req),
     .bus_we    (bus_we),
     .bus_addr  (bus_addr),
@@ -294,6 +299,7 @@ module isl_core #(
   ) u_rly_stage (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .bus_req   (bus_req),
     .bus_we    (bus_we),
     .bus_addr  (bus_addr),
@@ -330,6 +336,7 @@ module isl_core #(
   srch_nco u_srch_nco (
     .clk        (clk),
     .rst_n      (func_rst_n),
+    .test_mode  (test_mode),
     .freq       (srch_freq),
     .clear      (srch_nco_clear),
     .smp_valid  (smp_valid),

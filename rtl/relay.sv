@@ -202,7 +202,6 @@ module relay (
       open_q <= 1'b0;
       open_queue <= 2'd0;
       write_ptr <= 12'd0;
-      tail_word <= 32'h0;
       tail_pending <= 3'd0;
     end else begin
       tail_pending <= {tail_pending[1:0], packet_accept};
@@ -215,15 +214,28 @@ module relay (
         open_q <= 1'b0;
       end
 
-      if (tail_pending[2]) begin
-        tail_word <= sram_rdata[open_queue];
-      end else if (wr_valid && open_q) begin
-        tail_word <= merged_word;
-      end
-
       if (wr_valid && open_q) begin
         write_ptr <= write_ptr + 12'd1;
       end
+    end
+  end
+
+  logic tail_gclk;
+
+  clk_gate u_tail_gate (
+    .clk     (clk),
+    .enable  (tail_pending[2] || (wr_valid && open_q)),
+    .test_en (test_mode),
+    .gclk    (tail_gclk)
+  );
+
+  always_ff @(posedge tail_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_word <= 32'h0;
+    end else if (tail_pending[2]) begin
+      tail_word <= sram_rdata[open_queue];
+    end else if (wr_valid && open_q) begin
+      tail_word <= merged_word;
     end
   end
 
@@ -241,8 +253,6 @@ module relay (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 4; q++) begin
-        write_count[q] <= 12'd0;
-        read_count[q] <= 12'd0;
         level[q] <= 12'd0;
         room[q] <= QUEUE_BYTES;
       end
@@ -254,9 +264,48 @@ module relay (
       for (int q = 0; q < 4; q++) begin
         level[q] <= level_next[q];
         room[q] <= QUEUE_BYTES - level_next[q];
+      end
+    end
+  end
+
+  logic write_count_gclk;
+  logic read_count_gclk;
+
+  clk_gate u_write_count_gate (
+    .clk     (clk),
+    .enable  (wr_commit && open_q),
+    .test_en (test_mode),
+    .gclk    (write_count_gclk)
+  );
+
+  always_ff @(posedge write_count_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 4; q++) begin
+        write_count[q] <= 12'd0;
+      end
+    end else begin
+      for (int q = 0; q < 4; q++) begin
         if (wr_commit && open_q && open_queue == 2'(q)) begin
           write_count[q] <= write_ptr;
         end
+      end
+    end
+  end
+
+  clk_gate u_read_count_gate (
+    .clk     (clk),
+    .enable  (frame_done),
+    .test_en (test_mode),
+    .gclk    (read_count_gclk)
+  );
+
+  always_ff @(posedge read_count_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 4; q++) begin
+        read_count[q] <= 12'd0;
+      end
+    end else begin
+      for (int q = 0; q < 4; q++) begin
         if (frame_done && framer_queue == 2'(q)) begin
           read_count[q] <= head_next;
         end
@@ -383,39 +432,82 @@ module relay (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The count gates open on every event and clear, and the flops still hold at saturation.
+  logic queue_clear;
+  logic frames_clear;
+  logic drop_count_gclk;
+  logic abort_count_gclk;
+  logic frames_gclk;
+
+  assign queue_clear = reg_write & (reg_addr[3:2] == 2'd0);
+  assign frames_clear = reg_write & (reg_addr[3:0] == 4'h5);
+
+  clk_gate u_drop_count_gate (
+    .clk     (clk),
+    .enable  (queue_clear || drop_hit != 4'd0),
+    .test_en (test_mode),
+    .gclk    (drop_count_gclk)
+  );
+
+  clk_gate u_abort_count_gate (
+    .clk     (clk),
+    .enable  (queue_clear || abort_hit != 4'd0),
+    .test_en (test_mode),
+    .gclk    (abort_count_gclk)
+  );
+
+  always_ff @(posedge drop_count_gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 4; q++) begin
         drop_count[q] <= 16'h0;
-        abort_count[q] <= 16'h0;
       end
-      data_frames <= 16'h0;
-      idle_frames <= 16'h0;
     end else begin
       for (int q = 0; q < 4; q++) begin
         if (reg_write && reg_addr[3:0] == 4'(q)) begin
           drop_count[q] <= 16'h0;
-          abort_count[q] <= 16'h0;
-        end else begin
-          if (drop_hit[q] && drop_count[q] != 16'hFFFF) begin
-            drop_count[q] <= drop_count[q] + 16'h1;
-          end
-          if (abort_hit[q] && abort_count[q] != 16'hFFFF) begin
-            abort_count[q] <= abort_count[q] + 16'h1;
-          end
+        end else if (drop_hit[q] && drop_count[q] != 16'hFFFF) begin
+          drop_count[q] <= drop_count[q] + 16'h1;
         end
       end
+    end
+  end
 
-      if (reg_write && reg_addr[3:0] == 4'h5) begin
-        data_frames <= 16'h0;
-        idle_frames <= 16'h0;
-      end else if (frame_done) begin
-        if (frame_length != 5'd0 && data_frames != 16'hFFFF) begin
-          data_frames <= data_frames + 16'h1;
+  always_ff @(posedge abort_count_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 4; q++) begin
+        abort_count[q] <= 16'h0;
+      end
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (reg_write && reg_addr[3:0] == 4'(q)) begin
+          abort_count[q] <= 16'h0;
+        end else if (abort_hit[q] && abort_count[q] != 16'hFFFF) begin
+          abort_count[q] <= abort_count[q] + 16'h1;
         end
-        if (frame_length == 5'd0 && idle_frames != 16'hFFFF) begin
-          idle_frames <= idle_frames + 16'h1;
-        end
+      end
+    end
+  end
+
+  clk_gate u_frames_gate (
+    .clk     (clk),
+    .enable  (frames_clear || frame_done),
+    .test_en (test_mode),
+    .gclk    (frames_gclk)
+  );
+
+  always_ff @(posedge frames_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_frames <= 16'h0;
+      idle_frames <= 16'h0;
+    end else if (frames_clear) begin
+      data_frames <= 16'h0;
+      idle_frames <= 16'h0;
+    end else if (frame_done) begin
+      if (frame_length != 5'd0 && data_frames != 16'hFFFF) begin
+        data_frames <= data_frames + 16'h1;
+      end
+      if (frame_length == 5'd0 && idle_frames != 16'hFFFF) begin
+        idle_frames <= idle_frames + 16'h1;
       end
     end
   end

@@ -272,9 +272,7 @@ module rly_framer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       field <= SYNC_FIELD;
-      frame_bits <= 16'h0;
       bits_left <= 4'd0;
-      frame_crc <= 16'hFFFF;
       payload_length <= 5'd0;
       payload_index <= 5'd0;
       spare_byte <= 8'h00;
@@ -299,16 +297,10 @@ module rly_framer (
 
       if (begin_tx) begin
         field <= SYNC_FIELD;
-        frame_bits <= FRAME_SYNC;
         bits_left <= 4'd15;
         spare_valid <= 1'b0;
       end else if (period_end && !data_off) begin
-        if (field == BODY_FIELD) begin
-          frame_crc <= crc_stepped;
-        end
-
         if (bits_left != 4'd0) begin
-          frame_bits <= {frame_bits[14:0], 1'b0};
           bits_left <= bits_left - 4'd1;
         end else begin
           case (field)
@@ -316,9 +308,7 @@ module rly_framer (
             // has released its bytes.
             SYNC_FIELD: begin
               field <= BODY_FIELD;
-              frame_bits <= {queue, 1'b0, level_cut, 8'h00};
               bits_left <= 4'd7;
-              frame_crc <= 16'hFFFF;
               payload_length <= level_cut;
               payload_index <= 5'd0;
               spare_valid <= 1'b0;
@@ -330,7 +320,6 @@ module rly_framer (
 
             BODY_FIELD: begin
               if (payload_index != payload_length) begin
-                frame_bits <= {spare_byte, 8'h00};
                 bits_left <= 4'd7;
                 payload_index <= payload_index + 5'd1;
                 spare_valid <= 1'b0;
@@ -340,20 +329,67 @@ module rly_framer (
                 end
               end else begin
                 field <= CRC_FIELD;
-                frame_bits <= crc_stepped;
                 bits_left <= 4'd15;
               end
             end
 
             default: begin
               field <= SYNC_FIELD;
-              frame_bits <= FRAME_SYNC;
               bits_left <= 4'd15;
               frame_done <= 1'b1;
               frame_length <= payload_length;
             end
           endcase
         end
+      end
+    end
+  end
+
+  // FRAME SHIFT REGISTER AND CRC
+  logic frame_load;
+  logic frame_gclk;
+
+  assign frame_load = begin_tx | (period_end & ~data_off);
+
+  clk_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (frame_load),
+    .test_en (test_mode),
+    .gclk    (frame_gclk)
+  );
+
+  always_ff @(posedge frame_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_bits <= 16'h0;
+      frame_crc <= 16'hFFFF;
+    end else if (begin_tx) begin
+      frame_bits <= FRAME_SYNC;
+    end else if (period_end && !data_off) begin
+      if (field == BODY_FIELD) begin
+        frame_crc <= crc_stepped;
+      end
+
+      if (bits_left != 4'd0) begin
+        frame_bits <= {frame_bits[14:0], 1'b0};
+      end else begin
+        case (field)
+          SYNC_FIELD: begin
+            frame_bits <= {queue, 1'b0, level_cut, 8'h00};
+            frame_crc <= 16'hFFFF;
+          end
+
+          BODY_FIELD: begin
+            if (payload_index != payload_length) begin
+              frame_bits <= {spare_byte, 8'h00};
+            end else begin
+              frame_bits <= crc_stepped;
+            end
+          end
+
+          default: begin
+            frame_bits <= FRAME_SYNC;
+          end
+        endcase
       end
     end
   end

@@ -89,18 +89,32 @@ module rng_time (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_low <= '0;
-      time_high <= '0;
       low_wraps <= 1'b0;
     end else if (align_load) begin
       time_low <= align_value[23:0];
-      time_high <= align_value[47:24];
       low_wraps <= align_value[23:0] == 24'hFF_FFFF;
     end else begin
       time_low <= time_low + 24'd1;
       low_wraps <= time_low == 24'hFF_FFFE;
-      if (low_wraps) begin
-        time_high <= time_high + 24'd1;
-      end
+    end
+  end
+
+  logic time_high_gclk;
+
+  clk_gate u_time_high_gate (
+    .clk     (clk),
+    .enable  (align_load || low_wraps),
+    .test_en (test_mode),
+    .gclk    (time_high_gclk)
+  );
+
+  always_ff @(posedge time_high_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_high <= '0;
+    end else if (align_load) begin
+      time_high <= align_value[47:24];
+    end else if (low_wraps) begin
+      time_high <= time_high + 24'd1;
     end
   end
 
@@ -141,7 +155,20 @@ module rng_time (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic trk_time_gclk;
+  logic tx_time_gclk;
+  logic pulse_time_gclk;
+
+  // The tracking epoch comes from the channel's NCO compare, which makes this the latest gate
+  // enable of the unit.
+  clk_gate u_trk_time_gate (
+    .clk     (clk),
+    .enable  (trk_epoch),
+    .test_en (test_mode),
+    .gclk    (trk_time_gclk)
+  );
+
+  always_ff @(posedge trk_time_gclk or negedge rst_n) begin
     if (!rst_n) begin
       trk_time <= '0;
     end else if (trk_epoch) begin
@@ -149,17 +176,33 @@ module rng_time (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_tx_time_gate (
+    .clk     (clk),
+    .enable  (tx_epoch_late),
+    .test_en (test_mode),
+    .gclk    (tx_time_gclk)
+  );
+
+  always_ff @(posedge tx_time_gclk or negedge rst_n) begin
     if (!rst_n) begin
       tx_time <= '0;
+    end else if (tx_epoch_late) begin
+      tx_time <= time_prev;
+    end
+  end
+
+  clk_gate u_pulse_time_gate (
+    .clk     (clk),
+    .enable  (pulse_event_late),
+    .test_en (test_mode),
+    .gclk    (pulse_time_gclk)
+  );
+
+  always_ff @(posedge pulse_time_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       pulse_time <= '0;
-    end else begin
-      if (tx_epoch_late) begin
-        tx_time <= time_prev;
-      end
-      if (pulse_event_late) begin
-        pulse_time <= time_prev;
-      end
+    end else if (pulse_event_late) begin
+      pulse_time <= time_prev;
     end
   end
 
@@ -178,16 +221,27 @@ module rng_time (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_index_next <= '0;
+    end else if (slot_start) begin
+      slot_index_next <= slot_index;
+    end
+  end
+
+  logic sequence_gclk;
+
+  clk_gate u_sequence_gate (
+    .clk     (clk),
+    .enable  (write_second),
+    .test_en (test_mode),
+    .gclk    (sequence_gclk)
+  );
+
+  always_ff @(posedge sequence_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       slot_index_done <= '0;
       sequence_count <= '0;
-    end else begin
-      if (slot_start) begin
-        slot_index_next <= slot_index;
-      end
-      if (write_second) begin
-        slot_index_done <= slot_index_next;
-        sequence_count <= sequence_count + 16'd1;
-      end
+    end else if (write_second) begin
+      slot_index_done <= slot_index_next;
+      sequence_count <= sequence_count + 16'd1;
     end
   end
 
@@ -358,7 +412,17 @@ module rng_time (
   assign result_a = {1'b0, operand_a_x} + {1'b0, add_a ? operand_a_y : ~operand_a_y} + {32'd0, slice_high ? carry_a : !add_a};
   assign result_b = {1'b0, operand_b_x} + {1'b0, ~operand_b_y} + {32'd0, slice_high ? carry_b : 1'b1};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The range registers load only from RANGE_LOAD_0 to RANGE_OP3_HIGH, the last eight states.
+  logic range_gclk;
+
+  clk_gate u_range_gate (
+    .clk     (clk),
+    .enable  (range_state >= RANGE_LOAD_0),
+    .test_en (test_mode),
+    .gclk    (range_gclk)
+  );
+
+  always_ff @(posedge range_gclk or negedge rst_n) begin
     if (!rst_n) begin
       sum_a <= '0;
       sum_b <= '0;
@@ -502,16 +566,11 @@ module rng_time (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      align_value <= '0;
       align_arm <= 1'b0;
       aligned <= 1'b0;
       request_record <= '0;
-      peer_trk_time <= '0;
-      peer_fraction <= '0;
-      peer_tx_time <= '0;
     end else begin
       if (write_now && hit[1]) begin
-        align_value <= reg_wdata[47:0];
         align_arm <= reg_wdata[63];
       end else if (align_load) begin
         align_arm <= 1'b0;
@@ -522,15 +581,81 @@ module rng_time (
       if (request_write) begin
         request_record <= reg_wdata[7:0];
       end
-      if (write_now && hit[6]) begin
-        peer_trk_time <= reg_wdata[47:0];
-      end
-      if (write_now && hit[7]) begin
-        peer_fraction <= reg_wdata[15:0];
-      end
-      if (write_now && hit[8]) begin
-        peer_tx_time <= reg_wdata[47:0];
-      end
+    end
+  end
+
+  // REGISTER WRITES
+  logic align_write;
+  logic peer_trk_write;
+  logic peer_fraction_write;
+  logic peer_tx_write;
+  logic align_gclk;
+  logic peer_trk_gclk;
+  logic peer_fraction_gclk;
+  logic peer_tx_gclk;
+
+  assign align_write = write_now & hit[1];
+  assign peer_trk_write = write_now & hit[6];
+  assign peer_fraction_write = write_now & hit[7];
+  assign peer_tx_write = write_now & hit[8];
+
+  clk_gate u_align_gate (
+    .clk     (clk),
+    .enable  (align_write),
+    .test_en (test_mode),
+    .gclk    (align_gclk)
+  );
+
+  clk_gate u_peer_trk_gate (
+    .clk     (clk),
+    .enable  (peer_trk_write),
+    .test_en (test_mode),
+    .gclk    (peer_trk_gclk)
+  );
+
+  clk_gate u_peer_fraction_gate (
+    .clk     (clk),
+    .enable  (peer_fraction_write),
+    .test_en (test_mode),
+    .gclk    (peer_fraction_gclk)
+  );
+
+  clk_gate u_peer_tx_gate (
+    .clk     (clk),
+    .enable  (peer_tx_write),
+    .test_en (test_mode),
+    .gclk    (peer_tx_gclk)
+  );
+
+  always_ff @(posedge align_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_value <= '0;
+    end else if (align_write) begin
+      align_value <= reg_wdata[47:0];
+    end
+  end
+
+  always_ff @(posedge peer_trk_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      peer_trk_time <= '0;
+    end else if (peer_trk_write) begin
+      peer_trk_time <= reg_wdata[47:0];
+    end
+  end
+
+  always_ff @(posedge peer_fraction_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      peer_fraction <= '0;
+    end else if (peer_fraction_write) begin
+      peer_fraction <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge peer_tx_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      peer_tx_time <= '0;
+    end else if (peer_tx_write) begin
+      peer_tx_time <= reg_wdata[47:0];
     end
   end
 

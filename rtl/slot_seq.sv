@@ -216,14 +216,27 @@ module slot_seq (
   end
 
   // START TIME
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic start_time_gclk;
+
+  clk_gate u_start_time_gate (
+    .clk     (clk),
+    .enable  (start_write),
+    .test_en (test_mode),
+    .gclk    (start_time_gclk)
+  );
+
+  always_ff @(posedge start_time_gclk or negedge rst_n) begin
     if (!rst_n) begin
       start_time <= '0;
+    end else if (start_write) begin
+      start_time <= reg_wdata[47:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       start_reached <= 1'b0;
     end else begin
-      if (start_write) begin
-        start_time <= reg_wdata[47:0];
-      end
       start_reached <= time_now >= start_time;
     end
   end
@@ -497,7 +510,6 @@ module slot_seq (
       reg_ack <= 1'b0;
       reg_refused <= 1'b0;
       reg_rdata <= '0;
-      refused_count <= '0;
     end else begin
       reg_ack <= bus_regs | host_refuse | (host_issue & frame_we) | next3_read;
       reg_refused <= host_refuse;
@@ -508,9 +520,23 @@ module slot_seq (
       end else begin
         reg_rdata <= '0;
       end
-      if (host_refuse) begin
-        refused_count <= refused_count + 16'd1;
-      end
+    end
+  end
+
+  logic refused_gclk;
+
+  clk_gate u_refused_gate (
+    .clk     (clk),
+    .enable  (host_refuse),
+    .test_en (test_mode),
+    .gclk    (refused_gclk)
+  );
+
+  always_ff @(posedge refused_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused_count <= '0;
+    end else if (host_refuse) begin
+      refused_count <= refused_count + 16'd1;
     end
   end
 

@@ -258,12 +258,15 @@ module smp_port (
 
   assign match_write = reg_req && reg_we && reg_addr == ADDR_MATCH;
 
+  logic match_found;
+
+  assign match_found = match_arm && smp_valid && smp_i == match_i && smp_q == match_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       match_i <= '0;
       match_q <= '0;
       match_arm <= 1'b0;
-      capture_tag <= '0;
       capture_valid <= 1'b0;
     end else if (match_write) begin
       match_i <= reg_wdata[7:0];
@@ -272,10 +275,27 @@ module smp_port (
       if (reg_wdata[16]) begin
         capture_valid <= 1'b0;
       end
-    end else if (match_arm && smp_valid && smp_i == match_i && smp_q == match_q) begin
+    end else if (match_found) begin
       match_arm <= 1'b0;
-      capture_tag <= smp_tag;
       capture_valid <= 1'b1;
+    end
+  end
+
+  // The gate opens for every sample while armed, which keeps the sample compare off its enable.
+  logic capture_gclk;
+
+  clk_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (match_arm && smp_valid),
+    .test_en (test_mode),
+    .gclk    (capture_gclk)
+  );
+
+  always_ff @(posedge capture_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_tag <= '0;
+    end else if (!match_write && match_found) begin
+      capture_tag <= smp_tag;
     end
   end
 

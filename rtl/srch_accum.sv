@@ -188,7 +188,16 @@ module srch_accum #(
   // through the adder.
   assign mult_term = search_doppler[3'(mult_count - 4'd1)] ? step : 32'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic nco_freq_gclk;
+
+  clk_gate u_nco_freq_gate (
+    .clk     (clk),
+    .enable  (launch || mult_count != '0),
+    .test_en (test_mode),
+    .gclk    (nco_freq_gclk)
+  );
+
+  always_ff @(posedge nco_freq_gclk or negedge rst_n) begin
     if (!rst_n) begin
       nco_freq <= '0;
       mult_count <= '0;
@@ -362,6 +371,7 @@ module srch_accum #(
   ) u_code (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .start       (launch),
     .stop        ((halt && !launch) || finish),
     .code_sel    (search_code),
@@ -532,33 +542,81 @@ module srch_accum #(
   // PEAK AND EVENT TIMES
   assign last_write = commit_on && drain_ends && (commit_bin == 10'd1022);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The peak gate opens for every write of the final dwell, which keeps the peak compare off
+  // its enable.
+  logic t_start_gclk;
+  logic t_done_gclk;
+  logic peak_gclk;
+  logic t_lastwr_gclk;
+
+  clk_gate u_t_start_gate (
+    .clk     (clk),
+    .enable  (launch || start_mark[1]),
+    .test_en (test_mode),
+    .gclk    (t_start_gclk)
+  );
+
+  clk_gate u_t_done_gate (
+    .clk     (clk),
+    .enable  (launch || commit_on),
+    .test_en (test_mode),
+    .gclk    (t_done_gclk)
+  );
+
+  clk_gate u_peak_gate (
+    .clk     (clk),
+    .enable  (launch || (commit_on && drain_final)),
+    .test_en (test_mode),
+    .gclk    (peak_gclk)
+  );
+
+  clk_gate u_t_lastwr_gate (
+    .clk     (clk),
+    .enable  (launch || last_write),
+    .test_en (test_mode),
+    .gclk    (t_lastwr_gclk)
+  );
+
+  always_ff @(posedge t_start_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_start <= '0;
+    end else if (launch) begin
+      t_start <= '0;
+    end else if (start_mark[1]) begin
+      t_start <= time_now;
+    end
+  end
+
+  always_ff @(posedge t_done_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_done <= '0;
+    end else if (launch) begin
+      t_done <= '0;
+    end else if (commit_on) begin
+      t_done <= time_now;
+    end
+  end
+
+  always_ff @(posedge peak_gclk or negedge rst_n) begin
     if (!rst_n) begin
       peak_value <= '0;
       peak_bin <= '0;
-      t_start <= '0;
-      t_done <= '0;
-      t_lastwr <= '0;
     end else if (launch) begin
       peak_value <= '0;
       peak_bin <= '0;
-      t_start <= '0;
-      t_done <= '0;
+    end else if (commit_on && drain_final && commit_sum > peak_value) begin
+      peak_value <= commit_sum;
+      peak_bin <= commit_bin;
+    end
+  end
+
+  always_ff @(posedge t_lastwr_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       t_lastwr <= '0;
-    end else begin
-      if (start_mark[1]) begin
-        t_start <= time_now;
-      end
-      if (commit_on) begin
-        t_done <= time_now;
-        if (drain_final && commit_sum > peak_value) begin
-          peak_value <= commit_sum;
-          peak_bin <= commit_bin;
-        end
-      end
-      if (last_write) begin
-        t_lastwr <= time_now;
-      end
+    end else if (launch) begin
+      t_lastwr <= '0;
+    end else if (last_write) begin
+      t_lastwr <= time_now;
     end
   end
 
@@ -572,26 +630,37 @@ module srch_accum #(
     if (!rst_n) begin
       handoff_step <= 1'b0;
       finish <= 1'b0;
-      ho_phase <= '0;
-      ho_freq <= '0;
-      ho_code_sel <= '0;
-    end else if (launch) begin
-      handoff_step <= 1'b0;
-      finish <= 1'b0;
-      ho_phase <= '0;
-      ho_freq <= '0;
-      ho_code_sel <= '0;
-    end else if (halt) begin
+    end else if (launch || halt) begin
       handoff_step <= 1'b0;
       finish <= 1'b0;
     end else begin
       handoff_step <= last_write;
       finish <= handoff_step;
-      if (handoff_step) begin
-        ho_phase <= phase_wrapped[12] ? phase_plain[10:0] : phase_wrapped[10:0];
-        ho_freq <= nco_freq;
-        ho_code_sel <= search_code;
-      end
+    end
+  end
+
+  logic handoff_gclk;
+
+  clk_gate u_handoff_gate (
+    .clk     (clk),
+    .enable  (launch || handoff_step),
+    .test_en (test_mode),
+    .gclk    (handoff_gclk)
+  );
+
+  always_ff @(posedge handoff_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ho_phase <= '0;
+      ho_freq <= '0;
+      ho_code_sel <= '0;
+    end else if (launch) begin
+      ho_phase <= '0;
+      ho_freq <= '0;
+      ho_code_sel <= '0;
+    end else if (!halt && handoff_step) begin
+      ho_phase <= phase_wrapped[12] ? phase_plain[10:0] : phase_wrapped[10:0];
+      ho_freq <= nco_freq;
+      ho_code_sel <= search_code;
     end
   end
 
@@ -670,9 +739,29 @@ module srch_accum #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // CARRIER STEP REGISTER
+  logic step_write;
+  logic step_gclk;
+
+  assign step_write = reg_pending & reg_write & (reg_index == 4'h0);
+
+  clk_gate u_step_gate (
+    .clk     (clk),
+    .enable  (step_write),
+    .test_en (test_mode),
+    .gclk    (step_gclk)
+  );
+
+  always_ff @(posedge step_gclk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
+    end else if (step_write) begin
+      step <= reg_wdata[31:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       host_wait <= '0;
       host_macro <= 1'b0;
       host_zero <= 1'b0;
@@ -688,11 +777,7 @@ module srch_accum #(
       end
       if (reg_pending) begin
         reg_ack <= 1'b1;
-        if (reg_write) begin
-          if (reg_index == 4'h0) begin
-            step <= reg_wdata[31:0];
-          end
-        end else begin
+        if (!reg_write) begin
           reg_rdata <= reg_value;
         end
       end else if (host_wait[2]) begin

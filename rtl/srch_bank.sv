@@ -55,7 +55,16 @@ module srch_bank #(
   end
 
   // CODE DELAY LINE
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic line_gclk;
+
+  clk_gate u_line_gate (
+    .clk     (clk),
+    .enable  (wipe_valid && (chip_load || feed_shift)),
+    .test_en (test_mode),
+    .gclk    (line_gclk)
+  );
+
+  always_ff @(posedge line_gclk or negedge rst_n) begin
     if (!rst_n) begin
       line <= '0;
     end else if (wipe_valid && chip_load) begin
@@ -66,7 +75,16 @@ module srch_bank #(
   end
 
   // SHADOW FOR THE NEXT GROUP
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic shadow_gclk;
+
+  clk_gate u_shadow_gate (
+    .clk     (clk),
+    .enable  (chip_shift),
+    .test_en (test_mode),
+    .gclk    (shadow_gclk)
+  );
+
+  always_ff @(posedge shadow_gclk or negedge rst_n) begin
     if (!rst_n) begin
       shadow <= '0;
     end else if (chip_shift) begin
@@ -112,7 +130,6 @@ module srch_bank #(
         sample_q <= '0;
         negated_i <= '0;
         negated_q <= '0;
-        taps <= '0;
       end else begin
         first <= root_valid;
         if (root_valid) begin
@@ -120,13 +137,30 @@ module srch_bank #(
           sample_q <= root_q;
           negated_i <= 4'((-5'(root_i)) >>> 1);
           negated_q <= 4'((-5'(root_q)) >>> 1);
-          taps <= line[2 * FIRST_LANE +: 2 * GROUP_LANES];
         end else if (!first) begin
           sample_i <= '0;
           sample_q <= '0;
           negated_i <= '0;
           negated_q <= '0;
         end
+      end
+    end
+
+    // GROUP TAPS
+    logic taps_gclk;
+
+    clk_gate u_taps_gate (
+      .clk     (clk),
+      .enable  (group_en[group] && root_valid),
+      .test_en (test_mode),
+      .gclk    (taps_gclk)
+    );
+
+    always_ff @(posedge taps_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        taps <= '0;
+      end else if (root_valid) begin
+        taps <= line[2 * FIRST_LANE +: 2 * GROUP_LANES];
       end
     end
 
@@ -139,7 +173,10 @@ module srch_bank #(
     for (genvar lane = 0; lane < GROUP_LANES; lane++) begin : g_lane
       srch_lane u_lane (
         .clk        (gclk),
+        .core_clk   (clk),
+        .group_enable (group_en[group]),
         .rst_n      (rst_n),
+        .test_mode  (test_mode),
         .first      (first),
         .chips      (taps[2 * lane +: 2]),
         .plus_i     (plus_i),

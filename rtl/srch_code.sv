@@ -4,6 +4,7 @@ module srch_code #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,        // begin a search at group 0
   input  logic        stop,
   input  logic [2:0]  code_sel,
@@ -115,7 +116,16 @@ module srch_code #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic feed_word_gclk;
+
+  clk_gate u_feed_word_gate (
+    .clk     (clk),
+    .enable  (code_ack && !request_shadow && !request_stale),
+    .test_en (test_mode),
+    .gclk    (feed_word_gclk)
+  );
+
+  always_ff @(posedge feed_word_gclk or negedge rst_n) begin
     if (!rst_n) begin
       feed_word <= '0;
     end else if (code_ack && !request_shadow && !request_stale) begin
@@ -247,7 +257,16 @@ module srch_code #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic shadow_word_gclk;
+
+  clk_gate u_shadow_word_gate (
+    .clk     (clk),
+    .enable  (code_ack && request_shadow && !request_stale),
+    .test_en (test_mode),
+    .gclk    (shadow_word_gclk)
+  );
+
+  always_ff @(posedge shadow_word_gclk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_word <= '0;
     end else if (code_ack && request_shadow && !request_stale) begin

@@ -1,7 +1,10 @@
 // One correlator lane: hypotheses 2k and 2k+1 sharing one adder per component.
 module srch_lane (
   input  logic              clk,         // gated clock of the lane group
+  input  logic              core_clk,    // ungated, for the dump gate
+  input  logic              group_enable,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              first,       // first of the two cycles of a sample
   input  logic [1:0]        chips,       // taps 2k and 2k+1
   input  logic signed [4:0] plus_i,
@@ -76,7 +79,16 @@ module srch_lane (
   end
 
   // DUMP REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic dump_gclk;
+
+  clk_gate u_dump_gate (
+    .clk     (core_clk),
+    .enable  (group_enable && (dump || shift)),
+    .test_en (test_mode),
+    .gclk    (dump_gclk)
+  );
+
+  always_ff @(posedge dump_gclk or negedge rst_n) begin
     if (!rst_n) begin
       dump_out <= '0;
     end else if (dump) begin

@@ -2,6 +2,7 @@
 module srch_nco (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic [31:0]       freq,        // phase step per sample, 2^-32 cycle
   input  logic              clear,
   input  logic              smp_valid,
@@ -30,7 +31,16 @@ module srch_nco (
   logic signed [3:0] round_q;
 
   // PHASE ACCUMULATOR
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic phase_gclk;
+
+  clk_gate u_phase_gate (
+    .clk     (clk),
+    .enable  (clear || smp_valid),
+    .test_en (test_mode),
+    .gclk    (phase_gclk)
+  );
+
+  always_ff @(posedge phase_gclk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else if (clear) begin

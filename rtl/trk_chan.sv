@@ -226,10 +226,7 @@ module trk_chan (
       correlating <= 1'b0;
       period_complete <= 1'b0;
       period_miss <= 1'b0;
-      first_time <= '0;
       first_time_valid <= 1'b0;
-      dump_count <= '0;
-      miss_count <= '0;
     end else if (handoff) begin
       tracking <= 1'b1;
       first_pending <= 1'b1;
@@ -237,24 +234,15 @@ module trk_chan (
       period_complete <= 1'b0;
       period_miss <= 1'b0;
       first_time_valid <= 1'b0;
-      dump_count <= '0;
-      miss_count <= '0;
     end else if (take_sample) begin
       if (first_pending) begin
         first_pending <= 1'b0;
         correlating <= 1'b1;
-        first_time <= time_now;
         first_time_valid <= 1'b1;
       end
       if (is_epoch) begin
         period_complete <= 1'b1;
         period_miss <= sample_miss;
-        if (period_complete && !period_miss && dump_count != 16'hFFFF) begin
-          dump_count <= dump_count + 16'd1;
-        end
-        if (period_complete && period_miss && miss_count != 16'hFFFF) begin
-          miss_count <= miss_count + 16'd1;
-        end
       end else begin
         period_complete <= period_complete && !first_pending;
         period_miss <= period_miss || sample_miss;
@@ -262,8 +250,38 @@ module trk_chan (
     end
   end
 
+  // FIRST SAMPLE TIME
+  logic first_time_load;
+  logic first_time_gclk;
+
+  assign first_time_load = take_sample & first_pending;
+
+  clk_gate u_first_time_gate (
+    .clk     (clk),
+    .enable  (gate_enable && (first_time_load)),
+    .test_en (test_mode),
+    .gclk    (first_time_gclk)
+  );
+
+  always_ff @(posedge first_time_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_time <= '0;
+    end else if (!handoff && first_time_load) begin
+      first_time <= time_now;
+    end
+  end
+
   // NCOS
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic nco_gclk;
+
+  clk_gate u_nco_gate (
+    .clk     (clk),
+    .enable  (gate_enable && (handoff || sample_step)),
+    .test_en (test_mode),
+    .gclk    (nco_gclk)
+  );
+
+  always_ff @(posedge nco_gclk or negedge rst_n) begin
     if (!rst_n) begin
       chip <= '0;
       chip_fraction <= '0;
@@ -313,15 +331,45 @@ module trk_chan (
   end
 
   // EPOCH OUTPUTS
-  assign epoch = take_sample && is_epoch;
+  // The epoch gate opens for every sample taken in chip 0, which keeps the 32-bit borrow of
+  // is_epoch off its enable. The period counts share it.
+  logic epoch_window;
+  logic epoch_gclk;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  assign epoch = take_sample && is_epoch;
+  assign epoch_window = take_sample & (chip == 10'd0);
+
+  clk_gate u_epoch_gate (
+    .clk     (clk),
+    .enable  (gate_enable && (handoff || epoch_window)),
+    .test_en (test_mode),
+    .gclk    (epoch_gclk)
+  );
+
+  always_ff @(posedge epoch_gclk or negedge rst_n) begin
     if (!rst_n) begin
       code_phase <= '0;
       carrier_phase <= '0;
     end else if (epoch) begin
       code_phase <= {chip, chip_fraction[31:16]};
       carrier_phase <= carrier_nco;
+    end
+  end
+
+  always_ff @(posedge epoch_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_count <= '0;
+      miss_count <= '0;
+    end else if (handoff) begin
+      dump_count <= '0;
+      miss_count <= '0;
+    end else if (take_sample && is_epoch) begin
+      if (period_complete && !period_miss && dump_count != 16'hFFFF) begin
+        dump_count <= dump_count + 16'd1;
+      end
+      if (period_complete && period_miss && miss_count != 16'hFFFF) begin
+        miss_count <= miss_count + 16'd1;
+      end
     end
   end
 
@@ -394,7 +442,18 @@ module trk_chan (
   assign load_current = fetch_fresh && fetch_index == index_after;
   assign load_next = fetch_fresh && fetch_index == index_after + 4'd1;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // Both words share one gate on the shift and on any fresh word, which keeps the index
+  // compares off its enable.
+  logic word_gclk;
+
+  clk_gate u_word_gate (
+    .clk     (clk),
+    .enable  (gate_enable && (shift_pending || fetch_fresh)),
+    .test_en (test_mode),
+    .gclk    (word_gclk)
+  );
+
+  always_ff @(posedge word_gclk or negedge rst_n) begin
     if (!rst_n) begin
       word_current <= '0;
       word_next <= '0;
@@ -451,7 +510,16 @@ module trk_chan (
   // 15:10 of the register dither the sector and bits 9:4 the replica.
   assign dithered_phase = carrier_nco[31:22] + {{4{~dither[15]}}, dither[14:10], 1'b1};
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic dither_gclk;
+
+  clk_gate u_dither_gate (
+    .clk     (clk),
+    .enable  (gate_enable && (handoff || take_sample)),
+    .test_en (test_mode),
+    .gclk    (dither_gclk)
+  );
+
+  always_ff @(posedge dither_gclk or negedge rst_n) begin
     if (!rst_n) begin
       dither <= 16'hACE1;
     end else if (handoff) begin
@@ -472,7 +540,10 @@ module trk_chan (
 
   trk_corr u_corr (
     .clk           (gated_clk),
+    .core_clk      (clk),
+    .unit_enable   (gate_enable),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .clear         (handoff),
     .sample_valid  (take_sample),
     .sample_i      (smp_i),
@@ -506,7 +577,10 @@ module trk_chan (
   // LOOPS
   trk_loop u_loop (
     .clk                 (gated_clk),
+    .core_clk            (clk),
+    .unit_enable         (gate_enable),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .handoff             (handoff_delayed),
     .handoff_freq        (carrier_step),
     .start               (dump_ready),
@@ -538,9 +612,23 @@ module trk_chan (
   logic        hit;
   logic [63:0] read_value;
 
-  assign hit = reg_req && reg_addr >= ADDR_GAINS && reg_addr <= ADDR_CN0;
+  logic        gains_write;
+  logic        lock_config_write;
+  logic        gains_gclk;
+  logic        lock_config_gclk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign hit = reg_req && reg_addr >= ADDR_GAINS && reg_addr <= ADDR_CN0;
+  assign gains_write = hit && reg_we && reg_addr == ADDR_GAINS;
+  assign lock_config_write = hit && reg_we && reg_addr == ADDR_LOCK_CONFIG;
+
+  clk_gate u_gains_gate (
+    .clk     (clk),
+    .enable  (gains_write),
+    .test_en (test_mode),
+    .gclk    (gains_gclk)
+  );
+
+  always_ff @(posedge gains_gclk or negedge rst_n) begin
     if (!rst_n) begin
       shift_code_phase <= 6'd5;
       shift_code_rate <= 6'd22;
@@ -548,23 +636,32 @@ module trk_chan (
       shift_carrier_freq <= 6'd20;
       shift_fll <= 6'd15;
       fll_on <= 1'b1;
+    end else if (gains_write) begin
+      shift_code_phase <= reg_wdata[5:0];
+      shift_code_rate <= reg_wdata[13:8];
+      shift_carrier_phase <= reg_wdata[21:16];
+      shift_carrier_freq <= reg_wdata[29:24];
+      shift_fll <= reg_wdata[37:32];
+      fll_on <= reg_wdata[40];
+    end
+  end
+
+  clk_gate u_lock_config_gate (
+    .clk     (clk),
+    .enable  (lock_config_write),
+    .test_en (test_mode),
+    .gclk    (lock_config_gclk)
+  );
+
+  always_ff @(posedge lock_config_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       block_log2 <= 3'd4;
       lock_ratio <= 2'd1;
       cn0_min <= 16'h1E00;
-    end else if (hit && reg_we) begin
-      if (reg_addr == ADDR_GAINS) begin
-        shift_code_phase <= reg_wdata[5:0];
-        shift_code_rate <= reg_wdata[13:8];
-        shift_carrier_phase <= reg_wdata[21:16];
-        shift_carrier_freq <= reg_wdata[29:24];
-        shift_fll <= reg_wdata[37:32];
-        fll_on <= reg_wdata[40];
-      end
-      if (reg_addr == ADDR_LOCK_CONFIG) begin
-        block_log2 <= reg_wdata[2:0];
-        lock_ratio <= reg_wdata[5:4];
-        cn0_min <= reg_wdata[31:16];
-      end
+    end else if (lock_config_write) begin
+      block_log2 <= reg_wdata[2:0];
+      lock_ratio <= reg_wdata[5:4];
+      cn0_min <= reg_wdata[31:16];
     end
   end
 

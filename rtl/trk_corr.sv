@@ -1,7 +1,10 @@
 // Carrier wipe-off and early, prompt and late correlators of the tracking channel.
 module trk_corr (
   input  logic               clk,
+  input  logic               core_clk,           // ungated, for the bank gates
+  input  logic               unit_enable,        // enable of the channel's gate
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  logic               clear,
   input  logic               sample_valid,
@@ -143,6 +146,15 @@ module trk_corr (
   logic signed [21:0] next_prompt;
   logic signed [21:0] next_late;
 
+  logic sum_gclk;
+
+  clk_gate u_sum_gate (
+    .clk     (core_clk),
+    .enable  (unit_enable && (clear || accumulate != '0)),
+    .test_en (test_mode),
+    .gclk    (sum_gclk)
+  );
+
   assign addend = {{11{stage2_i[10]}}, stage2_i};
   assign base_early = stage2_epoch ? 22'sd0 : sum_early_a;
   assign base_prompt = stage2_epoch ? 22'sd0 : sum_prompt_a;
@@ -151,7 +163,7 @@ module trk_corr (
   assign next_prompt = stage2_signs[1] ? base_prompt - addend : base_prompt + addend;
   assign next_late = stage2_signs[0] ? base_late - addend : base_late + addend;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sum_gclk or negedge rst_n) begin
     if (!rst_n) begin
       sum_early_a <= '0;
       sum_early_b <= '0;
@@ -164,7 +176,7 @@ module trk_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sum_gclk or negedge rst_n) begin
     if (!rst_n) begin
       sum_prompt_a <= '0;
       sum_prompt_b <= '0;
@@ -177,7 +189,7 @@ module trk_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sum_gclk or negedge rst_n) begin
     if (!rst_n) begin
       sum_late_a <= '0;
       sum_late_b <= '0;
@@ -193,15 +205,30 @@ module trk_corr (
   // DUMPS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      dump_ready <= 1'b0;
+    end else begin
+      dump_ready <= phase_q && stage2_epoch && stage2_use && !clear;
+    end
+  end
+
+  logic dump_gclk;
+
+  clk_gate u_dump_gate (
+    .clk     (core_clk),
+    .enable  (unit_enable && (phase_i || phase_q) && stage2_epoch),
+    .test_en (test_mode),
+    .gclk    (dump_gclk)
+  );
+
+  always_ff @(posedge dump_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       dump_early_i <= '0;
       dump_early_q <= '0;
       dump_prompt_i <= '0;
       dump_prompt_q <= '0;
       dump_late_i <= '0;
       dump_late_q <= '0;
-      dump_ready <= 1'b0;
     end else begin
-      dump_ready <= phase_q && stage2_epoch && stage2_use && !clear;
       if (phase_i && stage2_epoch) begin
         dump_early_i <= sum_early_a;
         dump_prompt_i <= sum_prompt_a;

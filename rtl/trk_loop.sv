@@ -1,7 +1,10 @@
 // Sequential loop processor of the tracking channel: discriminators, loop filters, C/N0 and lock.
 module trk_loop (
   input  logic               clk,
+  input  logic               core_clk,           // ungated, for the bank gate
+  input  logic               unit_enable,        // enable of the channel's gate
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  logic               handoff,
   input  logic [31:0]        handoff_freq,
@@ -359,7 +362,18 @@ module trk_loop (
   // The difference of two folded phases lies in [-2^15, 2^15]; fold it into [-2^14, 2^14).
   assign freq_wraps = acc[31] ? (acc[31:14] != 18'h3FFFF) : (acc[30:14] != 17'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // In ST_IDLE the processor waits for start and loads nothing else, so its registers take the
+  // clock only from a start or a hand-off until it is idle again.
+  logic loop_gclk;
+
+  clk_gate u_loop_gate (
+    .clk     (core_clk),
+    .enable  (unit_enable && (handoff || start || state != ST_IDLE)),
+    .test_en (test_mode),
+    .gclk    (loop_gclk)
+  );
+
+  always_ff @(posedge loop_gclk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ST_IDLE;
       job <= JOB_CODE_RATE;
