@@ -40,6 +40,8 @@ help:
 	@echo "make check-faults the floorplan and constraint checks on known bad inputs, which must fail"
 	@echo "make picture     the placement picture for the README"
 	@echo "make ci          what CI runs: signoff's lock, design, bench, coverage and mutants, ci-flow, signoff --early"
+	@echo "make formal     equivalence proofs of the surviving mutants 7, 12 and 94"
+	@echo "make formal-gates proofs that every unit with clock gates equals its 1.2 RTL (formal-gates-faults: on a bad gate)"
 	@echo "A stage is redone when the content of its inputs changes."
 
 # STAMPS
@@ -70,7 +72,7 @@ $(STAGE_DIR)/global.sum: $(STAGE_DIR)/spares.sum FORCE
 $(STAGE_DIR)/stitch.sum: $(STAGE_DIR)/global.sum FORCE
 	$(call stamp,$< flow/stitch.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/place.sum: $(STAGE_DIR)/stitch.sum FORCE
-	$(call stamp,$< flow/place.tcl flow/sram_capture.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
+	$(call stamp,$< flow/place.tcl flow/sram_capture.tcl flow/reset_tree.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/cts.sum: $(STAGE_DIR)/place.sum FORCE
 	$(call stamp,$< flow/cts.tcl flow/trunk.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/groute.sum: $(STAGE_DIR)/cts.sum FORCE

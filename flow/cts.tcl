@@ -10,6 +10,30 @@ repair_clock_inverters
 set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
 
+# GATE PLACES
+# The placer leaves a gate near its enable logic, up to 0.5 mm from its
+# registers, and the weak gate then needed three repeaters on the way to its
+# tree (0.36 ns at slow). Each gate moves to its registers' centroid, where its
+# tree starts, and the enable, which is data, gets the longer wire.
+set block [ord::get_db_block]
+foreach gate [get_cells -hier -filter "ref_name =~ sg13g2_slgcp*"] {
+  set gated [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set box [$iterm getBBox]
+      set sum_x [expr {$sum_x + [ord::dbu_to_microns [$box xCenter]]}]
+      set sum_y [expr {$sum_y + [ord::dbu_to_microns [$box yCenter]]}]
+      incr count
+    }
+  }
+  set inst [sta::sta_to_db_inst $gate]
+  $inst setLocation [ord::microns_to_dbu [expr {$sum_x / $count}]] [ord::microns_to_dbu [expr {$sum_y / $count}]]
+}
+detailed_placement
+
 # TRUNK AND H-TREE
 source flow/trunk.tcl
 
@@ -17,25 +41,154 @@ source flow/trunk.tcl
 # Below the taps, behind every clock gate, and for tck and the sample clock. The
 # tap buffer is left out of the tree builder's list, because the builder skips a
 # net that one of its own buffers drives.
-set gates [get_cells -hier -filter "ref_name =~ sg13g2_slgcp*"]
-set clock_roots [concat $tap_nets \
-  [get_nets -of_objects [get_pins -of_objects $gates -filter "direction == output"]] \
-  [get_nets -of_objects [get_pins pad_tck/p2c]] \
-  [get_nets -of_objects [get_pins -hier *_clk_mux.u_cell/X]]]
+set tck_root [get_nets -of_objects [get_pins pad_tck/p2c]]
+set wide_roots [list $tck_root]
+set tile_roots [concat $tap_nets [get_nets -of_objects [get_pins -hier *_clk_mux.u_cell/X]]]
+set small_gates {}
+foreach gate [get_cells -hier -filter "ref_name =~ sg13g2_slgcp*"] {
+  set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  if {[get_full_name [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]] in $early_pins} {
+    lappend wide_roots $gated
+  } else {
+    lappend small_gates $gate
+  }
+}
+set clock_roots [concat $wide_roots $tile_roots]
 
+# TREES BEHIND THE SMALL GATES
+# The tree builder gave a gate of 133 registers seven buffer levels, one at every
+# branch point of its H-structure, and the registers of the small gates came 0.5
+# to 0.8 ns after those of the taps. Their registers are clustered by place
+# instead, at most eight within the cluster diameter under a leaf buffer at the
+# centroid, and the leaves again by eight under the tree's own buffer, so that a
+# bank of 64 registers sits two buffers below its gate. The buffers are made in
+# the database directly, which is much faster than insert_buffer on each.
+proc clock_groups {nodes span} {
+  set xs [lmap node $nodes {lindex $node 1}]
+  set ys [lmap node $nodes {lindex $node 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $nodes]
+  if {$count == 1 || ($count <= $::cts_cluster_size && max($width, $height) <= $span)} {
+    return [list $nodes]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $nodes]
+  set groups [expr {($count + $::cts_cluster_size - 1) / $::cts_cluster_size}]
+  set cut [expr {$groups > 1 ? $::cts_cluster_size * ($groups / 2) : $count / 2}]
+  concat [clock_groups [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+    [clock_groups [lrange $sorted $cut end] $span]
+}
+
+proc iterm_node {iterm} {
+  set box [$iterm getBBox]
+  list $iterm [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]
+}
+
+proc gate_tree_buffer {name cell nodes} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach node $nodes {
+    set sum_x [expr {$sum_x + [lindex $node 1]}]
+    set sum_y [expr {$sum_y + [lindex $node 2]}]
+  }
+  lassign [free_point [expr {$sum_x / [llength $nodes]}] [expr {$sum_y / [llength $nodes]}]] x y
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set input [[lindex $nodes 0 0] getNet]
+  set output [odb::dbNet_create $::block ${name}_out]
+  $output setSigType CLOCK
+  foreach node $nodes {
+    set iterm [lindex $node 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  iterm_node [$inst findITerm A]
+}
+
+set gate_index 0
+set gate_buffers 0
+foreach gate $small_gates {
+  set gated [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+  set nodes {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend nodes [iterm_node $iterm]
+    }
+  }
+  set level 0
+  set span $cts_cluster_diameter
+  while {$level == 0 || [llength $nodes] > 1} {
+    set groups [clock_groups $nodes $span]
+    while {$level > 0 && [llength $groups] == [llength $nodes]} {
+      set span [expr {2 * $span}]
+      set groups [clock_groups $nodes $span]
+    }
+    set cell [expr {$level == 0 ? $cts_leaf_buffer : $cts_tree_buffer}]
+    set next {}
+    foreach group $groups {
+      lappend next [gate_tree_buffer clk_gate${gate_index}_level${level}_[llength $next] $cell $group]
+      incr gate_buffers
+    }
+    set nodes $next
+    set span [expr {4 * $span}]
+    incr level
+  }
+  puts [format "gate %s: %d levels" [get_full_name $gate] $level]
+  incr gate_index
+}
+puts "trees behind $gate_index small gates: $gate_buffers buffers"
+estimate_parasitics -placement
+
+# The builder's own choice was sg13g2_buf_8 throughout. Unless named, the leaf
+# buffer is sized for a wire across the whole core, although a leaf drives eight
+# flops at most.
 # Branch points get buffers, because without them the builder merges short top
 # levels and its first buffers drive 16 to 32 loads, over the kit's fanout limit.
 # The SRAMs are balanced as plain sinks. With their insertion delay counted, the
 # relay queues were clocked 0.7 ns ahead of their capture registers. No
 # non-default rule is applied, because repair after a tree that carries one can
-# stop on ODB-0445 in this OpenROAD.
+# stop on ODB-0445 in this OpenROAD. Dummy loads are left out, since the clock
+# balance evens out the branches of clk.
 clock_tree_synthesis -clk_nets [join [lmap net $clock_roots {[sta::sta_to_db_net $net] getName}]] \
   -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -tree_buf $cts_tree_buffer -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -branching_point_buffers_distance $cts_branch_distance \
-  -no_insertion_delay -apply_ndr none -repair_clock_nets
+  -no_insertion_delay -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# INNER BUFFERS BELOW THE TAPS
+# The gates on the trunk drive registers over up to 1.7 mm and set the latest
+# arrival, as tck sets the tdo output budget, so their trees keep the builder's
+# inner buffer. With sg13g2_buf_4 there, the tracking channel's tree reached
+# 4.0 ns at the slow corner. The trees below the taps and small gates span about
+# one tile, and most of them were delayed by the clock balance anyway, so their
+# inner buffers are resized down, all but each tree's root. A second run of the
+# builder for them stops on CTS-0065 in this OpenROAD.
+set resized 0
+set pending $tile_roots
+while {$pending ne {}} {
+  set pending [lassign $pending net]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {![string match clkbuf_* $name]} {
+      continue
+    }
+    lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {[get_property $cell ref_name] eq $cts_tree_buffer && ![string match clkbuf_0_* $name]} {
+      replace_cell $cell $cts_tile_tree_buffer
+      incr resized
+    }
+  }
+}
+puts "inner buffers resized below the taps: $resized"
+estimate_parasitics -placement
 
 # LONG WIRES
 # The tree builder deals scattered sinks out evenly over its leaves, so a leaf
@@ -119,7 +272,6 @@ proc buffer_long_wires {prefix root reach kinds} {
 }
 
 set long_wire_count 0
-set tck_root [get_nets -of_objects [get_pins pad_tck/p2c]]
 buffer_long_wires tck_repeater $tck_root 400.0 {buffer sinks}
 foreach net $clock_roots {
   if {[get_full_name $net] ne [get_full_name $tck_root]} {
@@ -145,9 +297,9 @@ estimate_parasitics -placement
 # The tree is held to the SDC's clock-path limit here, because OpenSTA does not
 # apply that limit to propagated clocks. The target leaves a fifth of the limit
 # for routing, which gave up to 0.09 ns more slew than the placement estimate on
-# long clock wires. A weak buffer takes the trunk's cell, and a net that still
-# misses gets a repeater halfway to its slow loads, so every later stage is built
-# on slews in range before the balance reads its arrivals.
+# long clock wires. A buffer below the trunk's cell takes the next size up, and a
+# net that still misses gets a repeater halfway to its slow loads, so every later
+# stage is built on slews in range before the balance reads its arrivals.
 set channel [open $::env(SDC_FILE)]
 set sdc_text [read $channel]
 close $channel
@@ -155,7 +307,8 @@ if {![regexp {set_max_transition -clock_path ([0-9.]+)} $sdc_text -> clock_slew_
   error "no clock-path transition limit in $::env(SDC_FILE)"
 }
 set clock_slew_target [expr {0.8 * $clock_slew_limit}]
-set clock_slew_rounds 4
+set clock_slew_rounds 6
+set buffer_sizes [list sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 $clock_buffer]
 
 # Input pins of the clock trees, SRAM clock pins included. Pads are left out, since
 # the board drives their inputs.
@@ -191,19 +344,25 @@ for {set round 0} {$round < $clock_slew_rounds} {incr round} {
   if {[dict size $slow_loads] == 0} {
     break
   }
+  # Cells are resized after the round's repeaters are in, because insert_buffer
+  # after replace_cell stops on EST-0104 until the parasitics are estimated again.
+  set resizes {}
   dict for {name loads} $slow_loads {
     set net [get_nets $name]
     set driver [get_pins -of_objects $net -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {[string match sg13g2_buf_* $master] && $master ne $clock_buffer} {
-      replace_cell $cell $clock_buffer
+    set size [lsearch $buffer_sizes [get_property $cell ref_name]]
+    if {$size >= 0 && $size < [llength $buffer_sizes] - 1} {
+      lappend resizes $cell [lindex $buffer_sizes [expr {$size + 1}]]
       continue
     }
     lassign [pin_location $driver] driver_x driver_y
     lassign [centroid $loads] end_x end_y
     clock_buffer clk_slew_[incr slew_count] $net [expr {($driver_x + $end_x) / 2}] \
       [expr {($driver_y + $end_y) / 2}] $loads
+  }
+  foreach {cell larger} $resizes {
+    replace_cell $cell $larger
   }
   global_connect
   detailed_placement

@@ -5,6 +5,9 @@ source flow/sram_capture.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
 
+# RESET TREES
+source flow/reset_tree.tcl
+
 # ELECTRICAL REPAIR
 # Pads drive and take the board's loads, so their pins stay as they are. Repair
 # leaves constant nets alone, so test_mode is released while its tree is built.
@@ -30,6 +33,10 @@ report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_c
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -to [get_pins -hierarchical */RESET_B] -format full -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -to [get_pins -hierarchical */RESET_B] -format full
+report_check_types -recovery -removal
+reset_tree_report
 
 # Largest load on a read-data pin, against the macro's 64 fF limit
 set largest {0 none}

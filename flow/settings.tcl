@@ -70,6 +70,17 @@ set spare_group {
 set signal_layers Metal2-Metal5
 set place_density 0.60
 
+# RESET TREE
+set reset_synchronizers {*rst_sync.stage2$*}
+set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_fanout 8                  ;# the kit's fanout limit
+set reset_slew_target 0.23          ;# slow corner, the clock trees' limit
+set reset_leaf_diameter 100.0
+set reset_branch_span 400.0
+set reset_span_limit 800.0          ;# 1 mm spans gave 1 pF on one net, over a buf_16
+set reset_repeater_distance 500.0
+set reset_sizing_rounds 6
+
 # SCAN CHAINS
 set scan_strip_width 40.0
 set scan_excluded {u_tap.* u_bsr.*}
@@ -84,6 +95,9 @@ set early_gate_sinks 256            ;# larger gates hang on the trunk
 set wide_gate_span 800.0            ;# one trunk stage earlier per span
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
+set cts_tree_buffer sg13g2_buf_8    ;# inner levels behind the trunk's gates and on tck
+set cts_tile_tree_buffer sg13g2_buf_4 ;# inner levels below the taps
+set cts_leaf_buffer sg13g2_buf_4    ;# eight flops and their wire at most
 set cts_cluster_size 8              ;# the kit's fanout limit
 set cts_cluster_diameter 100.0
 set cts_buffer_distance 200.0

@@ -130,19 +130,17 @@ set net [lindex $trunk_nets end]
 # gates drive registers in several tiles, so they hang on the trunk ahead of the
 # H-tree root, where the gate and its deeper tree take the place of the H-tree
 # levels. The wider its registers spread, the deeper its own tree, so a gate
-# hangs one trunk stage earlier for every wide_gate_span of spread. Small gates
-# stay on the last H-tree node above the tap of their tile.
+# hangs one trunk stage earlier for every wide_gate_span of spread. A gate with
+# few registers spread that wide (the tracking channel's, once its banks took
+# gates of their own) counts as large too: on an H-tree node its 1.7 mm tree put
+# its registers 0.9 ns after the rest. Small gates stay on the last H-tree node
+# above the tap of their tile.
 set early_pins {}
 set late_pins {}
 foreach gate [get_cells -hier -filter "ref_name =~ sg13g2_slgcp*"] {
   set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
   set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
   set registers [get_pins -of_objects $gated -filter "direction == input"]
-  if {[llength $registers] <= $early_gate_sinks} {
-    lappend late_pins [get_full_name $clock_pin]
-    continue
-  }
-  lappend early_pins [get_full_name $clock_pin]
   set xs {}
   set ys {}
   foreach pin $registers {
@@ -153,6 +151,11 @@ foreach gate [get_cells -hier -filter "ref_name =~ sg13g2_slgcp*"] {
   set xs [lsort -real $xs]
   set ys [lsort -real $ys]
   set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  if {[llength $registers] <= $early_gate_sinks && $span <= $wide_gate_span} {
+    lappend late_pins [get_full_name $clock_pin]
+    continue
+  }
+  lappend early_pins [get_full_name $clock_pin]
   set stages [expr {int($span / $wide_gate_span)}]
 
   # Up to that stage, the gate takes the trunk buffer that reaches it in the fewest
@@ -290,6 +293,7 @@ foreach pin [get_pins -of_objects $net -filter "direction == input"] {
 set root [clock_buffer clk_htree_root $net $centre_x $centre_y $loads]
 set nodes [list [list $root $centre_x $centre_y]]
 set level 0
+set gate_group_count 0
 foreach {axis share} {x 0.25 y 0.25 x 0.125 y 0.125} {
   incr level
   set step_x [expr {$axis eq "x" ? $share * ($core_x1 - $core_x0) : 0.0}]
@@ -299,8 +303,11 @@ foreach {axis share} {x 0.25 y 0.25 x 0.125 y 0.125} {
     lassign $node node_net node_x node_y
     set low {}
     set high {}
+    set gate_pins {}
+    set first_child [llength $children]
     foreach pin [get_pins -of_objects $node_net -filter "direction == input"] {
       if {$level == 4 && [get_full_name $pin] in $late_pins} {
+        lappend gate_pins $pin
         continue
       }
       lassign [pin_location $pin] x y
@@ -340,6 +347,25 @@ foreach {axis share} {x 0.25 y 0.25 x 0.125 y 0.125} {
         }
         set name clk_h${level}_[llength $children]
         lappend children [list [clock_buffer $name $node_net $x $y $group] $x $y]
+      }
+    }
+
+    # Small gates of a busy tile pair would take the node over the kit's fanout
+    # limit, so they get a buffer for every eight, at the centroid of its gates.
+    # Those gates then come one buffer later than the taps, which the clock
+    # balance makes up on the other branches.
+    set fanout [expr {[llength $children] - $first_child + [llength $gate_pins]}]
+    if {$fanout > $cts_cluster_size} {
+      set count [expr {int(ceil([llength $gate_pins] / double($cts_cluster_size)))}]
+      if {[llength $children] - $first_child + $count > $cts_cluster_size} {
+        error "[llength $gate_pins] clock gates on [get_full_name $node_net] need more than one level of gate buffers"
+      }
+      set size [expr {int(ceil([llength $gate_pins] / double($count)))}]
+      set sorted [lsort -real -index 1 [lmap pin $gate_pins {list $pin [lindex [pin_location $pin] 0]}]]
+      for {set group 0} {$group < $count} {incr group} {
+        set pins [lmap entry [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 0}]
+        lassign [centroid $pins] x y
+        clock_buffer clk_gates[incr gate_group_count] $node_net $x $y $pins
       }
     }
   }

@@ -75,3 +75,44 @@ $(FORMAL_DIR)/mutant94.log: formal/mutant94.sby formal/mutant94.ys formal/mutant
 	cd $(FORMAL_DIR)/mutant94 && sby -f -d sby mutant94.sby 2>&1 | tee $(abspath $@).new > /dev/null
 	grep -q "DONE (PASS" $@.new
 	mv $@.new $@
+
+# CLOCK GATE PROOFS
+# Each unit that holds a clock gate is proved sequentially equal at its ports to its 1.2 RTL,
+# with every gate on the kit cell's latch model and the clocks free. The 1.2 RTL is commit
+# 848eb4c (tag v1.2) with the ECO 1 patch applied. GATES_RTL may name other sources to prove.
+GATES_DIR = $(BUILD)/formal/gates
+GATES_REF ?= 848eb4c
+GATES_RTL ?= $(CURDIR)/rtl
+GATES_SECONDS ?= 1800
+
+.PHONY: formal-gates formal-gates-faults $(GATES_DIR)/rtl12
+
+$(GATES_DIR)/rtl12:
+	git rev-parse -q --verify "$(GATES_REF)^{commit}" > /dev/null || { echo "$(GATES_REF) is missing"; exit 1; }
+	rm -rf $@ $@.tmp
+	mkdir -p $@.tmp
+	git archive $(GATES_REF) rtl eco/eco1/rtl.patch | tar -x -C $@.tmp
+	cd $@.tmp && patch -p1 -s < eco/eco1/rtl.patch
+	grep -q mod_tx_tail $@.tmp/rtl/rly_framer.sv
+	mv $@.tmp/rtl $@
+	rm -rf $@.tmp
+
+formal-gates: $(GATES_DIR)/rtl12
+	rm -f $(GATES_DIR)/results.txt
+	while read name unit args; do \
+	  formal/gates/prove.sh $$unit $(abspath $(GATES_DIR))/$$name $(abspath $(GATES_DIR))/rtl12 $(GATES_RTL) \
+	    $(GATES_SECONDS) $$args < /dev/null 2> /dev/null | sed "s/^/$$name /" | tee -a $(GATES_DIR)/results.txt; \
+	done < formal/gates/proofs.txt; \
+	test $$(grep -c . formal/gates/proofs.txt) -eq $$(grep -c ": PASS in" $(GATES_DIR)/results.txt)
+
+# The srch_nco phase gate loses the clear from its enable, so a clear without a sample is
+# missed behind the gate. The miter must find the difference.
+formal-gates-faults: $(GATES_DIR)/rtl12
+	rm -rf $(GATES_DIR)/fault_rtl
+	cp -r $(GATES_RTL) $(GATES_DIR)/fault_rtl
+	perl -0pi -e 's/\.enable  \(clear \|\| smp_valid\)/.enable  (smp_valid)/' $(GATES_DIR)/fault_rtl/srch_nco.sv
+	! cmp -s $(GATES_RTL)/srch_nco.sv $(GATES_DIR)/fault_rtl/srch_nco.sv
+	! formal/gates/prove.sh srch_nco $(abspath $(GATES_DIR))/fault_srch_nco $(abspath $(GATES_DIR))/rtl12 \
+	  $(abspath $(GATES_DIR))/fault_rtl $(GATES_SECONDS) > $(GATES_DIR)/fault.txt 2> /dev/null
+	cat $(GATES_DIR)/fault.txt
+	grep -q "srch_nco: FAIL, outputs differ" $(GATES_DIR)/fault.txt
