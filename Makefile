@@ -76,13 +76,13 @@ $(STAGE_DIR)/place.sum: $(STAGE_DIR)/stitch.sum FORCE
 $(STAGE_DIR)/cts.sum: $(STAGE_DIR)/place.sum FORCE
 	$(call stamp,$< flow/cts.tcl flow/trunk.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/groute.sum: $(STAGE_DIR)/cts.sum FORCE
-	$(call stamp,$< flow/groute.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
+	$(call stamp,$< flow/groute.tcl flow/antennas.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/decap.sum: $(STAGE_DIR)/groute.sum FORCE
 	$(call stamp,$< flow/decap.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/route.sum: $(STAGE_DIR)/decap.sum FORCE
-	$(call stamp,$< flow/route.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
+	$(call stamp,$< flow/route.tcl flow/antennas.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/eco.sum: $(STAGE_DIR)/route.sum FORCE
-	$(call stamp,$< flow/eco_extract.tcl flow/eco.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
+	$(call stamp,$< flow/eco_extract.tcl flow/eco.tcl flow/antennas.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 
 # SYNTHESIS
 $(STAGE_DIR)/1_synth.odb: $(STAGE_DIR)/synth.sum

@@ -89,6 +89,7 @@ foreach mode $modes {
 # then the project's fitted ones (flow/layer_rc.tcl), as in every other stage.
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/layer_rc.tcl
+source flow/antennas.tcl
 
 # Pads drive and take the board's loads, so their pins stay as they are.
 set_dont_touch [get_nets -of_objects [get_pins pad_*/pad]]
@@ -429,7 +430,7 @@ puts [format "detailed route %.1f min" [expr {([clock seconds] - $started) / 60.
 set antenna_round 0
 while {[check_antennas] > 0 && $antenna_round < $antenna_rounds} {
   incr antenna_round
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  repair_antennas_on_all_nets $antenna_diode -iterations 1 -ratio_margin $antenna_margin
   detailed_route {*}$route_options
 }
 

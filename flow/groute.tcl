@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 load_stage 4_cts.odb
+source flow/antennas.tcl
 
 # ROUTING MODEL
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -15,7 +16,7 @@ global_route -congestion_iterations $congestion_iterations \
 # ANTENNAS
 # Diodes go in on the global routes, which spares most rounds of detailed
 # routing. They come ahead of timing repair, so that repair sees their load.
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+repair_antennas_on_all_nets $antenna_diode -iterations 5 -ratio_margin $antenna_margin
 estimate_parasitics -global_routing
 
 puts "GLOBAL ROUTE BEFORE REPAIR"

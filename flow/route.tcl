@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 load_stage 5_2_decap.odb
+source flow/antennas.tcl
 
 # Signals route on the global route's layers, and Metal1 serves pin access only.
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -34,7 +35,7 @@ puts [format "detailed route %.1f min" [expr {([clock seconds] - $started) / 60.
 set round 0
 while {[check_antennas] > 0 && $round < $antenna_rounds} {
   incr round
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  repair_antennas_on_all_nets $antenna_diode -iterations 1 -ratio_margin $antenna_margin
   detailed_route {*}$route_options
   puts [format "antenna round %d done after %.1f min" $round [expr {([clock seconds] - $started) / 60.0}]]
 }
