@@ -253,7 +253,8 @@ specification.
 Revision 1.2
 ------------
 
-The change of revision 1.2 (``mod_tx_en`` held for one ``mod_clk`` period after T1, made as a
+Revision 1.2 is built from commit 848eb4c (tag v1.2), where its patches, ECO stage and
+targets are kept. The change of revision 1.2 (``mod_tx_en`` held for one ``mod_clk`` period after T1, made as a
 metal-only change with spare cells) was reviewed before it was made, from the requirements,
 the specification and the proposed change only: the RTL patch, and the spare cells and nets
 that the layout change would use. The cases worked were a transmission that ends, a restart
@@ -303,3 +304,120 @@ pins.
        ties, and sets dont_touch again on the used cells. Each tie keeps its net, with no
        load.
      - ``make eco1``
+
+Revision 2.0
+------------
+
+The power plan of revision 2.0 (`the power note <power.rst>`__, section Plan) was reviewed
+before the RTL changed, from the requirements, the specification and the plan only. The cases
+worked were a bank written by the host bus while its unit is idle, a gate closed when a reset
+is asserted or released, the first cycle after each reset, a memory BIST run, scan shift and
+capture through gated banks, the link enables and their multicycle paths, a transfer between a
+gated and an ungated bank with the gate's delay in the hold budget, the lane dump chain at a
+code period boundary, and the transmit tail at each edge of ``mod_clk``. The plan was fixed as
+below before the RTL was written, except for P7, which stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan put every bank inside the tracking channel behind the channel's gate. The
+       host-written ``TRK_GAINS`` and ``TRK_LOCK_CONFIG`` registers are on the ungated clock, and
+       the host writes them with the sequencer stopped, so ``trk_enable`` is low. Behind the
+       channel's gate such a write would get no clock edge and be lost, while the host sees
+       status 0.
+     - high
+     - A new gate takes the clock that its bank had in 1.1. The two banks have gates of their
+       own on ``clk``.
+     - sequential equivalence of ``trk_chan`` with its 1.2 RTL (``make formal-gates``); the
+       testbench's host runs
+   * - P2
+     - A gate closes at its own clock edge, one tree level or more ahead of its flops, and
+       ``sg13g2_slgcp_1`` drives like a size-1 buffer, so the gate leads its flops by 0.5 to
+       1.0 ns at slow. Enables decoded across the die, such as a bus stage's address match,
+       then lose that time against a setup margin of under 0.1 ns in 1.1.
+     - high
+     - Enables are formed from flops or one gate level after them, and deep compares are kept
+       off the enable (the enable may cover more cycles than the load condition). Every gate
+       enable pin is a timing endpoint of the clock-gating check.
+     - sign-off setup at slow in func and mbist, gating checks included (run 015)
+   * - P3
+     - Hold from an ungated flop to a gated one on a scan path (Q to scan input) at fast has
+       about 0.15 ns before skew. With the gated branch balanced only to the 0.7 ns skew limit,
+       the local skew at fast can take it below zero.
+     - medium
+     - The clock balance step delays early branches to the latest sink, gated branches
+       included, and hold is repaired at the tree and at global route with the flow's margin.
+     - sign-off hold at slow and fast in func and shift (run 015)
+   * - P4
+     - Smaller clock buffers add delay. With buf_2 leaves and gates in series in the lanes, the
+       insertion at slow (3.12 ns in the plan's estimate) reaches the 3.5 ns limit.
+     - medium
+     - Leaves take sg13g2_buf_4, trees behind the trunk's gates keep sg13g2_buf_8 inside, and
+       no two gates are in series: a bank gate inside a gated unit runs on the free-running
+       clock with the unit's enable ANDed in.
+     - the project's insertion and skew check at three corners (run 015)
+   * - P5
+     - The plan said that resets need no clock edge. The ``relay`` symbol registers are cleared
+       in ``mod_en`` cycles while the BIST hold is asserted, a synchronous clear. A gate that
+       leaves that clear out of its enable would hold the last symbol on the pins for the
+       whole hold.
+     - medium
+     - A synchronous clear is a load condition and is part of the gate's enable. Each gated
+       unit is proved equivalent to its 1.2 RTL.
+     - ``make formal-gates``; testbench runs test=bist and test=resets (BIST hold in
+       mid-transmission)
+   * - P6
+     - Where a link pin reached a gate enable without the ``host_en`` or ``mod_en``
+       qualification, the four-cycle multicycle path from ``host_clk`` would hide a one-cycle
+       path into the gate's latch.
+     - medium
+     - No gate enable reads a link pin directly: the host port's banks load on registered
+       conditions (``rx_take_q``, ``request_load``) and the framer's on ``mod_en`` terms.
+     - sign-off timing of the gate enable pins (run 015)
+   * - P7
+     - With the test enable on ``test_mode`` every gate is open in shift and capture, so a
+       stuck-at fault on a gate's own enable pin or latch is not observed by scan. The enable
+       logic itself is observed, because the flops' feedback multiplexers take the same
+       condition.
+     - medium
+     - None in 2.0. The test enable stays on ``test_mode`` as for the 1.1 gates, because the
+       requirements set no fault coverage target and the scan check is the shift simulation.
+       The gate pins stay outside scan coverage, listed as open in the README.
+     - not covered
+   * - P8
+     - The plan did not say how the two ``mod_tx_tail`` flops are built. On ``func_rst_n`` a
+       BIST hold in mid-transmission would clear them and end ``mod_tx_en`` one ``mod_clk``
+       period early.
+     - low
+     - The tail flops take ``core_rst_n`` (the framer's ``clk_rst_n``) like the pin flops,
+       and are falling-edge flops placed at the chain ends by the stitch stage.
+     - testbench runs test=bist and test=frames; scan shift simulation on the final netlist
+   * - P9
+     - The threshold of 16 flops does not follow from the gate's own power, which is far
+       below one clocked flop's.
+     - low
+     - The power note gives the reasons (a tree branch and an enable path per gate) and keeps
+       the smaller banks as a reserve.
+     - the power figure of run 015
+   * - P10
+     - The SRAM views carry almost no power (0.02 mW for ten macros at 117.5 MHz), so every
+       power figure and the IR drop at 1.25 times that power leave the macros out.
+     - low
+     - Power figures are marked as resting on the SRAM views in the power note and the
+       release notes.
+     - none possible without a macro power model
+   * - P11
+     - ``func_rst_n`` is released by the BIST hold flop, not by a reset synchronizer, so a
+       tree for each synchronized reset alone would leave the largest reset net to repair.
+     - low
+     - The reset tree stage builds a tree for every net that drives flop reset pins from a
+       reset synchronizer or from the BIST hold logic.
+     - sign-off recovery and removal in func and mbist at both corners (run 015)
+

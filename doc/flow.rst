@@ -39,7 +39,7 @@ Stages
    * - ``place``
      - ``flow/place.tcl``
      - ``3_place.odb``
-     - electrical and setup repair, detailed placement, timing at the slow corner
+     - reset trees, electrical and setup repair, detailed placement, timing at the slow corner
 
 Settings are kept by stage in ``flow/settings.tcl``, and ``flow/common.tcl`` reads the views of
 both corners. Every OpenROAD and Yosys run uses eight threads (``THREADS`` in the Makefile), since
@@ -319,13 +319,169 @@ Placement
 
 Global placement is routability driven at a target density of 0.60, with one site of padding
 on each side of every cell. The placer raises the target to the lowest feasible density when
-the free area is short. Repair then buffers long and high-fanout nets and resizes for slew,
+the free area is short. The reset trees below are built first, on the globally placed
+design. Repair then buffers long and high-fanout nets and resizes for slew,
 capacitance and fanout. Because repair leaves constant nets alone, ``test_mode`` is released
 from its case analysis while the repair runs. Setup repair follows with a 0.05 ns margin over
 all violating endpoints, then detailed placement, ``check_placement`` and the power grid
 check. Timing-driven global placement is off, because it aborts inside the timer
 (``RequiredCmp::requiredsSave``) on this design. Timing is reported at
 the slow corner with placement parasitics, with the 30 worst endpoints by slack.
+
+Reset tree
+----------
+
+Every synchronized reset gets a buffer tree of its own in the place stage, before
+``repair_design`` and the clock tree (``flow/reset_tree.tcl``). The stage starts at the
+output flop of each ``reset_sync`` and follows the logic below it (the test-mode bypass,
+and for the SRAM owners the BIST hold) up to the registers. Any buffer found there is
+removed, and every net of that logic that drives more than eight ``RESET_B`` pins gets a
+tree. On the 1.1 netlist these are five nets:
+
+=============================== ============ ========= ============== =====================
+net (driver)                    domain       RESET_B   falling edge   levels and buffers
+=============================== ============ ========= ============== =====================
+SRAM owners (a21oi, BIST hold)  ``clk``      6,302     0              6 levels, 972
+``core_rst_n`` (inv)            ``clk``      1,654     20             6 levels, 383 + 7
+other owners (a21oi)            ``clk``      560       0              4 levels, 96
+sample domain (bypass mux)      ``adc_clk``  154       0              3 levels, 24
+TAP (mux)                       ``tck``      168       29 (``tck``)   5 levels, 38 + 6
+=============================== ============ ========= ============== =====================
+
+The buffer counts leave out each tree's root buffer and repeaters (nine in all). The loads are cut into leaves of at most eight pins (the kit's fanout limit), each at
+most 100 um across, by splitting the pins across their longer side in proportion to the
+leaves each half needs. The leaf buffers are grouped the same way at the next level, at
+most 400 um across, and the span doubles at each level above up to 800 um. Where the
+nodes left are farther apart than that, the span doubles for that level alone. Every buffer is placed at
+the centroid of what it drives, moved off any SRAM keep-out and legalized. The top of
+the tree is joined to a root buffer beside the driver by repeaters every 500 um. Logic
+that reads a reset stays on the driver's net.
+
+Registers on the falling edge of their clock (the framer and host pin registers of
+``clk``, and the boundary-scan update registers of ``tck``) are found by
+``all_registers -fall_clock``. They get a branch of their own that meets the main tree at
+the root buffer, so their path has three buffers where the main tree has up to eight.
+
+The tree nets are marked ``dont_touch``, because ``repair_design`` and post-route repair
+would otherwise buffer them again by their own fanout rules. The drivers' nets are left
+free, since ``repair_design`` stops with ODB-0372 when it resizes a cell on a
+``dont_touch`` net.
+
+Slew and cell sizes
+~~~~~~~~~~~~~~~~~~~
+
+The Liberty limit on a data pin is 2.507 ns, far above what the recovery check can take.
+The ``sg13g2_sdfrbpq_1`` recovery time at the slow corner is 0.20 ns with a sharp reset
+edge and grows by about 0.4 ns per ns of reset slew. We hold the tree to the clock
+trees' 0.23 ns at the slow corner, which keeps the recovery time near 0.29 ns and leaves
+room for the extra slew of routing on nets that post-route repair may no longer touch.
+
+At the slow corner the buffers' output transition rises by about 3.3 ns/pF for
+``sg13g2_buf_2``, and half as much for each size up, so at 0.23 ns they drive about:
+
+================ ==================
+cell             load at 0.23 ns
+================ ==================
+sg13g2_buf_2     70 fF
+sg13g2_buf_4     140 fF
+sg13g2_buf_8     280 fF
+sg13g2_buf_16    560 fF
+================ ==================
+
+Wire is 0.21 fF/um at the slow corner (the placement estimate's 0.189 fF/um with the
+corner scaling). A leaf carries 8 x 4.83 = 39 fF of ``RESET_B`` pins, which leaves a
+``sg13g2_buf_2`` about 150 um of wire. That is a leaf about 60 um across, and a leaf of
+the full 100 um takes a ``sg13g2_buf_4``. A level-1 buffer drives eight buffer inputs over
+at most 400 um, up to about 1 mm of wire, which is a ``sg13g2_buf_8``. A 500 um repeater
+span is 105 fF, a ``sg13g2_buf_4``. Every buffer starts as ``sg13g2_buf_2`` and steps up one
+size for each doubling of its worst slew over the target, for up to six rounds on the
+placement estimate. On the 1.1 netlist this gave 1,255 ``sg13g2_buf_2``, 215
+``sg13g2_buf_4``, 50 ``sg13g2_buf_8`` and 15 ``sg13g2_buf_16``. Spans above 800 um are
+split because a level-3 net 1.1 mm by 1.3 mm across carried 1.0 pF, and read 0.63 ns even
+on ``sg13g2_buf_16``.
+
+Recovery budget
+~~~~~~~~~~~~~~~
+
+The release of a reset starts at the synchronizer's clock edge. At the slow corner the
+flop's clock-to-output is 0.34 ns and the bypass and BIST gates add about 0.41 ns. The
+budget left for the tree is:
+
+============================================ ================ ================
+item (slow corner, ns)                       rising edge      falling edge
+============================================ ================ ================
+period, or half period                       8.51             4.255
+setup uncertainty                            -0.25            -0.25
+synchronizer clock-to-output and gates       -0.75            -0.75
+recovery time at 0.23 ns                     -0.29            -0.29
+flow setup margin                            -0.25            -0.25
+falling-edge registers clocked early         0                -0.25
+tree insertion delay, at most                6.97             2.47
+============================================ ================ ================
+
+A tree of 6,302 loads needs at least five levels of eight (8^4 = 4,096), and the span
+limit adds one. With a root buffer and repeaters that is eight or nine buffers of 0.25 to
+0.45 ns each, under 3 ns and well inside the rising-edge budget. The falling-edge branch has its leaves, one level and
+the root buffer, about 0.9 ns against 2.47 ns.
+
+In shift mode the synchronizer is bypassed and ``rst_n`` reaches the pins through its
+pad, bounded by the 8.51 ns of the asynchronous inputs. The pad and its buffer take about
+0.85 ns at the 1 ns input edge, so the same trees fit there too.
+
+Results on the 1.1 netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The place stage was run on the 1.1 ``3_2_stitch.odb`` with placement parasitics and ideal
+clocks. Insertion delay is from each tree's driver to its ``RESET_B`` pins:
+
+=============== ==================== ====================
+tree            slow (ns)            fast (ns)
+=============== ==================== ====================
+SRAM owners     2.34 to 2.65         0.82 to 0.98
+``core_rst_n``  0.81 to 3.02         0.26 to 1.10
+other owners    1.40 to 1.61         0.46 to 0.53
+sample domain   1.08 to 1.15         0.36 to 0.38
+TAP             0.85 to 2.13         0.29 to 0.79
+=============== ==================== ====================
+
+Worst slack on the reset pins, against the 1.1 place stage:
+
+======================================= ================ ================
+check                                   1.1              with the trees
+======================================= ================ ================
+recovery, func, slow                    +0.353           +2.075
+recovery, func, fast                    +2.677           +3.279
+removal, func, slow                     +1.385           +1.614
+removal, func, fast                     +0.482           +0.580
+recovery, shift, slow                   -0.346           +3.251
+recovery, shift, fast                   +5.180           +6.246
+======================================= ================ ================
+
+The worst recovery slack in ``func`` is now on a falling-edge host register
+(``tx_valid``), and the worst removal slack on a sample FIFO register. The worst slew on
+a tree is 0.245 ns at the slow corner (the input of one level-1 buffer of
+``core_rst_n``), just over the 0.23 ns target, because the sizing stopped after its six
+rounds.
+
+After the clock-tree stage (``flow/cts.tcl`` unchanged, propagated clocks, placement
+parasitics) the worst slack on the reset pins is:
+
+======================================= ================ ================
+check                                   1.1              with the trees
+======================================= ================ ================
+recovery, func, slow                    +0.305           +1.757
+recovery, func, fast                    +3.015           +3.505
+removal, func, slow                     +0.910           +1.418
+removal, func, fast                     +0.364           +0.528
+recovery, shift, slow                   -0.340           +3.261
+recovery, shift, fast                   +5.181           +6.249
+======================================= ================ ================
+
+Shift mode has no removal check on these pins, because the asynchronous inputs have no
+hold requirement. The worst recovery slack in ``func`` is on the modulator pin registers
+(``mod_sym``), and the worst removal slack on a boundary-scan register. The clock tree,
+its latency and the other slacks of the stage are the same as in 1.1. These figures are
+on the placement estimate and have not been checked on a routed, extracted database.
 
 Clock tree
 ----------
@@ -349,17 +505,39 @@ below them.
   own sinks. Six tiles are split this way, which gives 22 taps. The tree builder moves each tap
   buffer to the centre of its sinks in any case, and a tap that stood for both sides of the
   west search SRAMs ended up on the far side of a macro from half its registers.
+- Before the trunk is built, every clock gate moves to the centroid of its registers, where its
+  tree starts. The placer had left gates near their enable logic, up to 0.5 mm away, and the
+  weak gate then needed three repeaters on the way to its tree (0.36 ns at slow). The enable,
+  which is data, takes the longer wire.
 - A clock gate hangs one level above its registers to make up for its own delay. Gates with
-  more than 256 registers (the two search groups and the tracking channel) drive registers in
-  several tiles, so they hang on the trunk ahead of the H-tree root, and their own trees take
-  the place of the H-tree levels. The wider a gate's registers spread, the deeper its own
-  tree, so it hangs one trunk stage earlier for every 800 um of spread. The tracking channel's
-  registers span 1.6 mm, and its gate hangs two stages ahead of the search gates. The relay
-  framer's two small gates hang on the last H-tree node above their tap.
-- ``clock_tree_synthesis -clk_nets`` then builds trees below the taps, behind every clock
-  gate, for ``tck`` and for the sample clock mux. It uses sg13g2_buf_2, _4 and _8 with an _8
-  at each root, clusters of at most 8 sinks (the kit's fanout limit) within 100 um, a buffer
-  every 200 um, and a buffer at every branch point whose branch is longer than 60 um.
+  more than 256 registers (the two search groups and the tracking loop processor), or with
+  registers spread over more than 800 um (the tracking channel's unit gate, 1.7 mm), drive
+  registers in several tiles, so they hang on the trunk ahead of the H-tree root, and their
+  own trees take the place of the H-tree levels. The wider a gate's registers spread, the
+  deeper its own tree, so it hangs one trunk stage earlier for every 800 um of spread. With
+  the tracking channel's gate on an H-tree node, its registers came 0.9 ns after the rest.
+  The small gates (78 in revision 2.0) hang on the last H-tree node above their tap, and
+  where a node would drive more than eight loads, its gates share a sg13g2_buf_16 for every
+  eight, placed at their centroid.
+- Behind each small gate the registers are clustered by place, at most eight within 100 um
+  under an sg13g2_buf_4 leaf at the centroid, and the leaves again by eight under sg13g2_buf_8
+  levels, until one buffer is left under the gate. A bank of 64 registers sits two buffers
+  below its gate. The tree builder had given a gate of 133 registers seven levels, one at each
+  branch point of its H-structure, and the small gates' registers came 0.5 to 0.8 ns after
+  those of the taps. The buffers are made in the database directly, which is much faster than
+  ``insert_buffer`` on each.
+- ``clock_tree_synthesis -clk_nets`` then builds trees below the taps, behind the gates on
+  the trunk, for ``tck`` and for the sample clock mux. It uses clusters of at most 8 sinks
+  (the kit's fanout limit) within 100 um under an sg13g2_buf_4 leaf, sg13g2_buf_8 inner
+  levels with an _8 at each root, a buffer every 200 um, and a buffer at every branch point
+  whose branch is longer than 60 um. Left to itself the builder sized every leaf for a wire
+  across the core and took sg13g2_buf_8 throughout, although a leaf drives eight flops at
+  most. The trees below the taps span about one tile, so their inner buffers are then resized
+  to sg13g2_buf_4, all but each root. The trees behind the gates on the trunk and the ``tck``
+  tree keep sg13g2_buf_8: with buf_4 there the tracking channel's tree reached 4.0 ns at slow.
+  No dummy loads are added, since the balance step evens out the branches. On the 1.1
+  placement these choices took the tree from 32.2 to 22.3 mW at the typical corner, with the
+  same clock slew and insertion within 0.03 ns.
   sg13g2_buf_16 is left out of its list, because the builder skips a net whose driver is one
   of its own buffers (CTS-0105).
 - Without branch-point buffers the builder merges the short top levels of a tree, and its
@@ -444,8 +622,11 @@ it ourselves twice:
 
 - The tree stage (``flow/cts.tcl``, step CLOCK SLEW) reads the slew at every input
   of the clock trees at the slow corner on the placement estimate, before the
-  balance. A CTS buffer over the target takes ``sg13g2_buf_16``, and a net that
-  still misses gets a repeater halfway to its slow loads. The target is 80% of the
+  balance. A buffer over the target takes the next size up (sg13g2_buf_2, _4, _8,
+  _16, one size a round for up to six rounds), and a net that still misses gets a
+  repeater halfway to its slow loads. The sizes are changed after each round's
+  repeaters, because a resize followed by ``insert_buffer`` without new parasitics
+  stops on EST-0104. The target is 80% of the
   limit (0.184 ns), because routing gave up to 0.09 ns more slew than the estimate
   on long clock wires in run 007 (0.173 ns estimated, 0.261 ns routed at one leaf
   buffer of the tracking channel).

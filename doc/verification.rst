@@ -606,15 +606,14 @@ off cycle is read again from the same address, and frames swap only at slot boun
 running search is aborted. A lockstep proof would need the code port with all of its readers and
 the lane bank, that is most of the core. So the argument stays, without a proof.
 
-Revision 1.2
+Revision 2.0
 ------------
 
-Revision 1.2 is verified with the same bench, patched by ``eco/eco1/bench.patch`` into the
-ECO's copy of the project (``make eco1-src``), so that 1.1 keeps its own bench. The patch
-brings the modulator monitor to 1.2's link: after T1 it requires ``mod_tx_en`` high with
-``mod_valid`` low and ``mod_sym`` at 0 for exactly one ``mod_clk`` period, then low, and it
-fails a missing, longer or data-carrying tail. The cases are added to existing runs, so the
-bench keeps its twelve runs.
+The bench of revision 2.0 is the 1.2 bench, unchanged, and is locked for the revision: the
+power figure and every bench result of 2.0 come from the same bench and workload as 1.2. It
+brings the modulator monitor to the link with its tail: after T1 it requires ``mod_tx_en``
+high with ``mod_valid`` low and ``mod_sym`` at 0 for exactly one ``mod_clk`` period, then low,
+and it fails a missing, longer or data-carrying tail. The tail cases sit in existing runs:
 
 .. list-table::
    :header-rows: 1
@@ -644,31 +643,101 @@ bench keeps its twelve runs.
      - SAMPLE captures ``mod_tx_en`` 1 and ``mod_valid`` 0; EXTEST drives the pad from the
        boundary register
 
-Each tail case fails on the 1.1 RTL with the patched bench (for example "STOP: mod_tx_en fell
-in cycle 1054942, T1 in cycle 1054942, 0 tails"); the restart, bit 32 and EXTEST cases pass
-there too, since 1.1 shares them.
+With 82 clock gates the bench's runs add up to about 57 s, against 33 s on the 1.1 RTL on the
+same machine, because every gated clock is a clock of its own in the simulation. The sign-off
+command notes this (over its advised 40 s) and still passes. The mutant runs take 12 minutes.
 
-Two cases of the design review can't be made from the chip's pins, because ``tx_enable``
-comes from the slot sequencer, which holds it for whole slots: ``tx_enable`` low for a single
-``clk`` cycle, and a new T0 on the edge at which the tail ends. They are proved on the patched
-framer instead (``make eco1-formal``, ``eco/eco1/formal``), with the framer's inputs free
-except for the reset rules, ``test_mode`` at 0 and slot inputs that change only at rising
-``clk`` edges:
+Clock gate proofs
+~~~~~~~~~~~~~~~~~
 
-- the tail: the pin stays high exactly one ``mod_clk`` period after T1, and never goes low when
-  a new T0 falls on the tail's edge (abc pdr, unbounded);
-- the start and end rules, a single low cycle of ``tx_enable`` ending the transmission, and a
-  board reset clearing all three pins at once (abc pdr, unbounded);
-- ``mod_valid`` and ``mod_sym`` at 0 from T1 to the first symbol, which comes at the 16th rising
-  edge of ``mod_clk`` after T0, also after a T0 on the tail's edge (abc pdr, unbounded);
-- covers that reach both cases, a BIST hold and a board reset inside the tail (smtbmc z3,
-  depth 100);
-- the tail properties fail on the 1.1 framer at the falling edge that shows T1.
+Every unit that holds a clock gate is proved sequentially equal at its ports to its 1.2 RTL
+(``make formal-gates``, ``formal/gates``). The 1.2 RTL is taken from commit 848eb4c (tag v1.2)
+with its ECO patch applied. Both units sit in one miter with the same inputs, each gate on the
+kit cell's latch model (transparent while its clock is low), and the clocks free. The SRAM
+macros are cut out: their read data is a free input that both sides share and their pins are
+compared as outputs. Every register starts at zero and every reset is held low for the first
+two steps. In ``relay`` and ``rly_framer`` the core reset then stays high, because 2.0 resets
+the tail flops with it and 1.2 did not. ABC's ``dprove`` closes each miter (signal
+correspondence and induction ahead of its interpolation and PDR engines); SBY with ``abc pdr``
+did not close the framer's miter in 30 minutes. An undecided proof runs ``bmc3`` for a
+counterexample and counts as a fail either way.
 
-The tail flops have no reset, so the proofs assume a board reset of at least four ``clk``
-cycles, half the specified minimum. Each property was seen to fail on a bad framer: the tail
-properties on 1.1, the first-symbol property with START_TICKS at 14, the end rules without
-``stop_q``, the board reset property with the pin flops off ``clk_rst_n``, the pin stability
-with the pin flops on the rising edge, and the ``mod_clk`` properties with the divider off its
-reset or held while ``tx_enable`` is high. Scan shift through both chains with the tail flops
-outside them is checked on the revision 1.2 netlist by ``make eco1-check-own``.
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates in the unit
+     - result
+     - time (s)
+   * - ``bus_stage``, six parameter sets
+     - 1 each
+     - equal
+     - 0 to 1
+   * - ``srch_nco``, ``host_counter``, ``smp_port``, ``srch_code``
+     - 1, 1, 1, 2
+     - equal
+     - 0 to 2
+   * - ``host_tx``, ``host_if``
+     - 2, 11
+     - equal
+     - 2, 13
+   * - ``slot_seq``, ``rly_framer``, ``relay``
+     - 2, 3, 9
+     - equal
+     - 3, 1, 12
+   * - ``rng_time``
+     - 10
+     - equal
+     - 6
+   * - ``srch_bank`` (16 lanes, with ``srch_lane``), ``srch_accum``
+     - 22, 9
+     - equal
+     - 22, 15
+   * - ``trk_chan`` (with ``trk_corr`` and ``trk_loop``)
+     - 11
+     - equal
+     - 42
+
+``srch_lane``, ``trk_corr`` and ``trk_loop`` are proved inside their parents, because their
+bank gates run on the free-running clock with the unit's enable while their other registers
+run on the unit's gated clock, and the two are related only in the parent. The 19 proofs take
+about 2 minutes. ``make formal-gates-faults`` removes the clear from the enable of the
+``srch_nco`` phase gate, and the miter then differs at step 11.
+
+Since ``rly_framer`` is equal to its 1.2 RTL from the second cycle after reset, the framer
+proofs of revision 1.2 carry over: the tail, the start and end rules, a single low cycle of
+``tx_enable``, and the first symbol at the 16th ``mod_clk`` edge after T0. Those proofs stay
+with the 1.2 sources at commit 848eb4c, where they assumed a board reset of at least four
+``clk`` cycles for the reset-free tail flops. In 2.0 the tail flops are reset by ``clk_rst_n``
+with the pin flops and stand on the scan chains, which the scan shift simulation of the final
+netlist covers.
+
+Mutants of the 2.0 RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+The draw changes with the RTL. On the 2.0 RTL the bench catches 27 of 30 and 18 of 20, as on
+1.1. The survivors are listed here, and their tests wait until the bench is open again after
+the release. None of the reasons is proved, and two survivors are not analysed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why the bench misses it
+   * - 7
+     - ``rq_sram0.dout_q`` never reset
+     - no output shows the read register before a read (as on 1.1)
+   * - 14
+     - ``mbist.element[2]`` stuck at 0 in the idle branch
+     - not analysed; the change sits in the abort branch of a running BIST (request removed in
+       the march), and every bench run still passes
+   * - 29
+     - collar ``bist_clear_q`` inverted
+     - the fail flag is never set in a passing run, so its clear is invisible (as on 1.1)
+   * - 95
+     - ``srch_sram0.bist_ren_q`` stuck at 1
+     - not analysed; the macro's BIST read enable is held at 1, and the BIST runs still pass
+   * - 103
+     - ``srch_code`` ``feed_on`` after a stop inverted when start and stop come together
+     - the bench never starts and stops a code feed in the same cycle

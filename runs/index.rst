@@ -148,3 +148,13 @@ until the design is routed. Area is the standard-cell area in the core after the
      - 0
      - 1,092,282
      - :doc:`013_signoff_both`
+   * - 014
+     - 45edb24 to c9fcec5
+     - clock tree stage of the gated RTL, seven trials, and the tree and reset trials on the 1.1 placement
+     - +0.25 internal, -0.58 (outputs)
+     - -1.96
+     - -1.24 (forwarded-clock outputs)
+     - not routed
+     - not run
+     - not measured
+     - :doc:`014_gated_tree_trials`
