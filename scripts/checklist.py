@@ -54,6 +54,8 @@ figures = report.get("figures", {})
 
 with open(os.path.join(args.root, "signoff/divest_isl.limits.toml"), "rb") as handle:
     limits = tomllib.load(handle)
+with open(os.path.join(args.root, "signoff/divest_isl.toml"), "rb") as handle:
+    goals = limits.get("goal", []) + tomllib.load(handle).get("goal", [])
 pending = []
 for line in (read_text(os.path.join(args.root, "signoff/pending")) or "").splitlines():
     if line.strip() and not line.startswith("#"):
@@ -278,12 +280,12 @@ add("Coverage (lines and branches at least 90%)", "signoff coverage",
 add("Mutants (26 of 30 over all modules, 14 of 20 in control logic)", "signoff mutants",
     [from_item("mutants", "all"), from_item("mutants", "control")], [f"{NAME}:mutants"])
 add("Slew, capacitance and fanout", "signoff electrical", [check_status("electrical")], [f"{NAME}:electrical"])
-for goal in limits.get("goal", []):
+for goal in goals:
     bar = " and ".join(f"{word} {goal[word]:,}" for word in ("min", "max") if word in goal)
     value = figures.get(goal["figure"])
     passed = value is not None and goal.get("min", value) <= value <= goal.get("max", value)
-    add(f"Goal {goal['figure']}: {bar}", "signoff goals (limits file)",
-        [(f"{goal['figure']} {value:,.0f}", passed) if value is not None else (None, False)],
+    add(f"Goal {goal['figure']}: {bar}", "signoff goals",
+        [(f"{goal['figure']} {value:,.3f}", passed) if value is not None else (None, False)],
         [f"{NAME}:goals:{goal['figure']}"])
 
 # DOCUMENT
