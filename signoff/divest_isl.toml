@@ -2,12 +2,6 @@ include = "signoff/divest_isl.limits.toml"
 design = "design.json"
 patience = 4
 
-# The power window: the peak slot by default. The average over the whole workload run is
-# read with -D power_from=1000 -D power_to=5023000 (reset released to the end of the run).
-[vars]
-power_from = "peak_start_ns"
-power_to = "peak_end_ns"
-
 [files]
 synth = "build/divest_isl/1_synth.v"
 odb = "build/divest_isl/final.odb"
@@ -144,8 +138,8 @@ reason = "the state register leaves reset as IDLE and every item assigns a liste
 # The peak slot of the workload run (full search with every lane dumping, tracking on,
 # relay queues streaming) sets the power for the IR check, not the average over the run.
 [power]
-from_ns = "$power_from"
-to_ns = "$power_to"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 # REVISION 2.0 TARGETS
 # About 20% below the 87.32 mW of release 1.1 in the same peak slot of the same bench, and
