@@ -6,8 +6,9 @@ Release 1.2
 
 Release 1.2 of DIVEST-ISL is revision 1.2 of the design, made as a metal-only change (ECO 1)
 on the final database of release 1.1, which it leaves as it was. ``make signoff`` builds 1.1
-and then the ECO from a clean checkout and signs off both. The change is described in the
-`ECO document <eco1.rst>`__, and run 013 (``runs/013_signoff_both.rst``) is the whole run.
+and then the ECO from a clean checkout and signs off both. The change is described in the ECO
+document (``doc/eco1.rst`` at commit 848eb4c, tag v1.2, where 1.1 and 1.2 are built), and run
+013 (``runs/013_signoff_both.rst``) is the whole run.
 
 What changes
 ~~~~~~~~~~~~
@@ -45,7 +46,7 @@ bars::
    SIGNOFF PASS divest_isl_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 Every own check passed on both final databases and failed on its bad input, and the
-revision 1.2 `checklist <eco1_checklist.rst>`__ has 43 of 43 rows met. ``make handoff`` builds
+revision 1.2 checklist (``doc/eco1_checklist.rst`` at commit 848eb4c) has 43 of 43 rows met. ``make handoff`` builds
 the views of both revisions and reads each back.
 
 Known limits
@@ -76,7 +77,7 @@ The same build, with the recorded ``runs/signoff.csv``, gave under the release b
    SIGNOFF PASS divest_isl: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Every own check passed on the final database and failed on its bad input,
-and the `checklist <checklist.rst>`__ has 43 of 43 rows met. The hand-off views are the same set as in
+and the checklist (``doc/checklist.rst`` at commit 848eb4c) had 43 of 43 rows met. The hand-off views are the same set as in
 release 1.0, built again from run 011's database.
 
 Changes since release 1.0

@@ -302,6 +302,7 @@ foreach mode $modes {
     unset_case_analysis $pins
   }
 }
+set reset_upsize [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
 set violating [violating_nets]
 repair_design
 set pins_repaired [net_pins]
@@ -319,13 +320,30 @@ foreach name $violating {
   }
   set net [$block findNet $name]
   set driver ""
+  set driver_inst ""
   set loads {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] ok x y
     if {[$iterm isOutputSignal]} {
       set driver [list $x $y]
+      set driver_inst [$iterm getInst]
     } elseif {[$iterm isInputSignal]} {
       lappend loads [list $x $y]
+    }
+  }
+
+  # A reset tree keeps its levels, so a tree net over a limit takes a larger driver
+  # instead of a split. The flag is lifted from the buffer's nets for the swap alone.
+  if {[$net isDoNotTouch] && [string match reset_tree* $name] && $driver_inst ne ""} {
+    set master [[$driver_inst getMaster] getName]
+    if {[dict exists $reset_upsize $master]} {
+      set held [get_nets -of_objects [get_cells [$driver_inst getName]]]
+      unset_dont_touch $held
+      replace_cell [$driver_inst getName] [dict get $reset_upsize $master]
+      set_dont_touch $held
+      puts "reset tree net $name: driver [$driver_inst getName] from $master to [dict get $reset_upsize $master]"
+      incr buffered
+      continue
     }
   }
   if {$driver eq "" || [llength $loads] == 0 || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
@@ -341,7 +359,7 @@ foreach name $violating {
   puts [format "buffered %s: %d loads, buffer at (%.1f, %.1f)" $name [llength $loads] $x $y]
   incr buffered
 }
-puts "nets over a limit before repair: [llength $violating], buffered here: $buffered"
+puts "nets over a limit before repair: [llength $violating], buffered or resized here: $buffered"
 
 foreach mode $modes {
   sta::set_cmd_scene [sta::find_scene ${mode}_slow]
@@ -358,6 +376,75 @@ foreach mode $modes {
   set_false_path -to [get_clocks $forwarded_groups]
 }
 sta::set_cmd_scene $command_scene
+# LONG WIRES ON FAILING PATHS
+# Setup repair resized the cells of the worst path of run 015 (relay queue select to
+# an SRAM enable) but left its routed long wires, a nand2_2 driving 0.195 pF into one
+# load and a buf_2 driving 0.19 pF into eight, and it judged a resized net by a
+# wire-load model, so the extracted path stayed at -0.25 ns. On every path under the
+# setup margin, a weak buffer driving more than wire_split_cap takes sg13g2_buf_8,
+# and any other driver of such a net gets an sg13g2_buf_8 halfway to its loads.
+proc net_capacitance {net} {
+  sta::redirect_string_begin
+  report_net -digits 4 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([\d.]+)} $text - load]} {
+    error "no capacitance for [get_full_name $net]"
+  }
+  return $load
+}
+set wire_split_cap 0.1
+set long_wires {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [dict exists $long_wires [get_full_name $net]]} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL" || [net_capacitance $net] <= $wire_split_cap} {
+      continue
+    }
+    dict set long_wires [get_full_name $net] [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set upsized 0
+set split 0
+dict for {name cell} $long_wires {
+  set master [get_property [get_cells $cell] ref_name]
+  if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    replace_cell $cell sg13g2_buf_8
+    incr upsized
+    continue
+  }
+  set net [$block findNet $name]
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list $x $y]
+    }
+  }
+  if {$driver eq {} || $loads eq {}} {
+    continue
+  }
+  set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads])}]
+  set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([lindex $driver 0] + $load_x) / 2.0 / $dbu}]
+  set y [expr {([lindex $driver 1] + $load_y) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location [list $x $y] -buffer_name eco_wire
+  incr split
+}
+puts "long wires on failing paths: [dict size $long_wires], drivers upsized $upsized, nets split $split"
+
 # On a database that an earlier round routed, rebuffering can stop with RSZ-0074 (a net
 # whose incremental global route reaches only some of its pins). Setup repair then runs
 # again without new buffers, sizing and swapping only.
