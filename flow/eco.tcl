@@ -304,6 +304,21 @@ foreach mode $modes {
 }
 set reset_upsize [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
 set violating [violating_nets]
+
+# A flop whose own output net is over a limit takes the double-strength scan flop
+# before repair. Run 015 left four bus stage flops at 0.31 to 0.34 pF against their
+# 0.30 pF after every round, because repair's buffer sat beside the flop and the
+# routed net to it stayed long.
+set flops_upsized 0
+foreach name $violating {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+      replace_cell [[$iterm getInst] getName] sg13g2_sdfrbpq_2
+      incr flops_upsized
+    }
+  }
+}
+puts "flops over a limit on their output, upsized: $flops_upsized"
 repair_design
 set pins_repaired [net_pins]
 
