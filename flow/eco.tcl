@@ -311,9 +311,10 @@ set violating [violating_nets]
 # routed net to it stayed long.
 set flops_upsized 0
 foreach name $violating {
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
-      replace_cell [[$iterm getInst] getName] sg13g2_sdfrbpq_2
+  foreach driver [get_pins -of_objects [get_nets $name] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell ref_name] eq "sg13g2_sdfrbpq_1"} {
+      replace_cell [get_full_name $cell] sg13g2_sdfrbpq_2
       incr flops_upsized
     }
   }
