@@ -488,4 +488,48 @@ reset, is spread by a tree that a flow stage builds before the clock tree, so th
 net is left to post-route repair and recovery and removal keep +0.05 ns. The tree and its
 derivation are in the flow notes.
 
-The measured figures of revision 2.0, against this plan, are in the release notes.
+Measured on revision 2.0
+------------------------
+
+Run 015 gave 55.27 mW in the same peak slot of the same bench, 32.05 mW (36.7%) below 1.1 and
+14.7 mW inside the goal. The sign-off command's groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.1, run 013 (mW)
+     - 2.0, run 015 (mW)
+     - change (mW)
+   * - clock tree
+     - 31.89
+     - 16.84
+     - -15.05
+   * - sequential cells
+     - 42.92
+     - 24.99
+     - -17.93
+   * - combinational cells
+     - 5.43
+     - 6.35
+     - +0.92
+   * - pads
+     - 7.06
+     - 7.07
+     - +0.01
+   * - SRAMs
+     - 0.02
+     - 0.02
+     - 0.00
+   * - total
+     - 87.32
+     - 55.27
+     - -32.05
+
+The plan expected about 21.6 mW from the gates and a part of the tree's buffer power. The
+flops gave 17.9 mW, close to the gates' estimate, and the tree 15.1 mW, more than the 9.9 mW
+that the smaller buffers saved on the 1.1 placement, because the leaves behind closed gates
+stop as well. The combinational power rose by 0.9 mW with the enable logic of the gates and the
+buffers of the reset trees. The figures rest on the SRAM views, which carry almost no power,
+so the macros' own power is missing from both revisions.
+

@@ -1,6 +1,96 @@
 Release notes
 =============
 
+Revision 2.0 (not released)
+---------------------------
+
+Revision 2.0 is an all-layer re-spin of release 1.1 for power, with the same function, pins,
+package, outline, floorplan, pad ring, SRAM places and power grid. It behaves as revision 1.2
+at every port and register. Run 015 (``runs/015_first_2v0_signoff.rst``) built it from a clean
+clone and ran the sign-off command and our own checks. It is not signed off: two targets are
+open, and the release bars were not run.
+
+What changes
+~~~~~~~~~~~~
+
+- The ``mod_tx_en`` tail of revision 1.2 is ordinary RTL in ``rly_framer``. Its two flops are
+  reset by the core reset with the pin registers and sit at the ends of the scan chains
+  (4,338 flops each).
+- 77 clock gates on register banks with a load condition, 82 gates in all in front of 5,647 of
+  the 8,846 flops. Every gate's enable is its bank's load condition, the flops keep that
+  condition, and each gated unit is proved equal to its 1.2 RTL (``make formal-gates``).
+- A reset tree for every synchronized reset and the BIST-held functional reset, built in the
+  place stage before repair. Post-route repair no longer builds reset nets.
+- Clock tree: every gate at its registers' centroid, shallow trees behind the small gates,
+  sg13g2_buf_4 leaves and tile trees, no dummy loads (flow notes, Clock tree).
+- Register map, pinout, constraints, the pin-to-timestamp latency (8 cycles), the hand-off
+  bound and the search time are those of 1.2.
+
+Figures
+~~~~~~~
+
+All at the typical corner for power, from the same locked bench and workload as 1.2. Power
+figures rest on the SRAM views, which carry almost no power (design review P10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (run 013)
+     - 2.0 (run 015)
+   * - power in the peak slot (mW)
+     - 87.32
+     - 55.27
+   * - clock tree (mW)
+     - 31.89
+     - 16.84
+   * - sequential cells (mW)
+     - 42.92
+     - 24.99
+   * - combinational cells (mW)
+     - 5.43
+     - 6.35
+   * - pads (mW)
+     - 7.06
+     - 7.07
+   * - power over the whole workload run (mW, ``make average-power``)
+     - 77.63
+     - 48.07
+   * - setup slack, recovery included (ns)
+     - +0.019
+     - +0.222
+   * - hold slack, removal included (ns)
+     - +0.015
+     - +0.070
+   * - clock insertion / skew at slow (ns)
+     - 3.31 / 0.637
+     - 3.41 / 0.783
+   * - IR drop at 1.25 times the peak power, VDD / VSS
+     - 0.60% / 0.43%
+     - 0.37% / 0.29%
+   * - standard-cell area (um^2)
+     - 1,092,282
+     - 1,109,081
+
+Verdict
+~~~~~~~
+
+::
+
+   SIGNOFF FAIL divest_isl (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The goals of 2.0 (power at most 70.0 mW, setup and hold at least +0.05 ns) passed. Every own
+check passed except the clock skew at the slow corner, and each failed on its bad input. The
+checklist (`checklist <checklist.rst>`__) has 44 rows met and 2 open.
+
+Open
+~~~~
+
+- Clock skew 0.783 ns at slow (limit 0.7 ns).
+- Four bus stage flops over their capacitance limit after routing; the ECO rounds now upsize
+  such flops (commit 07d90a5), not yet through a whole run.
+- The release bars, and the hand-off views of a signed-off database.
+
 Release 1.2
 -----------
 

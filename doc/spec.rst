@@ -421,13 +421,13 @@ scan opens every gate. The gates are of two kinds.
   while they are idle. Two more load the relay framer's code word registers
   (``current_word``, ``next_word``), which have no load condition of their own.
 - Bank gates sit in front of every register bank of 16 or more ``clk`` flops that has a load
-  condition. The gate's enable is that load condition, and the flops keep the condition as
-  well, so the function is the same with the gate open or closed. Such banks are found in
-  ``host_if`` and the bus stages, ``relay``, ``rng_time``, ``slot_seq``, the capture tag of
-  ``smp_port``, ``srch_nco``, the lane bank, ``srch_accum`` and ``trk_chan``. A bank inside a
-  lane group or the tracking channel takes that unit's gated clock.
+  condition. The gate's enable is that load condition (for a bank inside a gated unit, ANDed
+  with the unit's enable), and the flops keep the condition as well, so the function is the
+  same with the gate open or closed. Such banks are found in ``host_if`` and the bus stages,
+  ``relay``, ``rng_time``, ``slot_seq``, the capture tag of ``smp_port``, ``srch_nco``, the
+  lane bank, ``srch_accum`` and ``trk_chan``.
 
-There are about 100 bank gates in front of about 4,300 flops. The ``tck`` and ``adc_clk``
+There are 82 gates in all, 77 of them bank gates, in front of 5,647 of the 8,846 flops. The ``tck`` and ``adc_clk``
 domains, the reset synchronizers, the SRAM wrapper registers and every bank that loads in each
 cycle stay on the ungated clock. The bank table and the power plan are in
 `the power note <power.rst>`__.
@@ -730,9 +730,10 @@ within 3.5 ns at the slow corner, with at most 0.7 ns of skew over all of them.
 - Below each tap the tree builder connects the sinks with a fanout of at most 8.
 
 About 10,000 flops and the 20 SRAM clock pins give some 625 sinks per tap, which takes four
-levels at fanout 8 (8^3 = 512 < 625). Each bank gate drives its registers directly, so it is
-the last of these levels for them. Inside a lane group or the tracking channel the unit gate
-sits above the bank gates.
+levels at fanout 8 (8^3 = 512 < 625). A bank gate hangs one level above its registers and
+drives a tree of its own, clustered by place, two or three buffers deep. Bank gates inside a
+lane group or the tracking channel run on the free-running clock with the unit's enable in
+their own, so no two gates are in series.
 
 The delay estimate below uses sg13g2_buf_8 from the kit's slow-corner Liberty driving 0.5 mm
 of clock wire (0.072 pF at the flow's clock wire capacitance) and the next buffer. That is

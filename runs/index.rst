@@ -158,3 +158,13 @@ until the design is routed. Area is the standard-cell area in the core after the
      - not run
      - not measured
      - :doc:`014_gated_tree_trials`
+   * - 015
+     - c9fcec5, 54d8447, bd1b5a7
+     - whole run of revision 2.0, SIGNOFF FAIL (electrical, four pins); own skew check over
+     - +0.222 (setup, recovery included)
+     - 0.00
+     - +0.070
+     - 0
+     - 0
+     - 1,109,081
+     - :doc:`015_first_2v0_signoff`
