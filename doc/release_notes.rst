@@ -87,8 +87,9 @@ Open
 ~~~~
 
 - Clock skew 0.783 ns at slow (limit 0.7 ns).
-- Four bus stage flops over their capacitance limit after routing; the ECO rounds now upsize
-  such flops (commit 07d90a5), not yet through a whole run.
+- Four bus stage flops over their capacitance limit after routing. The ECO rounds now upsize
+  such flops, and run 016 passed electrical (28 of 28) on the same routed database, but not
+  in a whole run.
 - The release bars, and the hand-off views of a signed-off database.
 
 Release 1.2

@@ -168,3 +168,13 @@ until the design is routed. Area is the standard-cell area in the core after the
      - 0
      - 1,109,081
      - :doc:`015_first_2v0_signoff`
+   * - 016
+     - 41a65ca
+     - post-route rounds again on run 015's routed database; sign-off of electrical and timing only
+     - +0.200
+     - 0.00
+     - +0.070
+     - 0
+     - not run
+     - not measured
+     - :doc:`016_eco_flops`

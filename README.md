@@ -29,8 +29,9 @@ brought to 54d8447 before global routing and to bd1b5a7 before its post-route ro
 were run again from the routed database. Revision 2.0 is **not signed off**: the sign-off
 command failed on electrical (four flop output pins up to 12.9% over their capacitance
 limit) and our clock-tree check failed on skew at the slow corner. Both stand in
-`signoff/pending`. The ECO change for the first (commit 07d90a5 and later) has not been
-through a whole run, and the release bars were not run. Release 1.1 figures are from run 013.
+`signoff/pending`. With the ECO rounds' flop upsizing (commit 41a65ca), run 016 gave
+electrical 28 of 28, setup +0.200 ns and hold +0.070 ns on run 015's routed database, but that
+database has not been through a whole run yet, and the release bars were not run. Release 1.1 figures are from run 013.
 
 | target | required | 1.1 (run 013) | 2.0 (run 015) | state |
 |---|---|---|---|---|
@@ -50,7 +51,7 @@ through a whole run, and the release bars were not run. Release 1.1 figures are 
 | scan | two balanced chains, shift simulated on the final netlist | 4,337 and 4,337 | 4,338 and 4,338 (tail flops on the chains), 0 wrong bits | met |
 | BIST | all ten SRAMs through the TAP, replayed on the final netlist | all pass | all ten pass, `tdo` matches at 58 bits | met |
 | four-state run | no control output unknown after reset | none unknown | none unknown | met |
-| electrical | Liberty and SDC slew, capacitance and fanout | 0 pins over | 4 pins over at slow, 1 at typical (capacitance) | **open** |
+| electrical | Liberty and SDC slew, capacitance and fanout | 0 pins over | 4 pins over at slow, 1 at typical (capacitance); run 016: 0 over | **open** |
 | final GDS | antennas, fill, DRC and LVS on the merged GDS, no waivers | DRC 0, LVS 26 of 26 | DRC 0, LVS 26 of 26, antenna pass | met |
 | equivalence and crossings | netlists against RTL; every crossing synchronized | 6 of 6, 6 of 6, 15 of 15 | 6 of 6, 6 of 6, 15 of 15 | met |
 | clock-gated units against 1.2 | sequentially equal | | 19 of 19 proofs (`make formal-gates`) | met |
@@ -77,8 +78,9 @@ Open:
 - Clock skew 0.783 ns at slow against 0.7 ns: the falling-edge pin registers are aimed early
   by the balance step and the latest gated bank is 0.78 ns later. Not yet tried: a smaller
   lead for the falling-edge branches, or delaying them after routing.
-- Four bus-stage flops drive 0.31 to 0.34 pF against 0.30 pF after routing. The ECO rounds
-  now upsize such flops (commit 07d90a5), not yet through a whole run.
+- Four bus-stage flops drove up to 0.34 pF against 0.30 pF after routing in run 015. The ECO
+  rounds now upsize such flops, and run 016 passed electrical on the same routed database
+  (skew there: 0.781 ns), but not in a whole run.
 - The release bars (`--release`) were not run on revision 2.0.
 - With the test enable on `test_mode`, faults on the gates' own enable pins are not observed
   by scan (design review P7).
