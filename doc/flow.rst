@@ -563,11 +563,14 @@ below them.
   the worst ``tck`` clock pin from 244 ps to 98 ps at the typical corner.
 - A balance step follows the tree. Working down from the pad, each net of ``clk`` gets as
   many sg13g2_buf_8 (0.12 ns each at the slow corner) ahead of its loads as fit before its
-  latest sink reaches the latest arrival of the tree, capped at 3.2 ns. Where a net drives
-  sinks of two kinds, each kind is delayed on its own. SRAM clock pins aim 0.2 ns early, inside
-  the 0.4 ns lead that their read path allows, and the falling-edge registers aim 0.25 ns early
-  at the slow corner, because the pad's extra fall delay shrinks less at the fast corner than
-  the buffers that make up for it. Three rounds added 328 buffers in the first trial.
+  latest sink reaches the latest arrival of the tree, capped at 3.45 ns on the placement
+  estimate (3.2 ns up to run 016). Where a net drives sinks of two kinds, each kind is
+  delayed on its own. SRAM clock pins aim 0.2 ns early, inside the 0.4 ns lead that their
+  read path allows, and the falling-edge registers aim 0.05 ns early on the estimate (0.25 ns
+  up to run 016) at the slow corner, because the pad's extra fall delay shrinks less at the
+  fast corner than the buffers that make up for it. Their long branches on Metal4 and Metal5
+  come out about 0.12 ns faster after routing than the estimate, relative to the other
+  registers, so the lead after routing is about 0.17 ns. Three rounds added 328 buffers in the first trial.
 - Before the tree is built, ``repair_clock_inverters`` clones the tck inverter of the TAP's
   falling-edge registers next to each of them. The builder takes the shared inverter for a
   sink, so its 29 loads were left unbuffered, over the fanout limit and 1.5 ns late.

@@ -380,12 +380,22 @@ for {set round 0} {$round < $clock_slew_rounds} {incr round} {
 # 0.4 ns that their read path allows. The falling-edge registers aim early because
 # the pad's extra delay of the falling edge shrinks less at the fast corner than
 # the buffers that make up for it.
+# The ceiling is on the placement estimate, which ran 0.06 to 0.43 ns (mean 0.27) later
+# than sign-off's extraction for the same registers (run 016). At 3.2 ns it stopped the
+# balance 0.2 to 0.4 ns short of the gated banks that the estimate put at 3.4 to 3.6 ns,
+# which left 0.68 ns of spread among the rising-edge registers after routing. At 3.45 ns
+# a balanced sink stays below 3.5 ns even where the estimate is closest. The falling-edge
+# pin registers hang on long repeated branches on Metal4 and Metal5, whose estimate ran
+# 0.39 ns over the extraction, 0.12 ns more than the rising-edge registers'. A lead of
+# 0.25 ns on the estimate therefore put them 0.1 ns before every rising-edge register at
+# slow (2.62 ns routed), while at fast they were the latest sinks with 0.24 ns to spare.
+# A lead of 0.05 ns on the estimate is about 0.17 ns after routing.
 set balance_buffer sg13g2_buf_8
 set balance_delay 0.12              ;# one buffer at the slow corner
 set balance_rounds 3
-set balance_ceiling 3.2             ;# leaves room below the 3.5 ns insertion limit
+set balance_ceiling 3.45            ;# placement estimate; see above
 set balance_sram_lead 0.2
-set balance_falling_lead 0.25
+set balance_falling_lead 0.05
 set half_period [expr {[get_property [get_clocks clk] period] / 2}]
 set sram_pins [lmap pin [get_pins -hier -filter "lib_pin_name == A_CLK || lib_pin_name == A_BIST_CLK"] \
   {get_full_name $pin}]
