@@ -40,7 +40,7 @@ help:
 	@echo "make check-faults the floorplan and constraint checks on known bad inputs, which must fail"
 	@echo "make picture     the placement picture for the README"
 	@echo "make ci          what CI runs: signoff's lock, design, bench, coverage and mutants, ci-flow, signoff --early"
-	@echo "make formal     equivalence proofs of the surviving mutants 7, 12 and 94"
+	@echo "make formal     equivalence proofs of the surviving mutants 7, 12 and 94 (14 and 95 of the 2.0 draw)"
 	@echo "make formal-gates proofs that every unit with clock gates equals its 1.2 RTL (formal-gates-faults: on a bad gate)"
 	@echo "A stage is redone when the content of its inputs changes."
 

@@ -717,7 +717,9 @@ Mutants of the 2.0 RTL
 
 The draw changes with the RTL. On the 2.0 RTL the bench catches 27 of 30 and 18 of 20, as on
 1.1. The survivors are listed here, and their tests wait until the bench is open again after
-the release. None of the reasons is proved, and two survivors are not analysed yet.
+the release. Mutants 14 and 95 make the same changes as mutants 12 and 94 of the frozen RTL's
+draw under new numbers. ``make formal`` proves mutants 7, 14 and 95 on the 2.0 sources, and the
+reasons given for 29 and 103 are not proved.
 
 .. list-table::
    :header-rows: 1
@@ -729,15 +731,79 @@ the release. None of the reasons is proved, and two survivors are not analysed y
      - ``rq_sram0.dout_q`` never reset
      - no output shows the read register before a read (as on 1.1)
    * - 14
-     - ``mbist.element[2]`` stuck at 0 in the idle branch
-     - not analysed; the change sits in the abort branch of a running BIST (request removed in
-       the march), and every bench run still passes
+     - ``mbist.element[2]`` cleared when the request falls in the march
+     - mutant 12 of the frozen RTL's draw. Only the background bit of ``bist_ctl`` changes, in
+       cycles without a BIST access or check, where no wrapper uses it. Proved at ``mbist``
+       (``make formal``)
    * - 29
      - collar ``bist_clear_q`` inverted
      - the fail flag is never set in a passing run, so its clear is invisible (as on 1.1)
    * - 95
      - ``srch_sram0.bist_ren_q`` stuck at 1
-     - not analysed; the macro's BIST read enable is held at 1, and the BIST runs still pass
+     - mutant 94 of the frozen RTL's draw. A BIST write also loads the macro's read register,
+       and the word of an aborted run stays there until the next functional read, which no port
+       shows with ``test_mode`` low. Proved at ``srch_accum`` (``make formal``), test mode not
+       covered
    * - 103
      - ``srch_code`` ``feed_on`` after a stop inverted when start and stop come together
      - the bench never starts and stops a code feed in the same cycle
+
+In the sign-off command's mutated model, mutant 14 clears ``element[2]`` on the request-low arm
+of the MARCH branch (``element[2] & ~on[14]``). That is the assignment that ``MUTANT12_EDIT``
+adds, and ``mbist.sv`` has not changed since the frozen RTL. Only an abort in the last two
+elements (down r1 w0 and up r0), where ``element[2]`` is set, reaches the changed arm. The aborts
+of ``bist`` come in the hold step, about 1,300 cycles into the run and near its middle, all
+before element 4, so the bench never reaches it. After such an abort the controller passes
+through drain and exit, where ``element`` reaches ``bist_ctl`` only through the background bit,
+and the next run starts at element 0 in its enter step. The checks in the drain belong to reads
+issued before the abort, and their expected values were registered from the old element. So no
+pin, and no register that the host or the TAP can read, changes.
+The mutant 12 proof ends ``DONE (PASS)`` on the 2.0 RTL on one thread (``abc pdr``). Its
+bad input from the section on the frozen RTL, an abort that leaves ``aborted`` clear, ends
+``DONE (FAIL)`` in 1 s with the ``done`` assertion failing at step 18.
+
+In the mutated model, mutant 95 ORs ``on[95]`` into the A_BIST_REN pin of ``srch_sram0``, the
+only load of ``bist_ren_q``, and ``MUTANT94_EDIT`` ties the same pin to 1. The chip differs only
+after a BIST run aborted while the last access to ``srch_sram0`` was a write, because a complete
+run ends with the reads of up r0. The stale word then moves through ``addend``, ``total``,
+``commit_sum`` and both ``wdata_q`` until the first functional read of the macro, and it is never
+written or answered. If ``test_mode`` is raised after such an abort, a bin read answers
+``wdata_q`` and can put the word on ``host_tx_data``. The specification gives that access no
+value.
+
+The proof of the frozen RTL no longer elaborated on 2.0 (``unknown module 'clk_gate'``),
+because ``srch_accum`` and ``srch_code`` now hold nine clock gates. The rule now reads
+``clk_gate.sv`` with the kit cell's latch model (``formal/cells.v``) and models both clock edges
+with ``clk2fflogic``. ``formal/mutant94_clock.v`` makes ``clk`` change level in every step, so
+that the induction cannot spend its steps with the clock stopped. A step is then half a period,
+and the depth goes from 12 to 24 steps. The induction passes on z3, but z3 had reached only step
+20 of the base case when the limit of 1,200 s ended the run. The base case therefore runs on
+Yices. Yices can pass a false property on a 64-bit sum, and the widest sum in this model is 33
+bits (``total``). SBY runs the two engines side by side on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - base case and induction on z3, depth 24
+     - ``DONE (TIMEOUT)``, induction passed in 3 min 15 s, base case stopped at step 20
+     - 20 min 1 s
+   * - base case on Yices, induction on z3
+     - ``DONE (PASS)`` in two runs
+     - 3 min 30 s, 3 min 42 s
+   * - base case alone on ``abc bmc3``, depth 24, run by hand as a check on Yices
+     - ``DONE (PASS)``
+     - 1 min 31 s
+   * - ``A_BIST_REN`` tied low instead of high
+     - ``DONE (FAIL)`` at step 6 on ``seen_check0``
+     - 4 s
+
+The bad input is the same command as for the frozen RTL::
+
+    make BUILD=build/bad build/bad/formal/mutant94.log MUTANT94_EDIT='s/\.A_BIST_REN  \(bist_ren_q\)/.A_BIST_REN  (1\x27b0)/'
+
+On the 2.0 sources ``make formal`` passes in 3 min 55 s (mutant 7 in 3 s, mutant 12 in 8 s,
+mutant 94 in 3 min 42 s). Mutant 12 alone took 67 s in an earlier run, because the time of
+``abc pdr`` varies from run to run.

@@ -38,7 +38,7 @@ $(FORMAL_DIR)/mutant7.log: formal/mutant7.sby formal/mutant7.ys formal/sram_boxe
 	grep -q "DONE (PASS" $@.new
 	mv $@.new $@
 
-# Mutant 12: element[2] of mbist cleared on the abort path of MARCH.
+# Mutant 12: element[2] of mbist cleared on the abort path of MARCH (mutant 14 of the 2.0 draw).
 MUTANT12_EDIT ?= s/(        MARCH: begin\n          if \(!request\) begin\n)/$$1            element <= {1\x27b0, element[1:0]};\n/
 
 $(FORMAL_DIR)/mutant12.log: formal/mutant12.sby formal/mutant12.ys formal/mutant12_miter.sv \
@@ -53,19 +53,22 @@ $(FORMAL_DIR)/mutant12.log: formal/mutant12.sby formal/mutant12.ys formal/mutant
 	grep -q "DONE (PASS" $@.new
 	mv $@.new $@
 
-# Mutant 94: A_BIST_REN of the srch_sram0 macro stuck at 1, so a BIST write also reads. The
-# proof runs at srch_accum, because the written word reaches addend, total and the write data
-# of both wrappers while the search is idle. The environment must build srch_accum with the lane
-# count of divest_isl, because the drain invariants follow it, so the rule compares the two.
+# Mutant 94 (mutant 95 of the 2.0 draw): A_BIST_REN of the srch_sram0 macro stuck at 1, so a
+# BIST write also reads. The proof runs at srch_accum, because the written word reaches addend,
+# total and the write data of both wrappers while the search is idle. The environment must build
+# srch_accum with the lane count of divest_isl, because the drain invariants follow it, so the
+# rule compares the two.
 MUTANT94_EDIT ?= s/\.A_BIST_REN  \(bist_ren_q\)/.A_BIST_REN  (1\x27b1)/
 
 $(FORMAL_DIR)/mutant94.log: formal/mutant94.sby formal/mutant94.ys formal/mutant94_env.sv formal/mutant94_macro.v \
-  rtl/srch_accum.sv rtl/srch_code.sv rtl/srch_energy.sv rtl/sram_512x32.sv rtl/mbist_collar.sv rtl/divest_isl.sv
+  formal/mutant94_clock.v formal/cells.v rtl/srch_accum.sv rtl/srch_code.sv rtl/srch_energy.sv rtl/sram_512x32.sv \
+  rtl/mbist_collar.sv rtl/clk_gate.sv rtl/divest_isl.sv
 	@mkdir -p $(FORMAL_DIR)/mutant94
 	test "$$(grep -o 'parameter int LANES = [0-9]*' rtl/divest_isl.sv)" = \
 	  "$$(grep -o 'parameter int LANES = [0-9]*' formal/mutant94_env.sv)"
-	cp formal/mutant94.sby formal/mutant94.ys formal/mutant94_env.sv formal/mutant94_macro.v rtl/srch_accum.sv \
-	  rtl/srch_code.sv rtl/srch_energy.sv rtl/sram_512x32.sv rtl/mbist_collar.sv $(FORMAL_DIR)/mutant94/
+	cp formal/mutant94.sby formal/mutant94.ys formal/mutant94_env.sv formal/mutant94_macro.v formal/mutant94_clock.v \
+	  formal/cells.v rtl/srch_accum.sv rtl/srch_code.sv rtl/srch_energy.sv rtl/sram_512x32.sv rtl/mbist_collar.sv \
+	  rtl/clk_gate.sv $(FORMAL_DIR)/mutant94/
 	perl -0pe 's/^module sram_512x32 \(/module sram_512x32_mutant (/m; $(MUTANT94_EDIT)' \
 	  rtl/sram_512x32.sv > $(FORMAL_DIR)/mutant94/sram_512x32_mutant.sv
 	test $$(diff rtl/sram_512x32.sv $(FORMAL_DIR)/mutant94/sram_512x32_mutant.sv | grep -c '^>') -eq 2

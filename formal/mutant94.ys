@@ -1,8 +1,9 @@
 # GOLD: the search accumulator with its own wrappers
 # mutant94_env ties test_mode low. With it high a bin read answers wdata_q, which does take the
 # stale word, so the proof covers the functional and BIST modes only.
-read_verilog mutant94_macro.v
-read_slang --top mutant94_env -DACCUM=srch_accum --compat vcs mutant94_env.sv srch_accum.sv srch_code.sv srch_energy.sv sram_512x32.sv mbist_collar.sv
+read_verilog mutant94_macro.v cells.v
+read_verilog -formal mutant94_clock.v
+read_slang --top mutant94_env -DACCUM=srch_accum --compat vcs mutant94_env.sv srch_accum.sv srch_code.sv srch_energy.sv sram_512x32.sv mbist_collar.sv clk_gate.sv
 hierarchy -top mutant94_env
 proc
 # The checks inside the units rest on inputs that this environment leaves free, such as the
@@ -18,8 +19,9 @@ rename mutant94_env gold
 design -stash gold
 
 # GATE: srch_sram0 with the BIST read enable of mutant 94
-read_verilog mutant94_macro.v
-read_slang --top mutant94_env -DACCUM=srch_accum_mutant --compat vcs mutant94_env.sv srch_accum_mutant.sv srch_code.sv srch_energy.sv sram_512x32.sv sram_512x32_mutant.sv mbist_collar.sv
+read_verilog mutant94_macro.v cells.v
+read_verilog -formal mutant94_clock.v
+read_slang --top mutant94_env -DACCUM=srch_accum_mutant --compat vcs mutant94_env.sv srch_accum_mutant.sv srch_code.sv srch_energy.sv sram_512x32.sv sram_512x32_mutant.sv mbist_collar.sv clk_gate.sv
 hierarchy -top mutant94_env
 proc
 chformal -assert -remove t:$check a:src=mutant94_env.sv:* %d
@@ -35,7 +37,9 @@ design -copy-from gate -as gate gate
 miter -equiv -flatten -make_assert gold gate miter
 hierarchy -top miter
 
-# Both copies start from zeros, as the mutant proofs of the sign-off command do.
+# Both copies start from zeros, as the mutant proofs of the sign-off command do. The clock gate
+# latches and the sampled clock that clk2fflogic adds start from zeros as well.
 flatten
-async2sync
+clk2fflogic
+formalff -anyinit2ff
 setundef -zero -init

@@ -62,6 +62,12 @@ module mutant94_env #(
   // The units leave reset with the hold, as in isl_core with test_mode low.
   assign unit_rst_n = core_rst_n & ~hold;
 
+  // CLOCK
+  // Every step is half a clk period, so the latch of each clock gate is modelled as it is.
+  mutant94_clock u_clock (
+    .clk (clk)
+  );
+
   `ACCUM #(
     .LANES (LANES)
   ) u_accum (
