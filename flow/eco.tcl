@@ -328,13 +328,20 @@ set pins_repaired [net_pins]
 # extracted route detours (run 009: 400 um apart, 165 fF of wire from an o21ai_1) can
 # break a limit while its tree meets it, and repair then leaves it as it was. Each
 # such net gets a buffer halfway from its driver to the centre of its loads, which
-# drives all the loads.
+# drives all the loads. The timer names a bus net without the escapes of its database
+# name, so the database net is looked up through the timer. Run 017 left
+# u_relay.merged_word[16] at 0.3125 pF against 0.30 pF, skipped here under its timing name.
 set buffered 0
 foreach name $violating {
-  if {![dict exists $pins_repaired $name] || [dict get $pins_before $name] ne [dict get $pins_repaired $name]} {
+  set timing_net [get_nets -quiet $name]
+  if {$timing_net eq ""} {
     continue
   }
-  set net [$block findNet $name]
+  set net [sta::sta_to_db_net $timing_net]
+  set db_name [$net getName]
+  if {![dict exists $pins_repaired $db_name] || [dict get $pins_before $db_name] ne [dict get $pins_repaired $db_name]} {
+    continue
+  }
   set driver ""
   set driver_inst ""
   set loads {}
@@ -437,7 +444,7 @@ dict for {name cell} $long_wires {
     incr upsized
     continue
   }
-  set net [$block findNet $name]
+  set net [sta::sta_to_db_net [get_nets $name]]
   set driver {}
   set loads {}
   foreach iterm [$net getITerms] {
