@@ -178,3 +178,14 @@ until the design is routed. Area is the standard-cell area in the core after the
      - not run
      - not measured
      - :doc:`016_eco_flops`
+   * - 017
+     - 1d1cf9c
+     - whole run with the new balance ceiling and falling-edge lead; skew 0.509 ns at slow;
+       SIGNOFF OPEN (electrical, one bus net)
+     - +0.260
+     - 0.00
+     - +0.070
+     - 0
+     - 0
+     - 1,112,645
+     - :doc:`017_balance_ceiling`
