@@ -752,6 +752,32 @@ pairs (it fails at slow in every mode, as listed above), and its fault case fail
 on that database at slow (8,249 pins over the limit) and at typical (178 pins),
 where the unaltered database passes.
 
+Revision 2.0
+~~~~~~~~~~~~
+
+The gated tree of revision 2.0 first read 0.783 ns of skew at slow (run 015). The balance step
+capped its target at 3.2 ns on the placement estimate, while the estimate put 2,767 rising-edge
+registers at 3.35 to 3.62 ns, many of them behind small gates with three buffer levels. Those
+came out at up to 3.40 ns after routing, and the rest from 2.72 ns. The falling-edge pin
+registers, aimed 0.25 ns early on an estimate that ran 0.12 ns further over the extraction
+than the others', came out at 2.62 ns, before all of them.
+
+The ceiling is now 3.45 ns and the falling-edge lead 0.05 ns, both on the estimate. The
+estimate ran at least 0.055 ns over the extraction for every rising-edge register of run 016
+(mean 0.27 ns), so no balanced sink can pass the 3.5 ns insertion limit. At fast the pin
+registers are still the latest sinks.
+
+=========== ============== ==============
+corner      run 015 (ns)   run 017 (ns)
+=========== ============== ==============
+slow        0.783          0.509
+typical     0.419          0.378
+fast        0.462          0.478
+=========== ============== ==============
+
+Insertion at slow went from 3.405 to 3.390 ns, and the balance buffers from 157 to 573, which
+added about 1.5 mW to the clock tree in the peak slot (``runs/017_balance_ceiling.rst``).
+
 Estimated against extracted parasitics
 --------------------------------------
 

@@ -491,8 +491,9 @@ derivation are in the flow notes.
 Measured on revision 2.0
 ------------------------
 
-Run 015 gave 55.27 mW in the same peak slot of the same bench, 32.05 mW (36.7%) below 1.1 and
-14.7 mW inside the goal. The sign-off command's groups:
+Run 018, the signed-off build, gave 56.55 mW in the same peak slot of the same bench, 30.77 mW
+(35.2%) below 1.1 and 13.45 mW inside the goal. Run 015, the first whole run, gave 55.27 mW.
+The sign-off command's groups:
 
 .. list-table::
    :header-rows: 1
@@ -500,36 +501,49 @@ Run 015 gave 55.27 mW in the same peak slot of the same bench, 32.05 mW (36.7%) 
    * - group
      - 1.1, run 013 (mW)
      - 2.0, run 015 (mW)
-     - change (mW)
+     - 2.0, run 018 (mW)
+     - change from 1.1 (mW)
    * - clock tree
      - 31.89
      - 16.84
-     - -15.05
+     - 18.33
+     - -13.56
    * - sequential cells
      - 42.92
      - 24.99
-     - -17.93
+     - 25.02
+     - -17.90
    * - combinational cells
      - 5.43
      - 6.35
-     - +0.92
+     - 6.12
+     - +0.69
    * - pads
      - 7.06
      - 7.07
+     - 7.07
      - +0.01
    * - SRAMs
+     - 0.02
      - 0.02
      - 0.02
      - 0.00
    * - total
      - 87.32
      - 55.27
-     - -32.05
+     - 56.55
+     - -30.77
 
 The plan expected about 21.6 mW from the gates and a part of the tree's buffer power. The
-flops gave 17.9 mW, close to the gates' estimate, and the tree 15.1 mW, more than the 9.9 mW
-that the smaller buffers saved on the 1.1 placement, because the leaves behind closed gates
-stop as well. The combinational power rose by 0.9 mW with the enable logic of the gates and the
+flops gave 17.9 mW, close to the gates' estimate, and the tree 15.1 mW in run 015, more than the
+9.9 mW that the smaller buffers saved on the 1.1 placement, because the leaves behind closed
+gates stop as well. The combinational power rose with the enable logic of the gates and the
 buffers of the reset trees. The figures rest on the SRAM views, which carry almost no power,
 so the macros' own power is missing from both revisions.
 
+Run 018 spends 1.49 mW more in the clock tree than run 015. Its balance step added 573 buffers
+instead of 157, to bring the skew at slow from 0.783 to 0.509 ns (``runs/017_balance_ceiling.rst``).
+
+Over the whole workload run (``make average-power``), run 018 gives 49.39 mW (clock tree 16.87,
+sequential 21.28, combinational 4.18, pads 7.05), against 77.63 mW for 1.1 by the same method on
+run 013's build and 48.07 mW for run 015.

@@ -189,3 +189,14 @@ until the design is routed. Area is the standard-cell area in the core after the
      - 0
      - 1,112,645
      - :doc:`017_balance_ceiling`
+   * - 018
+     - 896a781, fe6ba95
+     - whole run of revision 2.0 with the bus net lookup in the post-route rounds; SIGNOFF PASS,
+       every own check passing
+     - +0.253 (setup, recovery included)
+     - 0.00
+     - +0.070
+     - 0
+     - 0
+     - 1,112,708
+     - :doc:`018_2v0_signoff`
