@@ -1,14 +1,14 @@
 Release notes
 =============
 
-Revision 2.0 (not released)
----------------------------
+Revision 2.0
+------------
 
 Revision 2.0 is an all-layer re-spin of release 1.1 for power, with the same function, pins,
 package, outline, floorplan, pad ring, SRAM places and power grid. It behaves as revision 1.2
-at every port and register. Run 015 (``runs/015_first_2v0_signoff.rst``) built it from a clean
-clone and ran the sign-off command and our own checks. It is not signed off: two targets are
-open, and the release bars were not run.
+at every port and register. Run 018 (``runs/018_2v0_signoff.rst``) built it from a clean clone
+and signed it off, with every own check passing and the release bars passing on its recorded
+rows.
 
 What changes
 ~~~~~~~~~~~~
@@ -22,7 +22,10 @@ What changes
 - A reset tree for every synchronized reset and the BIST-held functional reset, built in the
   place stage before repair. Post-route repair no longer builds reset nets.
 - Clock tree: every gate at its registers' centroid, shallow trees behind the small gates,
-  sg13g2_buf_4 leaves and tile trees, no dummy loads (flow notes, Clock tree).
+  sg13g2_buf_4 leaves and tile trees, no dummy loads, and a balance step aimed at the latest
+  sinks (flow notes, Clock tree).
+- The link outputs change at least 3.79 ns after the rising edge of their forwarded clock (1.1:
+  3.90 ns), and the board budget for the far end's hold is 3.7 ns (integration notes).
 - Register map, pinout, constraints, the pin-to-timestamp latency (8 cycles), the hand-off
   bound and the search time are those of 1.2.
 
@@ -37,60 +40,66 @@ figures rest on the SRAM views, which carry almost no power (design review P10).
 
    * - figure
      - 1.1 (run 013)
-     - 2.0 (run 015)
+     - 2.0 (run 018)
    * - power in the peak slot (mW)
      - 87.32
-     - 55.27
+     - 56.55
    * - clock tree (mW)
      - 31.89
-     - 16.84
+     - 18.33
    * - sequential cells (mW)
      - 42.92
-     - 24.99
+     - 25.02
    * - combinational cells (mW)
      - 5.43
-     - 6.35
+     - 6.12
    * - pads (mW)
      - 7.06
      - 7.07
    * - power over the whole workload run (mW, ``make average-power``)
      - 77.63
-     - 48.07
+     - 49.39
    * - setup slack, recovery included (ns)
      - +0.019
-     - +0.222
+     - +0.253
    * - hold slack, removal included (ns)
      - +0.015
      - +0.070
    * - clock insertion / skew at slow (ns)
      - 3.31 / 0.637
-     - 3.41 / 0.783
+     - 3.39 / 0.509
    * - IR drop at 1.25 times the peak power, VDD / VSS
      - 0.60% / 0.43%
-     - 0.37% / 0.29%
+     - 0.38% / 0.30%
    * - standard-cell area (um^2)
      - 1,092,282
-     - 1,109,081
+     - 1,112,708
 
 Verdict
 ~~~~~~~
 
 ::
 
-   SIGNOFF FAIL divest_isl (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS divest_isl: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   signoff run signoff/divest_isl.toml --release
+   SIGNOFF PASS divest_isl: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The goals of 2.0 (power at most 70.0 mW, setup and hold at least +0.05 ns) passed. Every own
-check passed except the clock skew at the slow corner, and each failed on its bad input. The
-checklist (`checklist <checklist.rst>`__) has 44 rows met and 2 open.
+The release bars matched the 20 rows that run 018 recorded (record 20 of 20). The lock is not
+applicable in the build's clone, and ``signoff lock`` in the checkout gave ``LOCK PASS``. The
+goals of 2.0 (power at most 70.0 mW, setup and hold at least +0.05 ns) passed. Every own check
+passed and failed on its bad input. The checklist (`checklist <checklist.rst>`__) has 46
+of 46 rows met. ``make handoff`` builds the views of run 018 and reads each back.
 
-Open
-~~~~
+Known limits
+~~~~~~~~~~~~
 
-- Clock skew 0.783 ns at slow (limit 0.7 ns).
-- Four bus stage flops over their capacitance limit after routing. The ECO rounds now upsize
-  such flops, and run 016 passed electrical (28 of 28) on the same routed database, but not
-  in a whole run.
-- The release bars, and the hand-off views of a signed-off database.
+- With the test enable on ``test_mode``, faults on the clock gates' own enable pins and
+  latches are not observed by scan (design review P7).
+- Surviving mutants 29 and 103 of the 2.0 draw have reasons that are not proved, mutant 29
+  still needs a macro model that can fail, and the proof of mutant 95 (94 of 1.1) does not
+  cover test mode (verification notes).
+- The bench's runs took 64 to 86 s on a loaded machine, over the 40 s that the sign-off
+  command advises.
 
 Release 1.2
 -----------

@@ -53,8 +53,12 @@ Verdict
    SIGNOFF PASS divest_isl: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The lock is not applicable in the clone, which has no lock folder beside it. ``signoff lock``
-in the checkout gave ``LOCK PASS`` (7 locked files, 0 changed). The record row: 18 figures
-written to ``runs/signoff.csv``.
+in the checkout gave ``LOCK PASS`` (7 locked files, 0 changed). The run wrote 18 figures to
+``runs/signoff.csv``. The release bars on the same build, 28 minutes::
+
+   signoff run signoff/divest_isl.toml --release --out build/so_release
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS divest_isl: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

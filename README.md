@@ -18,40 +18,37 @@ that the flow builds, and the clock tree's leaves are smaller (`doc/power.rst`).
 
 Left: pads (grey) with their bond pads, the ten SRAMs (blue) and the standard-cell density
 in 40 um tiles (light to dark green). Right: the signal wires on Metal4 (orange) and Metal5
-(blue) over the SRAM and pad outlines. Both are drawn from the final database of run 015
+(blue) over the SRAM and pad outlines. Both are drawn from the final database of run 018
 (`make picture`).
 
 ## Targets and results
 
-Figures come from run 015 (`runs/015_first_2v0_signoff.rst`): `make signoff
-SIGNOFF_ARGS="--record"` from a clean clone at eight threads, started at commit c9fcec5 and
-brought to 54d8447 before global routing and to bd1b5a7 before its post-route rounds, which
-were run again from the routed database. Revision 2.0 is **not signed off**: the sign-off
-command failed on electrical (four flop output pins up to 12.9% over their capacitance
-limit) and our clock-tree check failed on skew at the slow corner. Both stand in
-`signoff/pending`. With the ECO rounds' flop upsizing (commit 41a65ca), run 016 gave
-electrical 28 of 28, setup +0.200 ns and hold +0.070 ns on run 015's routed database, but that
-database has not been through a whole run yet, and the release bars were not run. Release 1.1 figures are from run 013.
+Figures come from run 018 (`runs/018_2v0_signoff.rst`): `make signoff SIGNOFF_ARGS="--record"`
+from a clean clone at commit 896a781, eight threads. Its first sign-off failed only on a stale
+pending row, so the pending list was emptied (commit fe6ba95, no build input changed) and the
+sign-off command and own checks ran again on the same build: **SIGNOFF PASS** on divest_isl,
+every own check passing, and the release bars (`--release`) passing on the recorded rows.
+`signoff lock` gives LOCK PASS. Release 1.1 figures are from run 013.
 
-| target | required | 1.1 (run 013) | 2.0 (run 015) | state |
+| target | required | 1.1 (run 013) | 2.0 (run 018) | state |
 |---|---|---|---|---|
-| power, peak slot | at most 70.0 mW (goal of 2.0), typical corner, peak slot of the workload run | 87.32 mW | 55.27 mW (clock tree 16.84, sequential 24.99, combinational 6.35, pads 7.07) | met |
-| power, whole workload | reported (`make average-power`) | 77.63 mW (on run 013's build) | 48.07 mW | reported |
-| timing, setup | slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty, every mode; goal of 2.0 at least +0.05 ns with recovery | +0.254 ns; recovery +0.019 ns | +0.222 ns (func, mbist), +0.828 ns (shift), recovery included | met |
-| timing, hold | slow and fast, 50 ps uncertainty, every mode; goal of 2.0 at least +0.05 ns with removal | +0.015 ns (fast, shift) | +0.070 ns (fast, shift), +0.203 ns at slow | met |
+| power, peak slot | at most 70.0 mW (goal of 2.0), typical corner, peak slot of the workload run | 87.32 mW | 56.55 mW (clock tree 18.33, sequential 25.02, combinational 6.12, pads 7.07) | met |
+| power, whole workload | reported (`make average-power`) | 77.63 mW (on run 013's build) | 49.39 mW | reported |
+| timing, setup | slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty, every mode; goal of 2.0 at least +0.05 ns with recovery | +0.254 ns; recovery +0.019 ns | +0.253 ns (func, mbist), +0.910 ns (shift), recovery included | met |
+| timing, hold | slow and fast, 50 ps uncertainty, every mode; goal of 2.0 at least +0.05 ns with removal | +0.015 ns (fast, shift) | +0.070 ns at fast, +0.206 ns at slow, every mode | met |
 | clock `clk` | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns in every functional mode | met |
-| clock insertion | at most 3.5 ns from the pad | 3.31 ns at slow | 3.41 ns at slow | met |
-| clock skew | at most 0.7 ns over every sink | 0.637 / 0.409 / 0.466 ns | 0.783 ns at slow (typical and fast pass) | **open** |
-| clock-path slew | 0.23 ns at slow | 0.170 ns | 0.230 ns at slow, 0 pins over | met |
+| clock insertion | at most 3.5 ns from the pad | 3.31 ns at slow | 3.39 ns at slow | met |
+| clock skew | at most 0.7 ns over every sink | 0.637 / 0.409 / 0.466 ns | 0.509 / 0.378 / 0.478 ns (slow, typical, fast) | met |
+| clock-path slew | 0.23 ns at slow | 0.170 ns | 0.216 ns at slow, 0 pins over | met |
 | die and utilization | square, 52% starting utilization, outline 2,599 um | 52.64% | 52.15% | met |
 | pads, pin places, SRAM places, power grid | as 1.1 | | unchanged scripts, checked on the stitched and final database | met |
-| IR drop | at most 2% per rail at 1.25 times the peak power | VDD 0.60%, VSS 0.43% | VDD 0.37%, VSS 0.29% (`doc/ir.rst`) | met |
-| decap | at least 10% of cell area, none in SRAM halos | 10.44% | 10.43%, none in a halo | met |
+| IR drop | at most 2% per rail at 1.25 times the peak power | VDD 0.60%, VSS 0.43% | VDD 0.38%, VSS 0.30% (`doc/ir.rst`) | met |
+| decap | at least 10% of cell area, none in SRAM halos | 10.44% | 10.44%, none in a halo | met |
 | spare cells | within 200 um of every core point, complete groups | 197.1 um | 197.1 um, 78 of 78 groups complete | met |
 | scan | two balanced chains, shift simulated on the final netlist | 4,337 and 4,337 | 4,338 and 4,338 (tail flops on the chains), 0 wrong bits | met |
-| BIST | all ten SRAMs through the TAP, replayed on the final netlist | all pass | all ten pass, `tdo` matches at 58 bits | met |
+| BIST | all ten SRAMs through the TAP, replayed on the final netlist | all pass | all ten pass | met |
 | four-state run | no control output unknown after reset | none unknown | none unknown | met |
-| electrical | Liberty and SDC slew, capacitance and fanout | 0 pins over | 4 pins over at slow, 1 at typical (capacitance); run 016: 0 over | **open** |
+| electrical | Liberty and SDC slew, capacitance and fanout | 0 pins over | 0 pins over (28 of 28) | met |
 | final GDS | antennas, fill, DRC and LVS on the merged GDS, no waivers | DRC 0, LVS 26 of 26 | DRC 0, LVS 26 of 26, antenna pass | met |
 | equivalence and crossings | netlists against RTL; every crossing synchronized | 6 of 6, 6 of 6, 15 of 15 | 6 of 6, 6 of 6, 15 of 15 | met |
 | clock-gated units against 1.2 | sequentially equal | | 19 of 19 proofs (`make formal-gates`) | met |
@@ -60,34 +57,33 @@ database has not been through a whole run yet, and the release bars were not run
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (new draw) | met |
 | search and hand-off | at most 131,000 cycles per dwell; hand-off at most 16 cycles | 130,980 and 7 | 130,980 and 7 | met |
 | cells | about 32,000 (estimate) | 48,451 logic cells | 48,406 logic cells at LANES = 16 | over the estimate |
-| sign-off | SIGNOFF PASS under the release bars | PASS, record 20 of 20 | FAIL (electrical); release bars not run | **open** |
+| sign-off | SIGNOFF PASS under the release bars | PASS, record 20 of 20 | PASS, release bars pass | met |
 
 ## What is closed and what is open
 
 Closed with revision 2.0:
 
-- Power in the peak slot falls from 87.32 to 55.27 mW (-36.7%): 77 new clock gates on the
+- Power in the peak slot falls from 87.32 to 56.55 mW (-35.2%): 77 new clock gates on the
   banks' own load conditions, each gated unit proved equal to its 1.2 RTL, and smaller clock
   buffers below the taps.
 - The transmit tail is RTL: its flops are reset by the core reset and sit on the scan chains.
 - The reset nets are built as trees by the place stage; no reset net is left to post-route
-  repair. Setup (recovery included) is +0.222 ns and hold (removal included) +0.070 ns.
+  repair. Setup (recovery included) is +0.253 ns and hold (removal included) +0.070 ns.
+- Clock skew at slow is 0.509 ns. The balance step now aims at the latest sinks of the
+  estimate, up to 3.45 ns, and the falling-edge pin registers inside the rising-edge window
+  (run 017).
+- Electrical: the post-route rounds find bus nets through the timer, so no pin is over a limit.
 
 Open:
 
-- Clock skew 0.783 ns at slow against 0.7 ns: the falling-edge pin registers are aimed early
-  by the balance step and the latest gated bank is 0.78 ns later. Not yet tried: a smaller
-  lead for the falling-edge branches, or delaying them after routing.
-- Four bus-stage flops drove up to 0.34 pF against 0.30 pF after routing in run 015. The ECO
-  rounds now upsize such flops, and run 016 passed electrical on the same routed database
-  (skew there: 0.781 ns), but not in a whole run.
-- The release bars (`--release`) were not run on revision 2.0.
 - With the test enable on `test_mode`, faults on the gates' own enable pins are not observed
   by scan (design review P7).
-- Surviving mutants 14, 95 and 103 of the new draw are not analysed in full, and 7 and 29 stay
-  from 1.1 (`doc/verification.rst`); their tests wait until the bench is open again.
-- The bench's twelve runs take about 57 s against the sign-off command's advised 40 s,
-  because every gated clock is a clock of its own in the simulation.
+- Surviving mutants of the new draw: 14 and 95 are the 1.1 mutants 12 and 94 and are proved
+  equivalent (`make formal`); the reasons for 29 and 103 are not proved, and 7 is proved as on
+  1.1 (`doc/verification.rst`). Their tests wait until the bench is open again.
+- The bench's twelve runs take 64 to 86 s (run 018, with other runs on the machine) against the
+  sign-off command's advised 40 s, because every gated clock is a clock of its own in the
+  simulation.
 
 ## Using the repository
 
@@ -128,7 +124,7 @@ Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `constraints/` | the SDC for the modes func, shift and mbist |
 | `flow/`, `Makefile` | synthesis settings, the flow's own stages (reset trees, clock trunk and trees, ECO rounds) and the hand-off views |
 | `scripts/` | BIST SVF generator and replay, GDS fill, pictures, pinout, IR and checklist reports, power analysis by register bank, and the own checks: floorplan, supplies and chains, final floorplan, clock tree, clock slew, decap, spares, scan shift simulation, four-state run after reset |
-| `formal/` | the equivalence proofs of surviving mutants 7, 12 and 94, and of the clock-gated units against their 1.2 RTL |
+| `formal/` | the equivalence proofs of surviving mutants 7, 12 and 94 (14 and 95 of the 2.0 draw), and of the clock-gated units against their 1.2 RTL |
 | `signoff/` | locked limits, the sign-off configuration with the 2.0 goals and the list of open items |
 | `doc/` | specification, interface, unit specifications, design review, power note, integration notes, pinout, IR report, tapeout checklist, flow, verification, release notes |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
