@@ -1309,6 +1309,181 @@ The routing stage writes its database before it extracts for its own report, for
 reason. Written after extraction, the first routed database lost every patch, and the GDS had
 62,368 minimum-area markers on via landings (run 004).
 
+Forwarded-clock ports in the stage timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The modulator outputs (``mod_sym``, ``mod_valid``, ``mod_tx_en``) and the host outputs are
+timed against ``mod_clk`` and ``host_clk``, which are generated clocks on their own output
+ports. With propagated clocks the capture edge of such a check carries the whole forwarded
+path, from the ``clk`` pad through the trunk, the H-tree and the divider register to the output
+pad. In run 018 that is 7.07 ns for ``mod_clk`` at the slow corner, against 2.97 ns of ``clk``
+insertion at the falling-edge output registers. This difference is why sign-off passes
+``mod_tx_en`` with 3.52 ns of setup slack.
+
+The tree, global-route and ECO stages load both corners in one session (``define_corners slow
+fast`` in ``flow/common.tcl``, six scenes in ``flow/eco.tcl``). OpenSTA then takes the
+generated clock's source latency once for early and once for late arrivals over all corners,
+not per corner. The launch side of each path keeps the corner under analysis, and the capture
+side does not:
+
+- setup at the slow corner takes the fast corner's early latency of ``mod_clk`` (2.96 ns in
+  place of 7.07 ns),
+- hold at the fast corner takes the slow corner's late latency (7.84 ns in place of 3.29 ns).
+
+The capture path printed under ``Corner: slow`` is, cell for cell, the one that a session with
+the fast Liberty alone prints, and the hold check shows the reverse. Setup on these ports
+therefore reads about 4.1 ns low and hold about 4.5 ns low. ``host_clk`` is affected in the
+same way, but its outputs keep over 9 ns of setup slack even in the mixed view, so only their
+hold shows a miss.
+
+The capture side of ``mod_tx_en`` after the tree (``4_cts.log``, both corners)::
+
+                         25.53   25.53   clock mod_clk (rise edge)
+     1    0.03    0.07    0.05   25.58 ^ pad_clk/p2c (sg13g2_IOPadIn)
+     6    0.22    0.27    0.29   27.28 ^ u_core.u_relay.u_framer.mod_clk$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+     2    5.00    0.98    1.64   28.92 ^ pad_mod_clk/pad (sg13g2_IOPadOut16mA)
+                                 -0.92   slack (VIOLATED)
+
+and at sign-off (``timing/func/slow_1p08V_125C/setup.rpt``, slow Liberty alone)::
+
+                             25.5300   25.5300   clock mod_clk (rise edge)
+     1   21.1705    0.1176    0.1197   25.6497 ^ pad_clk/p2c (sg13g2_IOPadIn)
+     6  155.2321    0.5073    0.6542   29.0553 ^ u_core.u_relay.u_framer.mod_clk$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+     2 5000.0000    2.0843    3.5424   32.5977 ^ pad_mod_clk/pad (sg13g2_IOPadOut16mA)
+                                        3.5195   slack (MET)
+
+We reproduced both views in OpenROAD sessions on run 018's databases. Each session reads the
+database, the SDC (``func`` mode on ``final.odb``, flow mode on ``4_cts.odb``) and either both
+Liberty sets under ``define_corners`` or one set alone. ``final.odb`` takes sign-off's
+extracted SPEF of each corner, and ``4_cts.odb`` the placement estimate with the layer values,
+as the tree stage does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - ``mod_tx_en`` setup, slow (ns)
+     - ``mod_sym[7]`` hold, fast (ns)
+     - ``host_tx_data[1]`` hold, fast (ns)
+   * - sign-off, one corner a session
+     - +3.5195
+     - +3.851
+     - +3.843
+   * - ``final.odb``, one corner a session
+     - +3.519
+     - +3.851
+     - +3.843
+   * - ``final.odb``, both corners
+     - -0.614
+     - -0.713
+     - -0.617
+   * - ``4_cts.odb``, one corner a session
+     - +3.491
+     - +3.627
+     - +3.664
+   * - ``4_cts.odb``, both corners (stage log in parentheses)
+     - -0.915 (-0.92)
+     - -1.173 (-1.17)
+     - -0.813 (-0.81)
+   * - ECO scenes, round 2 database
+     - -0.004
+     - -0.023
+     - +0.074
+
+The ECO session mixes the capture side in the same way. Its misses are smaller because its
+output pad pins carry no load (``pad_mod_tx_en/pad`` at 0.000 pF and 2.994 ns, against 5 pF
+and 4.065 ns at sign-off), which we have not traced further.
+
+What repair did
+^^^^^^^^^^^^^^^
+
+- Placement times with ideal clocks, where the forwarded clocks have no latency at all, so
+  ``mod_tx_en`` was the last endpoint of its setup repair too (-0.888 ns). Between
+  ``3_2_stitch.odb`` and ``3_place.odb`` the ten modulator output registers and the ``mod_clk``
+  divider register went from ``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``, most likely by setup
+  repair, since the log names no instance. The host registers kept ``sg13g2_sdfrbpq_1``.
+  ``repair_design`` placed ``wire3265`` and ``wire5249`` (``sg13g2_buf_8``) on the long nets to
+  the ``host_rx_ready`` and ``host_clk`` pads.
+- The tree and global-route stages run ``repair_timing`` for setup and hold on the mixed view.
+  Both setup repairs ended on ``mod_tx_en`` with the ten modulator ports still under the setup
+  margin, and both hold repairs ended on ``mod_sym[7]``. After the tree, the setup TNS that is
+  left (-4.30 ns) and the hold TNS (-17.61 ns) are those of the forwarded ports alone (-4.30
+  and -17.59 ns summed over them in the stage's own report).
+- The ECO stage sets ``set_false_path -to`` both forwarded clocks before repair, so its repair
+  leaves them alone.
+
+The last lines of the two repairs in ``4_cts.log``::
+
+       final |       1 |      32 |        7 |      0 |    16 |    +0.0% |   -0.913 |       -4.3 |       -4.3 |     10 | mod_tx_en
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+       final |       0 |    1868 |            0 |    +1.5% |  -1.181 | -17.721 | mod_sym[7]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+and in ``5_1_groute.log``::
+
+       final |       0 |       3 |        6 |      0 |     3 |    +0.0% |   -0.678 |       -3.1 |       -3.1 |     10 | mod_tx_en
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+       final |       0 |     372 |            0 |    +0.3% |  -1.134 | -16.420 | mod_sym[7]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Neither stage changed these paths. We traced every forwarded output from its register to its
+pad in each database from ``3_place.odb`` to ``final.odb``, and found the same cells and masters
+in all of them. Legalization moved a few of them by at most 8 um (``u_bsr.g_drive[0].u_mux``).
+No setup or hold buffer sits on these nets in ``final.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - output register
+     - cells to the pad
+   * - ``mod_sym[7:0]``, ``mod_valid``, ``mod_tx_en``
+     - ``u_core.u_relay.u_framer.<port>$_DFF_NN0_`` (``sg13g2_sdfrbpq_2``)
+     - ``u_bsr.g_drive[0..9].u_mux`` (``sg13g2_mux2_2``)
+   * - ``host_tx_data[7:0]``, ``host_tx_valid``
+     - ``u_core.u_host_if.u_tx.tx_*$_DFF_NN0_`` (``sg13g2_sdfrbpq_1``)
+     - ``u_bsr.g_drive[10..18].u_mux`` (``sg13g2_mux2_2``)
+   * - ``host_rx_ready``
+     - ``u_core.u_host_if.rx_ready$_DFF_NN0_`` (``sg13g2_sdfrbpq_1``)
+     - ``u_bsr.g_drive[19].u_mux`` (``sg13g2_mux2_2``), ``wire3265`` (``sg13g2_buf_8``)
+   * - ``mod_clk``
+     - ``u_core.u_relay.u_framer.mod_clk$_DFF_PN0_`` (``sg13g2_sdfrbpq_2``)
+     - none
+   * - ``host_clk``
+     - ``u_core.u_host_if.host_phase[1]$_DFF_PN0_`` (``sg13g2_sdfrbpq_1``)
+     - ``wire5249`` (``sg13g2_buf_8``)
+
+The modulator outputs had no setup room in the same view (+0.06 ns at best, under the 0.25 ns
+setup margin), so hold repair could not add delay there. The log does not say why it also left
+the host outputs, which had setup room, and we did not test it. The cost in run 018 was repair
+effort on endpoints that it could not mend, and stage reports whose worst slack was a forwarded
+port (-0.92 ns after the tree) rather than the worst register path (+0.25 ns).
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``flow/handoff.mk`` starts one OpenROAD session per view, and ``load_database`` in
+``flow/handoff.tcl`` reads one corner's Liberty without ``define_corners``. Every Liberty view,
+SPEF and mode SDC is therefore written with one corner loaded, and the timing models drop the
+generated clocks before ``write_timing_model``. The read-back of the models loads all three
+corners together, but those models hold no generated clock. In run 018 their arrivals fall from
+slow to fast as they should (``mod_tx_en`` 11.960, 9.271 and 7.865 ns).
+
+For the next layout revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The layout of revision 2.0 is frozen, so these changes wait for the next one.
+
+- ``flow/cts.tcl`` and ``flow/groute.tcl`` set the ECO stage's ``set_false_path -to
+  [get_clocks {mod_clk host_clk}]`` before ``repair_timing``, and print the two groups beside
+  the worst slack instead of inside it.
+- ``flow/place.tcl`` does the same for its setup repair, because an ideal clock carries no
+  forwarded latency and sign-off did not need the larger output registers.
+- Each stage report takes the forwarded ports' slack from a session with one corner loaded, as
+  sign-off does, so that a real miss on these ports is seen before sign-off.
+- The ECO scenes get the 5 pF board load on the output pads checked before their
+  forwarded-port figures are used.
+
 GDS and hand-off views
 ----------------------
 
