@@ -89,10 +89,10 @@
       "+test=range",
       "+test=peers",
       "+test=host",
-      "+test=tap",
+      "+test=tap +sram_fault=srch_sram0:0:3:0,rec_sram1:511:60:1,sched_sram0:255:5:1,rq_sram0:0:30:0,rq_sram2:511:1:1",
       "+test=bist",
-      "+test=resets",
-      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +sram_fault=srch_sram1:511:31:1,rec_sram0:0:2:0,sched_sram1:0:40:0,rq_sram1:511:16:0,rq_sram3:0:7:1",
+      "+test=resets +seed=7 +sram_fault=srch_sram1:0:16:0,rec_sram1:0:0:1,sched_sram0:0:63:0,rq_sram0:511:31:1 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

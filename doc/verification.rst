@@ -309,6 +309,178 @@ phase 3.0 ns), and the release comes 1.0 + 4.255 k ns after a converter edge.
 
 The reset alone in traffic is released 1.0 ns after a converter edge, as for k = 0.
 
+Memory BIST with stuck bits
+---------------------------
+
+The bench does not use the kit's SRAM models. Each of the three macro types has a model of our
+own in ``tb/`` (``sram_512x32_model.sv``, ``sram_512x64_model.sv`` and ``sram_256x64_model.sv``),
+given to the sign-off command under ``[[macro]]`` as ``model``. The command builds it into the RTL
+bench and into both gate-level benches. The models do what the kit's behavioural model does:
+the BIST port takes over address, data, mask, enables and clock while A_BIST_EN is high, a write
+changes only the bits set in the mask, a write with read enabled also returns the written word,
+and the read data holds between reads. Without a fault they behave exactly as the kit's model,
+and every run passes as it did with it.
+
+A fault is placed by a plusarg:
+
+::
+
+   +sram_fault=NAME:ADDRESS:BIT:VALUE[,NAME:ADDRESS:BIT:VALUE ...]
+
+NAME is the wrapper instance (``rq_sram0``, for example). A model takes an entry when
+``.NAME.`` is part of its own instance path, which holds in the RTL and in both netlists, where
+the hierarchy is flattened into escaped names. The stuck bit shows on every read of its word,
+in functional and in BIST accesses. The bench never reaches into the design. It reads the same
+plusarg, fails the run on an unknown SRAM, a word or bit outside the macro, a value other than 0
+or 1, or an SRAM named twice, and derives the expected fail bits from it.
+
+In a run with ``+sram_fault``, the test ends with one more BIST run over the TAP. It sets the
+request in MBIST_CTL, polls MBIST_STATUS until done is set and busy is clear, and checks every
+one of the ten fail bits against the plusarg. It then clears the request and checks that the
+units restarted from reset. The ``bist`` run stays fault-free, so its replay of the delivered
+vectors still expects a status of 0x002.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SRAM
+     - word
+     - bit
+     - stuck at
+   * - ``tap``
+     - srch_sram0
+     - 0
+     - 3
+     - 0
+   * -
+     - rec_sram1
+     - 511
+     - 60
+     - 1
+   * -
+     - sched_sram0
+     - 255
+     - 5
+     - 1
+   * -
+     - rq_sram0
+     - 0
+     - 30
+     - 0
+   * -
+     - rq_sram2
+     - 511
+     - 1
+     - 1
+   * - ``resets``
+     - srch_sram1
+     - 511
+     - 31
+     - 1
+   * -
+     - rec_sram0
+     - 0
+     - 2
+     - 0
+   * -
+     - sched_sram1
+     - 0
+     - 40
+     - 0
+   * -
+     - rq_sram1
+     - 511
+     - 16
+     - 0
+   * -
+     - rq_sram3
+     - 0
+     - 7
+     - 1
+   * - ``resets``, seed 7
+     - srch_sram1
+     - 0
+     - 16
+     - 0
+   * -
+     - rec_sram1
+     - 0
+     - 0
+     - 1
+   * -
+     - sched_sram0
+     - 0
+     - 63
+     - 0
+   * -
+     - rq_sram0
+     - 511
+     - 31
+     - 1
+
+Every collar fails in at least one run and passes in another run that carries faults. Each
+macro type is faulted at its first and at its last word, with bits in both halves of the word
+and both stuck values. The status reads 0x566 in ``tap``, 0xA9A in ``resets`` and 0x16A in
+``resets`` with seed 7. With these faults the functional checks of the three tests pass
+unchanged.
+
+The extra BIST run adds about 85 us of simulated time and 50 checks to each of the three runs.
+Each run alone, built as the sign-off command builds the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated, without faults
+     - simulated, with faults
+     - run time, without faults
+     - run time, with faults
+   * - ``tap``
+     - 280 us
+     - 365 us
+     - 0.32 s
+     - 0.40 s
+   * - ``resets``
+     - 916 us
+     - 1.0 ms
+     - 1.03 s
+     - 1.11 s
+   * - ``resets``, seed 7
+     - 916 us
+     - 1.0 ms
+     - 0.97 s
+     - 1.06 s
+
+All three faulted runs pass on the synthesized and the final netlist of run 018, from each of
+the four starts of the gate-level check, with the same status as on the RTL.
+
+Seen failing
+~~~~~~~~~~~~
+
+* A bench built with ``rq_sram0`` and ``rq_sram1`` swapped in its name table fails ``tap`` with
+  ``rq_sram1 reads fail bit 1 ... expected 0`` and ``rq_sram0 reads fail bit 0 ... expected 1``.
+* A bench built with a copy of ``mbist_collar.sv`` that clears ``fail`` whenever ``clear`` is
+  low (mutant 29, applied to every collar) fails ``tap`` on all five faulted SRAMs, including
+  ``rq_sram0``, with MBIST_STATUS 0x002. The same bench passes ``tap`` without faults, which is
+  why the mutant survived before.
+* ``+sram_fault=rq_sram7:0:1:1,rq_sram0:600:1:1,rq_sram1:3:x:1`` fails on all three entries.
+
+Replay with a stuck bit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-bist-replay`` runs a second replay with ``--fault rq_sram0:511:20:1``. It compiles
+the bench's SRAM models in place of the kit's, passes the fault to them and expects the fail
+bit of ``rq_sram0`` alone. The vectors expect no fail bit, so ``tb/bist_replay.sv`` compares that
+one bit of the status scan inverted and every other compared bit as the vectors give it. The
+check fails if any other SRAM fails, if ``rq_sram0`` passes, or on any other ``tdo`` mismatch.
+Its bad input in ``make check-own-faults`` adds ``--stuck rq_sram3:5``, and the check must
+then report ``rq_sram0, rq_sram3, expected rq_sram0``.
+
+On the final netlist of run 018 the replay with the stuck bit reads MBIST_STATUS 0x102 with no
+``tdo`` mismatch at the 58 compared bits and passes (5 s to compile, 16 s to replay). The bad
+input reads 0x902, gives one mismatch at vector 1683 and fails as it must.
+
 Limits of the bench
 -------------------
 
@@ -495,11 +667,8 @@ list relative to the folder that it is started in. Before, ``formal/mutant7.sby`
 ``make formal`` runs every proof (times below, with mutant 94).
 
 Mutant 29 is not a design redundancy. With it the ``rq_sram0`` collar can set ``fail`` only
-during the clear, so a failing word of that macro would go unreported. No bench run can show
-it, because the macro models never fail and the bench cannot reach inside the design. A
-macro model with a fault that a plusarg switches on (for example one stuck bit at one address
-of ``rq_sram0``), given to the bench through the sign-off configuration, would let ``bist``
-expect the fail bit. The same gap leaves every collar's set path without a test.
+during the clear, so a failing word of that macro would go unreported. The runs with stuck
+SRAM bits now catch it (Memory BIST with stuck bits).
 
 Mutant 94 changes the chip only after a BIST write, and only while ``srch_sram0`` has not been
 read since. With ``test_mode`` low the stale word reaches ``addend``, ``total``,

@@ -16,7 +16,7 @@ SRAM_ORDER = ["srch_sram0", "srch_sram1", "rec_sram0", "rec_sram1", "sched_sram0
               "rq_sram0", "rq_sram1", "rq_sram2", "rq_sram3"]
 TIMEOUT_S = 1800
 REPORTED = ("replay of", "read data bit", "MISMATCH", "MBIST_STATUS", "PASS ", "FAIL ", "ERROR", "tdo compared",
-            "replay ended")
+            "replay ended", "fail bits expected")
 
 
 def fail(message):
@@ -39,6 +39,8 @@ def main():
     parser.add_argument("--svf", default=str(REPO / "tests" / "cases" / "mbist.svf"))
     parser.add_argument("--vectors", default=str(REPO / "tests" / "cases" / "mbist.vec"))
     parser.add_argument("--stuck", metavar="SRAM:BIT", help="hold one read data bit of one SRAM low")
+    parser.add_argument("--fault", metavar="SRAM:ADDRESS:BIT:VALUE",
+                        help="run on the bench's SRAM models with one stuck bit, and expect that SRAM alone to fail")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -67,9 +69,23 @@ def main():
             fail(f"--stuck wants SRAM:BIT with an SRAM of {', '.join(SRAM_ORDER)}")
         defines = [f"-DSTUCK_SRAM={SRAM_ORDER.index(name)}", f"-DSTUCK_BIT={bit}"]
 
+    # A stuck bit in the bench's SRAM models must set its own fail bit and no other.
+    expected = []
+    plusargs = []
+    if args.fault:
+        found = re.fullmatch(r"(\w+):(\d+):(\d+):([01])", args.fault)
+        if not found or found.group(1) not in SRAM_ORDER:
+            fail(f"--fault wants SRAM:ADDRESS:BIT:VALUE with an SRAM of {', '.join(SRAM_ORDER)}")
+        expected = [found.group(1)]
+        plusargs = [f"+sram_fault={args.fault}", f"+expected_fails={1 << SRAM_ORDER.index(expected[0]):03x}"]
+
     # The bond pad is metal alone, so an empty module stands in for its missing model.
-    models = cell_models(work) + IO_MODELS + [SRAM_DIR / f"{name}.v" for name in SRAMS]
-    models.append(SRAM_DIR / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+    models = cell_models(work) + IO_MODELS
+    if args.fault:
+        models += sorted((REPO / "tb").glob("sram_*_model.sv"))
+    else:
+        models += [SRAM_DIR / f"{name}.v" for name in SRAMS]
+        models.append(SRAM_DIR / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
     if re.search(r"^\s*bondpad_70x70\s", netlist.read_text(), re.M):
         (work / "bondpad.v").write_text("module bondpad_70x70 (pad);\n  inout pad;\nendmodule\n")
         models.append(work / "bondpad.v")
@@ -87,7 +103,7 @@ def main():
 
     # REPLAY
     command = ["vvp", "-n", str(compiled), f"+vectors={vectors}", f"+tck_period_ns={period:.3f}",
-               f"+clk_period_ns={CLK_PERIOD_NS}"]
+               f"+clk_period_ns={CLK_PERIOD_NS}", *plusargs]
     with open(work / "vvp.log", "w") as log:
         try:
             run = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
@@ -109,11 +125,14 @@ def main():
     if missing:
         fail(f"no status for {', '.join(missing)}")
     failed = [name for name in SRAM_ORDER if results[name] != "PASS"]
-    if failed:
-        print(f"FAIL SRAMs failed: {', '.join(failed)}")
-    if verdicts[0] != "PASS" or failed or re.search(r"^ERROR", output, re.M):
+    if failed != expected:
+        print(f"FAIL SRAMs failed: {', '.join(failed) or 'none'}" + (f", expected {expected[0]}" if expected else ""))
+    if verdicts[0] != "PASS" or failed != expected or re.search(r"^ERROR", output, re.M):
         fail("memory BIST replay")
-    print("bist_replay: all ten SRAMs passed and tdo matched the SVF at every compared bit")
+    if expected:
+        print(f"bist_replay: {expected[0]} alone failed, and tdo matched the SVF at every other compared bit")
+    else:
+        print("bist_replay: all ten SRAMs passed and tdo matched the SVF at every compared bit")
 
 
 if __name__ == "__main__":

@@ -89,8 +89,15 @@ check-known-after-reset: $(KNOWN_NETLIST)
 	python3 scripts/known_after_reset.py $(CHECK_DIR)/known_after_reset $(KNOWN_SOURCE) | tee $(CHECK_DIR)/known_after_reset.log
 
 # MEMORY BIST
+# The second replay runs on the bench's SRAM models with the last word of rq_sram0 holding
+# bit 20 at 1, and passes only if rq_sram0 alone reads as failed.
+BIST_FAULT = rq_sram0:511:20:1
+
 check-bist-replay: $(FINAL_NETLIST) tests/cases/mbist.vec
+	@mkdir -p $(CHECK_DIR)
 	python3 scripts/bist_replay.py $(FINAL_NETLIST) $(CHECK_DIR)/bist_replay | tee $(CHECK_DIR)/bist_replay.log
+	python3 scripts/bist_replay.py $(FINAL_NETLIST) $(CHECK_DIR)/bist_replay_fault --fault $(BIST_FAULT) \
+	  | tee $(CHECK_DIR)/bist_replay_fault.log
 
 # FAULTS
 # Each own check runs once on a known bad input and must fail on it for the named reason.
@@ -131,3 +138,6 @@ check-own-faults: $(FINAL_DB) $(START_DB) $(FINAL_NETLIST) $(SCAN_CHAINS) $(KNOW
 	  > $(FAULT_DIR)/bist_replay.log 2>&1
 	grep "^  FAIL rq_sram3: fail bit 11 is 1" $(FAULT_DIR)/bist_replay.log
 	grep "^FAIL SRAMs failed: rq_sram3$$" $(FAULT_DIR)/bist_replay.log
+	! python3 scripts/bist_replay.py $(FINAL_NETLIST) $(FAULT_DIR)/bist_replay_fault --fault $(BIST_FAULT) \
+	  --stuck rq_sram3:5 > $(FAULT_DIR)/bist_replay_fault.log 2>&1
+	grep "^FAIL SRAMs failed: rq_sram0, rq_sram3, expected rq_sram0$$" $(FAULT_DIR)/bist_replay_fault.log
