@@ -11,7 +11,9 @@ Bench structure
 ---------------
 
 - Clocks. ``clk`` runs at ``+period_ns`` (8.51 ns), ``adc_clk`` at 17.02 ns with a phase set by
-  ``+adc_phase_ns`` (3.0 ns unless given) and moved by the phase sweep, ``tck`` at 50 ns.
+  ``+adc_phase_ns`` (0 ns, or 3.0 ns in ``workload``, ``phase`` and ``resets``, unless given) and
+  moved by the phase sweep, ``tck`` at 50 ns. ``tck`` is stopped low after power-on in
+  ``dwell``, ``bins``, ``frames``, ``range``, ``peers`` and ``host``.
 - Host links (``tb/host_bfm.sv``). The driver works on the enable cycle before each rising edge
   of ``host_clk`` and drives random values on ``host_rx_valid``, ``host_rx_data`` and
   ``host_tx_ready`` in the three other cycles, as the host specification asks. It frames packets
@@ -530,15 +532,167 @@ Bench time
 ----------
 
 The sign-off command builds the bench with fixed options (one simulation thread, no tracing,
-C++ at -O1, four compile jobs) and then starts the twelve runs side by side. The runs together
-should stay under 40 s, since gate-level and mutant runs repeat them. In run 007 they added up
-to 32.2 s, with ``peers`` the longest at 8.9 s, and the whole bench check took 39.2 s: 3.8 s to
-convert the sources, about 20 s of C++ compilation and 11 s until the last run ended. On a
-loaded machine the runs added up to 42 s. The runs spend their time in the design. A profile of
-``peers`` puts the evaluation of the design and its triggers ahead of every bench process, and
-making the long waits one delay instead of a wait at every edge gave no measurable gain
-(10.65 s against 10.33 s, run side by side), so it was not kept. The sum of the runs therefore
-stays as it was, and it depends on the load of the machine.
+C++ at -O1, four compile jobs), starts the twelve runs side by side and adds up their CPU time.
+That sum should stay under 40 s, since gate-level and mutant runs repeat every run. In the
+sign-off runs of revision 2.0 it came to 64 to 86 s. Alone on one core the same runs took 29 s
+on a quiet machine, for 50.5 ms of simulated time.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+The cost follows the number of simulator time steps, not the activity of the design. Each step
+re-evaluates the triggers of the design's gated clocks and the logic that feeds them, and
+this takes most of the instructions of a run. An idle design with the sequencer stopped
+costs about the same per microsecond as a search. Before the changes below there were 3.3 time
+steps per ``clk`` cycle:
+
+- two for the edges of ``clk``,
+- one for an edge of ``adc_clk``, which at the usual 3.0 ns phase never meets a ``clk`` edge, and
+- a third of one for ``tck``, which ran in every run.
+
+The bench's own processes took about 18% on top. Most of it came from the four server processes
+(register accesses, shared steps, bus accesses and TAP scans), which waited on a flag with
+``wait (x_pending)``. Verilator resumes such a process at every time step, so each of them cost
+about 1.5% of the run even while idle. The long waits of the tests (``wait_until``, one wake-up
+per cycle) and the per-cycle monitors cost under 1%, and making them one delay changed nothing
+measurable.
+
+Most of the simulated time is set by the specification, because slots last whole code periods
+(34.8 us):
+
+- ``peers`` runs 310 periods. Each of its three tracked slots needs 32 periods of search and two
+  C/N0 blocks of 32 dumps, the first holding the pull-in.
+- ``range`` runs 264 one-period slots, since the record ring of 256 entries must wrap.
+- ``frames`` spends 174 periods on three relay frames of 56 bits at one bit per code period.
+- ``workload`` (5.02 ms) is left exactly as it is, since its activity gives the power figures.
+
+Changes
+~~~~~~~
+
+- Converter phase. Every run except ``workload``, ``phase`` and ``resets`` uses an ``adc_clk``
+  phase of 0 ns, so every converter edge falls on a falling edge of ``clk`` and shares its time
+  step. A converter edge then stays in the low half of ``clk`` as at 3.0 ns, so every crossing
+  resolves in the same cycle. ``phase`` and ``resets`` keep 3.0 ns because their sweeps and the
+  restart table above are planned on it. The stall of the open-read case in ``dwell`` is now
+  ``STALL_NS`` (1,410 ns) plus the phase, and the read still falls in the abort cycle (cycle
+  22,683 of the run). Saving about 23%, measured with callgrind on an idle stretch.
+- ``tck`` stopped low. ``dwell``, ``bins``, ``frames``, ``range``, ``peers`` and ``host`` never
+  use the TAP after power-on and stop ``tck`` there. ``tap``, ``bist``, ``resets`` and
+  ``workload`` keep it running, so each clock still runs at its ``period_ns`` in some run.
+  Saving about 8% in those runs.
+- Server processes wait on an event that each request raises, in place of the flag. Saving about
+  6%.
+- Queued packets. ``check_sums`` reads 16 bins at a time, and the 128 code words of each frame
+  load go out together. Each request then crosses the receive link while earlier answers leave,
+  which cuts the time of an access by about a quarter (from 104 cycles). ``workload`` still
+  writes its codes one by one, so its peak slot starts at the same cycle as before.
+
+In ``workload`` the pins are the same in every cycle as before, both inputs and outputs, and its
+``FIGURE`` lines are unchanged. Every run gives the same count of checks as before. Coverage
+stays at 98.8% of lines and 97.9% of branches. We ran a gate-level subset on the final netlist
+of run 018 with random and all-ones starts (``dwell``, ``bins``, ``frames``, ``range``,
+``peers``, ``host``, ``tap``, ``bist``, ``resets`` and ``phase``), and all of it passed. The full
+gate-level and mutant checks were not rerun.
+
+Results
+~~~~~~~
+
+Times are CPU seconds alone on one core, the least of three passes in which the old and new
+bench ran in turn. The machine was at a load of 7 to 12, and single readings scattered by up to
+40%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated before (ms)
+     - simulated after (ms)
+     - CPU before (s)
+     - CPU after (s)
+   * - ``workload``
+     - 5.02
+     - 5.02
+     - 5.59
+     - 5.01
+   * - ``dwell``
+     - 2.78
+     - 2.31
+     - 2.91
+     - 1.64
+   * - ``bins``
+     - 6.09
+     - 5.61
+     - 6.96
+     - 4.00
+   * - ``phase``
+     - 0.85
+     - 0.85
+     - 0.92
+     - 0.82
+   * - ``frames``
+     - 9.43
+     - 9.20
+     - 10.26
+     - 5.91
+   * - ``range``
+     - 9.35
+     - 9.31
+     - 9.31
+     - 5.92
+   * - ``peers``
+     - 10.84
+     - 10.80
+     - 11.41
+     - 7.51
+   * - ``host``
+     - 2.16
+     - 2.12
+     - 2.18
+     - 1.38
+   * - ``tap``
+     - 0.28
+     - 0.24
+     - 0.28
+     - 0.17
+   * - ``bist``
+     - 1.91
+     - 1.63
+     - 1.93
+     - 1.24
+   * - ``resets``
+     - 0.92
+     - 0.80
+     - 0.93
+     - 0.76
+   * - ``resets`` with seed 7
+     - 0.92
+     - 0.80
+     - 0.92
+     - 0.82
+   * - all twelve
+     - 50.5
+     - 48.7
+     - 53.6
+     - 35.2
+
+On a quiet machine this gives about 19 s alone, against 29 s before. Callgrind, which the load
+does not move, counts 10.85 billion instructions for ``dwell`` in place of 19.55 billion, and
+6.69 billion in place of 10.34 billion for the first 1.5 ms of ``range``. The sign-off
+command put the sum at 37.3 s and 37.5 s in two runs at a load of 8 to 12, below its 40 s
+warning, against 86 s in run 018.
+
+What was not reached
+~~~~~~~~~~~~~~~~~~~~
+
+A sum well under 15 s alone would need shorter simulated time in ``peers``, ``range`` and
+``frames``, and that means dropping a case. We tried C/N0 blocks of 16 dumps in ``peers`` to cut
+96 periods (3.3 ms). The record of slot 3 then read 51.05 dB-Hz against the model's 55.80, which
+is outside the 3 dB of the check, so the blocks stay at 32 dumps. The runs that stop ``tck``
+depend on their tests leaving the TAP alone. A scan added to one of them will hang until the
+watchdog ends the run.
+
+Build
+~~~~~
 
 The build was the part that the bench could change. Every register access, with its
 status check and the formatting of its message, was inlined at each of about 550 places where
