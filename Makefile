@@ -40,7 +40,9 @@ help:
 	@echo "make check-faults the floorplan and constraint checks on known bad inputs, which must fail"
 	@echo "make picture     the placement picture for the README"
 	@echo "make ci          what CI runs: signoff's lock, design, bench, coverage and mutants, ci-flow, signoff --early"
-	@echo "make formal     equivalence proofs of the surviving mutants 7, 12 and 94 (14 and 95 of the 2.0 draw)"
+	@echo "make formal     equivalence proofs of the surviving mutants 7, 12 and 94 (14 and 95 of the 2.0 draw), and the idle rule of srch_code that mutant 103 breaks"
+	@echo "make formal-test-mode the mutant 94 proof with test_mode a free static level (base case only decided)"
+	@echo "make formal-probe proof of mutant 93 of the seed-21 probe draw"
 	@echo "make formal-gates proofs that every unit with clock gates equals its 1.2 RTL (formal-gates-faults: on a bad gate)"
 	@echo "A stage is redone when the content of its inputs changes."
 

@@ -245,6 +245,8 @@ Where requests meet
      - refused with status 1 until the swap, and counted
    * - host write to the next frame against the frame swap
      - the write is refused if it arrives after the commit; after the swap the old active frame is the next frame and accepts writes
+   * - search still busy at the end of its slot, and a search in the next slot
+     - the running search is aborted in the last cycle of its slot and the next search starts from idle at the boundary, so a search start never meets the end of another search. A search that ends in that last cycle completes, and ``SRCH_RESULT`` reports it done and not aborted
    * - code write to the next frame while search or tracking reads codes
      - no conflict: code reads come from the active frame only; new codes take effect at the swap
    * - host access and a sequencer read on one frame SRAM port

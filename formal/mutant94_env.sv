@@ -1,10 +1,11 @@
-// Search accumulator in functional and BIST mode, with the bus and BIST timing that the chip gives it.
+// Search accumulator in functional, BIST and test mode, with the bus and BIST timing that the chip gives it.
 module mutant94_env #(
   parameter int LANES = 16  // as divest_isl builds it
 ) (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        hold,
+  input  logic        test_mode,
   input  logic        start,
   input  logic        abort,
   input  logic [2:0]  code_sel,
@@ -47,7 +48,8 @@ module mutant94_env #(
   output logic [31:0] seen_write0,
   output logic [31:0] seen_write1,
   output logic [31:0] seen_commit,
-  output logic [31:0] seen_check0
+  output logic [31:0] seen_check0,
+  output logic [31:0] seen_check1
 );
 
   logic unit_rst_n;
@@ -59,13 +61,17 @@ module mutant94_env #(
   logic request_d2;
   logic request_d3;
 
-  // The units leave reset with the hold, as in isl_core with test_mode low.
-  assign unit_rst_n = core_rst_n & ~hold;
+  // The units leave reset with the hold, and test mode takes them out of it, as in isl_core.
+  assign unit_rst_n = core_rst_n & (~hold | test_mode);
 
   // CLOCK
   // Every step is half a clk period, so the latch of each clock gate is modelled as it is.
   mutant94_clock u_clock (
     .clk (clk)
+  );
+
+  mutant94_mode u_mode (
+    .test_mode (test_mode)
   );
 
   `ACCUM #(
@@ -74,7 +80,7 @@ module mutant94_env #(
     .clk            (clk),
     .rst_n          (unit_rst_n),
     .mem_rst_n      (core_rst_n),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .time_now       (time_now),
     .smp_lock_lost  (smp_lock_lost),
     .start          (start),
@@ -118,13 +124,14 @@ module mutant94_env #(
 
   // OBSERVED WORDS
   // The write data counts only in a functional write, the sum only in a commit, and the read
-  // data of srch_sram0 only where its collar compares it.
+  // data of each macro only where its collar compares it.
   assign seen_write0 = (u_accum.srch_sram0.men_q && u_accum.srch_sram0.wen_q && !u_accum.srch_sram0.bist_en_q) ?
                        u_accum.srch_sram0.wdata_q : 32'd0;
   assign seen_write1 = (u_accum.srch_sram1.men_q && u_accum.srch_sram1.wen_q && !u_accum.srch_sram1.bist_en_q) ?
                        u_accum.srch_sram1.wdata_q : 32'd0;
   assign seen_commit = u_accum.commit_on ? u_accum.commit_sum : 32'd0;
   assign seen_check0 = u_accum.srch_sram0.bist_check_q ? u_accum.srch_sram0.dout_q : 32'd0;
+  assign seen_check1 = u_accum.srch_sram1.bist_check_q ? u_accum.srch_sram1.dout_q : 32'd0;
 
   // INPUT HISTORY
   // The BIST history clears with a core reset, as the registers of mbist and the wrappers do.
@@ -149,13 +156,13 @@ module mutant94_env #(
   end
 
   // ENVIRONMENT
-  // mbist drives bist_ctl only from ENTER to DRAIN and holds the units from HOLD to the end of
-  // EXIT, and reset_sync keeps a core reset low for at least two cycles. So the units are in reset
-  // in every cycle with BIST_EN set and in the two cycles after it. A check always comes two
-  // cycles after a read, and host_if raises a bus request only after the previous access has
-  // ended, which for a bin read is four cycles later.
+  // mbist drives bist_ctl only from ENTER to DRAIN and raises its hold from HOLD to the end of
+  // EXIT, so the hold or a core reset is present in every cycle with BIST_EN set and in the two
+  // cycles after it. In test mode the units run through the hold and the reset may be a single
+  // cycle. A check always comes two cycles after a read, and host_if raises a bus request only
+  // after the previous access has ended, which for a bin read is four cycles later.
   always_comb begin
-    assume (!(bist_ctl[0] || enable_d1 || enable_d2) || !unit_rst_n);
+    assume (!(bist_ctl[0] || enable_d1 || enable_d2) || !(core_rst_n && !hold));
     assume (!bist_ctl[14] || read_d2);
     assume (!reg_req || !(request_d1 || request_d2 || request_d3));
   end

@@ -371,6 +371,16 @@ word}. Two readers share the port with one request open at a time:
 - The shadow reader fills the shadow register with the next group's 2 x LANES chips after each
   group starts, one chip per cycle.
 
+Both readers begin at group 0 in the cycle of an accepted ``srch_start``, and they stop in the
+cycle of an ``srch_abort`` that halts the search and in the cycle of ``srch_done``. A start or a
+stop empties the feed queue, and a request that is open then is completed and its word dropped.
+From a stop, or from reset, to the next start the search raises no new code request.
+
+When a start is taken in the cycle of ``srch_done``, the start wins. The readers begin the new
+search at group 0 in that cycle exactly as from idle, and the feed is never idle in between.
+Note that the slot sequencer cannot produce this case, since it aborts a search that is still
+busy in the last cycle of its slot, one cycle before the next ``srch_start``.
+
 Chip 1,022 is followed by chip 0, so bit 63 of word 15 is never used.
 
 Registers
@@ -540,7 +550,7 @@ Where requests meet
    * - ``srch_abort`` while idle, or in the cycle of ``srch_done``
      - no effect, the search has ended
    * - ``srch_start`` in the cycle of ``srch_done``
-     - the new search starts, and the ended search still raises ``srch_done`` and ``ho_valid`` in that cycle
+     - the new search starts, and the ended search still raises ``srch_done`` and ``ho_valid`` in that cycle. The code readers restart at group 0 as described under Code words
    * - host read of the sums while busy
      - answered with zero, and the search is not disturbed
    * - host read of the sums in flight when a search starts
