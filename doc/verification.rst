@@ -1038,38 +1038,41 @@ netlist covers.
 Mutants of the 2.0 RTL
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The draw changes with the RTL. On the 2.0 RTL the bench catches 27 of 30 and 18 of 20, as on
-1.1. The survivors are listed here, and their tests wait until the bench is open again after
-the release. Mutants 14 and 95 make the same changes as mutants 12 and 94 of the frozen RTL's
-draw under new numbers. ``make formal`` proves mutants 7, 14 and 95 on the 2.0 sources, and the
-reasons given for 29 and 103 are not proved.
+The draw changes with the RTL. Mutants 14 and 95 make the same changes as mutants 12 and 94 of
+the frozen RTL's draw under new numbers. With the stuck-bit runs the bench now catches 28 of 30
+over all modules (93.3%, bar 85%) and 18 of 20 in control logic (90%, bar 70%), against 27 and
+18 in run 018. A bench case counts only when the run fails with the mutant and passes without
+it, and a proof counts only when it ends ``DONE (PASS)`` and its make rule also fails on a bad
+input.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
+     - place
      - change
-     - why the bench misses it
+     - verdict
    * - 7
-     - ``rq_sram0.dout_q`` never reset
-     - no output shows the read register before a read (as on 1.1)
+     - ``sram_512x32.sv:157``, ``rq_sram0``
+     - ``dout_q`` without its reset
+     - proved equivalent at the relay (``make formal``, ``mutant7``), as on 1.1
    * - 14
-     - ``mbist.element[2]`` cleared when the request falls in the march
-     - mutant 12 of the frozen RTL's draw. Only the background bit of ``bist_ctl`` changes, in
-       cycles without a BIST access or check, where no wrapper uses it. Proved at ``mbist``
-       (``make formal``)
+     - ``mbist.sv:150``
+     - ``element[2]`` cleared when the request falls in the march
+     - proved equivalent at ``mbist`` (``make formal``, ``mutant12``)
    * - 29
-     - collar ``bist_clear_q`` inverted
-     - the fail flag is never set in a passing run, so its clear is invisible (as on 1.1)
+     - ``mbist_collar.sv:24``, ``rq_sram0``
+     - the collar's clear condition inverted
+     - caught by ``tap`` and by ``resets`` with seed 7 (stuck bits in ``rq_sram0``)
    * - 95
-     - ``srch_sram0.bist_ren_q`` stuck at 1
-     - mutant 94 of the frozen RTL's draw. A BIST write also loads the macro's read register,
-       and the word of an aborted run stays there until the next functional read, which no port
-       shows with ``test_mode`` low. Proved at ``srch_accum`` (``make formal``), test mode not
-       covered
+     - ``sram_512x32.sv:37``, ``srch_sram0``
+     - ``bist_ren_q`` stuck at 1
+     - proved equivalent at ``srch_accum`` with ``test_mode`` low (``make formal``, ``mutant94``)
    * - 103
-     - ``srch_code`` ``feed_on`` after a stop inverted when start and stop come together
-     - the bench never starts and stops a code feed in the same cycle
+     - ``srch_code.sv:87``
+     - ``feed_on`` inverted in every cycle without a start
+     - survivor of the bench, caught by the proof of the code feed's idle rule (``make formal``,
+       ``srch_idle``), which no port shows
 
 In the sign-off command's mutated model, mutant 14 clears ``element[2]`` on the request-low arm
 of the MARCH branch (``element[2] & ~on[14]``). That is the assignment that ``MUTANT12_EDIT``
@@ -1127,6 +1130,42 @@ The bad input is the same command as for the frozen RTL::
 
     make BUILD=build/bad build/bad/formal/mutant94.log MUTANT94_EDIT='s/\.A_BIST_REN  \(bist_ren_q\)/.A_BIST_REN  (1\x27b0)/'
 
-On the 2.0 sources ``make formal`` passes in 3 min 55 s (mutant 7 in 3 s, mutant 12 in 8 s,
-mutant 94 in 3 min 42 s). Mutant 12 alone took 67 s in an earlier run, because the time of
-``abc pdr`` varies from run to run.
+Mutant 103 is not about a start and a stop in one cycle. In the synthesized logic the start
+term is ORed onto the inverted remainder, so the feed reader toggles ``feed_on`` in every cycle
+without a start, also after reset and after each stop. A start still wins, so a start and a stop
+in one cycle behave as in the clean RTL. We added the rule to the search specification (Code
+words) and to the request table of ``doc/interface.rst``: between two searches the search raises
+no code request. ``formal/srch_idle.sv`` proves it on ``srch_code`` with ``abc pdr`` in under a
+second. The make rule also runs the proof on a copy with the mutant, which must end
+``DONE (FAIL)``, and it does at step 3.
+
+We found no bench case that catches mutant 103. We applied it by hand to a copy of ``srch_code.sv`` and
+compared every output pin of the chip in every ``clk`` cycle of all twelve runs against the
+clean RTL. The traces were equal in all twelve, and every run passed. The mutant only adds search
+grants on the code port (26 in ``resets``, 7 in ``bins``, 1 or 2 in ``tap`` and ``host``), and
+the other readers were served within their bounds in every run. At the ports a start never meets
+a stop, because the sequencer gives ``srch_start`` only at a slot boundary and aborts a search
+that is still busy in the cycle before it.
+
+For mutant 95 the proof of ``make formal`` still ties ``test_mode`` low, now through
+``formal/mutant94_mode.v``. ``make formal-test-mode`` runs the same proof with ``test_mode`` a
+free level that holds for the whole trace, which covers the functional and the test mode. With
+``test_mode`` high the units run through the BIST hold, so the environment only assumes that
+BIST_EN comes while the hold or a core reset is present. That proof fails as it should on two
+bad inputs: A_BIST_REN tied low fails at step 6, and the test-mode read data of the wrapper
+inverted (a fault that only test mode can show) fails at step 8, each within 10 s. Its base
+case passes at depth 24 in 24 s, but the induction fails after 37 min (``DONE (UNKNOWN)``),
+so test mode is still not decided. With ``test_mode`` low the proof passes in 7 min 0 s on the
+same loaded machine, and all four proofs of ``make formal`` take 8 min 56 s (mutant 7 in 5 s,
+mutant 12 in 1 min 47 s, mutant 94 in 7 min 0 s, ``srch_idle`` in under 1 s). The ``mutant94``
+timeout is raised from 1,200 s to 3,600 s.
+
+With ``test_mode`` free in every cycle the proof fails at step 8. In test mode a host bin read
+runs during a BIST write, ``test_mode`` falls in the cycle of its answer, and the answer takes the
+stale read register. The interface gives ``test_mode`` as static, so we take that case as
+outside the chip's use. A version that let ``test_mode`` change only during a core reset did not
+finish its induction in 20 min.
+
+On the sources of revision 2.0.1 ``make formal`` passes in 8 min 34 s on a loaded machine
+(mutant 7 in 5 s, mutant 12 in 1 min 47 s, mutant 94 in 6 min 38 s, ``srch_idle`` and its
+mutant copy in under 1 s each).
