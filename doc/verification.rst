@@ -1068,6 +1068,7 @@ input.
      - ``sram_512x32.sv:37``, ``srch_sram0``
      - ``bist_ren_q`` stuck at 1
      - proved equivalent at ``srch_accum`` with ``test_mode`` low (``make formal``, ``mutant94``)
+       and at the wrapper with ``test_mode`` high (``mutant94_wrapper``)
    * - 103
      - ``srch_code.sv:87``
      - ``feed_on`` inverted in every cycle without a start
@@ -1147,25 +1148,181 @@ the other readers were served within their bounds in every run. At the ports a s
 a stop, because the sequencer gives ``srch_start`` only at a slot boundary and aborts a search
 that is still busy in the cycle before it.
 
-For mutant 95 the proof of ``make formal`` still ties ``test_mode`` low, now through
-``formal/mutant94_mode.v``. ``make formal-test-mode`` runs the same proof with ``test_mode`` a
-free level that holds for the whole trace, which covers the functional and the test mode. With
-``test_mode`` high the units run through the BIST hold, so the environment only assumes that
-BIST_EN comes while the hold or a core reset is present. That proof fails as it should on two
-bad inputs: A_BIST_REN tied low fails at step 6, and the test-mode read data of the wrapper
-inverted (a fault that only test mode can show) fails at step 8, each within 10 s. Its base
-case passes at depth 24 in 24 s, but the induction fails after 37 min (``DONE (UNKNOWN)``),
-so test mode is still not decided. With ``test_mode`` low the proof passes in 7 min 0 s on the
-same loaded machine, and all four proofs of ``make formal`` take 8 min 56 s (mutant 7 in 5 s,
-mutant 12 in 1 min 47 s, mutant 94 in 7 min 0 s, ``srch_idle`` in under 1 s). The ``mutant94``
-timeout is raised from 1,200 s to 3,600 s.
-
-With ``test_mode`` free in every cycle the proof fails at step 8. In test mode a host bin read
-runs during a BIST write, ``test_mode`` falls in the cycle of its answer, and the answer takes the
-stale read register. The interface gives ``test_mode`` as static, so we take that case as
-outside the chip's use. A version that let ``test_mode`` change only during a core reset did not
-finish its induction in 20 min.
-
 On the sources of revision 2.0.1 ``make formal`` passes in 8 min 34 s on a loaded machine
 (mutant 7 in 5 s, mutant 12 in 1 min 47 s, mutant 94 in 6 min 38 s, ``srch_idle`` and its
 mutant copy in under 1 s each).
+
+Mutant 95 in test mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 95 ties A_BIST_REN of the ``srch_sram0`` macro to 1 (``bist_ren_q`` stuck at 1 in
+``sram_512x32.sv:37``). The macro then reads as well in every BIST access with BIST_MEN set,
+so a BIST write also updates its read register (write-through), and an access with neither
+read nor write reads the array. The functional port is not changed. ``make formal`` already
+proves the mutant equivalent at ``srch_accum`` with ``test_mode`` low (``mutant94``).
+
+In test mode the wrapper returns ``wdata_q`` as its read data, so A_DOUT reaches only
+``dout_q`` and the collar. We therefore prove test mode at the wrapper. ``mutant94_wrapper``
+runs the clean ``sram_512x32`` and the mutant copy side by side, with the macro on the kit's
+read model from ``formal/mutant94_macro.v`` and one free array word shared by both copies.
+``test_mode`` is held at 1 and every other input is free and shared (``rst_n``, ``men``,
+``wen``, ``addr``, ``wdata``, ``bist_ctl``). The proof asserts that ``rdata`` and
+``bist_fail`` are equal in every cycle. These are the only outputs of the wrapper, so the rest
+of the chip cannot tell the two copies apart while they are equal.
+
+The interface gives ``test_mode`` as a static input (``doc/interface.rst``, Ports). Both of its
+static levels are now covered: level 0 by ``mutant94`` and level 1 by ``mutant94_wrapper``.
+A change of ``test_mode`` while the chip runs is not covered, as before.
+
+Collar rule
+^^^^^^^^^^^
+
+With ``bist_ctl`` free in every bit the proof fails at step 4. The trace is short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``bist_ctl``
+     - clean wrapper
+     - mutant wrapper
+   * - 0
+     - 0x8003 (BIST_EN, BIST_MEN, clear, no read or write)
+     -
+     -
+   * - 1
+     - 0x0000
+     - macro idle
+     - macro reads the array word 0x80000000
+   * - 2
+     - 0x4000 (check, expected bit 0)
+     -
+     -
+   * - 3
+     - 0x0000
+     - ``dout_q`` = 0
+     - ``dout_q`` = 0x80000000
+   * - 4
+     -
+     - ``bist_fail`` = 0
+     - ``bist_fail`` = 1
+
+So the mutant reaches a port only when the collar compares a word that no BIST read has
+just loaded. ``mbist`` never does this. It issues each check two cycles after a read, through
+its ``read_d1`` stage, and it raises BIST_MEN only with a read or a write. The environment
+therefore takes one rule from ``formal/mutant94_reads.sv``: a check (bit 14) needs a BIST read
+(bits 0, 1 and 3 set, bit 2 clear) two cycles before it, with no reset of the wrapper in
+between.
+
+``mbist_reads`` proves the same rule as an assertion on ``mbist``, with ``start_tck``,
+``fail_in`` and ``rst_n`` free. ``mbist`` has no ``test_mode`` input, and ``bist_ctl`` reaches
+both search wrappers through ``isl_core`` and ``srch_accum`` without any logic. ``mbist`` and
+the wrappers are both reset by ``core_rst_n``. The rule therefore holds in every mode. It is
+also the collar assumption of ``mutant94_env``, which this proof now discharges.
+
+Results
+^^^^^^^
+
+Every run uses ``abc pdr`` on one thread. Both copies start from zeros, as in the other mutant
+proofs. The bad inputs run inside the make rules, and a rule fails unless its bad input ends
+``DONE (FAIL)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``mbist_reads``
+     - ``DONE (PASS)``
+     - under 1 s
+   * - ``mbist_reads``, check one cycle after the read (bad input)
+     - ``DONE (FAIL)`` at step 523, in the first read element
+     - 2 to 6 s
+   * - ``mutant94_wrapper``
+     - ``DONE (PASS)``
+     - under 1 s
+   * - ``mutant94_wrapper``, mutant with its test-mode read data inverted (bad input)
+     - ``DONE (FAIL)`` at step 0
+     - under 1 s
+   * - ``mutant94_wrapper``, A_BIST_REN tied low instead of high
+     - ``DONE (FAIL)`` at step 5 on ``bist_fail``
+     - under 1 s
+   * - ``mutant94_wrapper`` with ``test_mode`` held at 0
+     - ``DONE (FAIL)`` at step 3 on ``rdata``
+     - under 1 s
+   * - ``mutant94_wrapper`` without the collar rule
+     - ``DONE (FAIL)`` at step 4 on ``bist_fail``, the trace above
+     - under 1 s
+
+The last two rows are why the proof needs test mode and the rule. With ``test_mode`` low the
+stale word of a BIST write reaches ``rdata``, and only the whole accumulator shows that no
+search reads it. The A_BIST_REN bad input is run as::
+
+    make BUILD=build/bad build/bad/formal/mutant94_wrapper.log MUTANT94_EDIT='s/\.A_BIST_REN  \(bist_ren_q\)/.A_BIST_REN  (1\x27b0)/'
+
+``make formal`` with both new proofs passed in 10 min 17 s on a loaded machine (mutant 7 in
+5 s, mutant 12 in 2 min 33 s, mutant 94 in 7 min 26 s, the rest under 10 s).
+
+The proof is made on the module, so it covers mutant 93 of the draw with seed 21 as well. That
+mutant is mutant 95 on ``srch_sram1``, which takes the same ``bist_ctl`` and reset.
+
+Scan is outside the proof. The chains are stitched only in the netlist, and there ``dout_q`` is
+a scan flop, so a scan unload after a BIST write in test mode would show the mutant's word.
+Neither the RTL bench nor the mutant draw can reach that path.
+
+Draw with seed 21
+~~~~~~~~~~~~~~~~~
+
+We ran the draw again on the bench of main (commit 67bd7db), with
+``signoff run signoff/divest_isl.toml --only mutants --seed 21 -j 4``. It took 576 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - score
+     - bar
+     - proved equivalent by the command
+   * - all modules
+     - 27 of 30 (24 by a check, 3 by time-out)
+     - 90%
+     - 85%
+     - 4
+   * - control logic
+     - 19 of 20 (18 by a check, 1 by time-out)
+     - 95%
+     - 70%
+     - 2
+
+Mutants 21 and 31 are now caught, by ``frames`` and ``tap``. Four mutants survive, and none is
+new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - change
+     - cover
+   * - 11
+     - ``trk_corr.sv:162``
+     - ``next_early[17]`` inverted
+     - none, the bench does not check the early sums
+   * - 15
+     - ``srch_code.sv:174``
+     - queue slot 4 inverted in every cycle
+     - reason only, pops are an even number of cycles apart during a search
+   * - 26
+     - ``host_counter.sv:27``, ``RELAY_DRAINED``
+     - hold value of bit 6 stuck at 1
+     - reason only, it shows only with ``test_mode`` high, where no register value is specified
+   * - 93
+     - ``sram_512x32.sv:37``, ``srch_sram1``
+     - ``bist_ren_q`` stuck at 1
+     - proved, ``make formal-probe`` with ``test_mode`` low and ``mutant94_wrapper`` at 1
+
+The four time-outs (mutants 10, 28, 29 and 97) all ran in ``tap`` and printed errors before the
+limit, such as ``write 0x01a5 of a block: no answer with status 0``. The bench keeps going after
+an error, so each of these runs takes the full time limit.

@@ -7,7 +7,8 @@ FORMAL_DIR = $(BUILD)/formal
 
 .PHONY: formal
 
-formal: $(FORMAL_DIR)/mutant7.log $(FORMAL_DIR)/mutant12.log $(FORMAL_DIR)/mutant94.log $(FORMAL_DIR)/srch_idle.log
+formal: $(FORMAL_DIR)/mutant7.log $(FORMAL_DIR)/mutant12.log $(FORMAL_DIR)/mutant94.log $(FORMAL_DIR)/mutant94_wrapper.log \
+  $(FORMAL_DIR)/srch_idle.log
 
 # Mutant 7: the read register of rq_sram0 without its reset. The relay runs on func_rst_n,
 # which is low whenever core_rst_n is, so the relay copies take rst_n & clk_rst_n. Both wrapper
@@ -56,8 +57,7 @@ $(FORMAL_DIR)/mutant12.log: formal/mutant12.sby formal/mutant12.ys formal/mutant
 # Mutant 94 (mutant 95 of the 2.0 draw): A_BIST_REN of the srch_sram0 macro stuck at 1, so a
 # BIST write also reads. The proof runs at srch_accum, because the written word reaches addend,
 # total and the write data of both wrappers while the search is idle. The rule ties test_mode
-# low. formal-test-mode leaves it a free level that holds for the whole trace, which covers test
-# mode as well, but its induction takes far longer. The environment must build srch_accum with
+# low, and mutant94_wrapper below covers test mode. The environment must build srch_accum with
 # the lane count of divest_isl, because the drain invariants follow it, so the rule compares the
 # two.
 MUTANT94_EDIT ?= s/\.A_BIST_REN  \(bist_ren_q\)/.A_BIST_REN  (1\x27b1)/
@@ -84,11 +84,46 @@ $(FORMAL_DIR)/mutant94.log: formal/mutant94.sby formal/mutant94.ys formal/mutant
 	grep -q "DONE (PASS" $@.new
 	mv $@.new $@
 
-# The same proof with test_mode free. Its induction still fails at depth 24 (DONE (UNKNOWN)).
-.PHONY: formal-test-mode
+# Mutant 94 in test mode. There the wrapper returns the registered write data, so the macro
+# reaches only the collar. The wrapper is compared at its ports with test_mode at 1 and every
+# other input free, except that a check comes two cycles after a BIST read. mbist_reads proves
+# that rule on mbist, and the same rule stands as an assumption in mutant94_env. Each proof must
+# first fail on a bad input: the mutant wrapper with its test-mode read data inverted, and mbist
+# with its check one cycle after the read.
+MBIST_READS_FAULT ?= s/bist_check <= read_d1;/bist_check <= bist_ren;/
+WRAPPER_FAULT ?= s/assign rdata = test_mode \? wdata_q : dout_q;/assign rdata = test_mode ? ~wdata_q : dout_q;/
 
-formal-test-mode:
-	$(MAKE) FORMAL_DIR=$(FORMAL_DIR)/test_mode MUTANT94_MODE= $(FORMAL_DIR)/test_mode/mutant94.log
+$(FORMAL_DIR)/mbist_reads.log: formal/mbist_reads.sby formal/mbist_reads.sv formal/mutant94_reads.sv rtl/mbist.sv \
+  rtl/sync_2ff.sv
+	@mkdir -p $(FORMAL_DIR)/mbist_reads $(FORMAL_DIR)/mbist_reads_fault
+	cp formal/mbist_reads.sby formal/mbist_reads.sv formal/mutant94_reads.sv rtl/mbist.sv rtl/sync_2ff.sv $(FORMAL_DIR)/mbist_reads/
+	cp formal/mbist_reads.sby formal/mbist_reads.sv formal/mutant94_reads.sv rtl/sync_2ff.sv $(FORMAL_DIR)/mbist_reads_fault/
+	perl -pe '$(MBIST_READS_FAULT)' rtl/mbist.sv > $(FORMAL_DIR)/mbist_reads_fault/mbist.sv
+	test $$(diff rtl/mbist.sv $(FORMAL_DIR)/mbist_reads_fault/mbist.sv | grep -c '^>') -eq 1
+	cd $(FORMAL_DIR)/mbist_reads_fault && sby -f -d sby mbist_reads.sby > ../mbist_reads_fault.log 2>&1 || true
+	grep -q "DONE (FAIL" $(FORMAL_DIR)/mbist_reads_fault.log
+	cd $(FORMAL_DIR)/mbist_reads && sby -f -d sby mbist_reads.sby 2>&1 | tee $(abspath $@).new > /dev/null
+	grep -q "DONE (PASS" $@.new
+	mv $@.new $@
+
+$(FORMAL_DIR)/mutant94_wrapper.log: $(FORMAL_DIR)/mbist_reads.log formal/mutant94_wrapper.sby formal/mutant94_wrapper.ys \
+  formal/mutant94_wrapper.sv formal/mutant94_reads.sv formal/mutant94_macro.v rtl/sram_512x32.sv rtl/mbist_collar.sv
+	@mkdir -p $(FORMAL_DIR)/mutant94_wrapper $(FORMAL_DIR)/mutant94_wrapper_fault
+	cp formal/mutant94_wrapper.sby formal/mutant94_wrapper.ys formal/mutant94_wrapper.sv formal/mutant94_reads.sv \
+	  formal/mutant94_macro.v rtl/sram_512x32.sv rtl/mbist_collar.sv $(FORMAL_DIR)/mutant94_wrapper/
+	cp formal/mutant94_wrapper.sby formal/mutant94_wrapper.ys formal/mutant94_wrapper.sv formal/mutant94_reads.sv \
+	  formal/mutant94_macro.v rtl/sram_512x32.sv rtl/mbist_collar.sv $(FORMAL_DIR)/mutant94_wrapper_fault/
+	perl -0pe 's/^module sram_512x32 \(/module sram_512x32_mutant (/m; $(MUTANT94_EDIT)' \
+	  rtl/sram_512x32.sv > $(FORMAL_DIR)/mutant94_wrapper/sram_512x32_mutant.sv
+	test $$(diff rtl/sram_512x32.sv $(FORMAL_DIR)/mutant94_wrapper/sram_512x32_mutant.sv | grep -c '^>') -eq 2
+	perl -pe '$(WRAPPER_FAULT)' $(FORMAL_DIR)/mutant94_wrapper/sram_512x32_mutant.sv \
+	  > $(FORMAL_DIR)/mutant94_wrapper_fault/sram_512x32_mutant.sv
+	test $$(diff rtl/sram_512x32.sv $(FORMAL_DIR)/mutant94_wrapper_fault/sram_512x32_mutant.sv | grep -c '^>') -eq 3
+	cd $(FORMAL_DIR)/mutant94_wrapper_fault && sby -f -d sby mutant94_wrapper.sby > ../mutant94_wrapper_fault.log 2>&1 || true
+	grep -q "DONE (FAIL" $(FORMAL_DIR)/mutant94_wrapper_fault.log
+	cd $(FORMAL_DIR)/mutant94_wrapper && sby -f -d sby mutant94_wrapper.sby 2>&1 | tee $(abspath $@).new > /dev/null
+	grep -q "DONE (PASS" $@.new
+	mv $@.new $@
 
 # srch_sram1 with A_BIST_REN stuck at 1, survivor 93 of the draw with seed 21. It runs on the
 # set-up of mutant 94, with the mutant wrapper in place of srch_sram1.
