@@ -534,8 +534,10 @@ Bench time
 The sign-off command builds the bench with fixed options (one simulation thread, no tracing,
 C++ at -O1, four compile jobs), starts the twelve runs side by side and adds up their CPU time.
 That sum should stay under 40 s, since gate-level and mutant runs repeat every run. In the
-sign-off runs of revision 2.0 it came to 64 to 86 s. Alone on one core the same runs took 29 s
-on a quiet machine, for 50.5 ms of simulated time.
+sign-off runs of revision 2.0 it came to 64 to 86 s, with other runs on the machine. Each run
+alone on an idle machine (see Alone on an idle machine below) took 55.1 s in all for the bench
+of revision 2.0 and takes 42.4 s for the bench of 2.0.1, for 50.5 and 48.7 ms of simulated
+time. The sum stays over 40 s, and What was not reached gives the cause.
 
 Where the time goes
 ~~~~~~~~~~~~~~~~~~~
@@ -675,16 +677,89 @@ bench ran in turn. The machine was at a load of 7 to 12, and single readings sca
      - 53.6
      - 35.2
 
-On a quiet machine this gives about 19 s alone, against 29 s before. Callgrind, which the load
-does not move, counts 10.85 billion instructions for ``dwell`` in place of 19.55 billion, and
-6.69 billion in place of 10.34 billion for the first 1.5 ms of ``range``. The sign-off
-command put the sum at 37.3 s and 37.5 s in two runs at a load of 8 to 12, below its 40 s
-warning, against 86 s in run 018.
+Callgrind, which the load does not move, counts 10.85 billion instructions for ``dwell`` in
+place of 19.55 billion, and 6.69 billion in place of 10.34 billion for the first 1.5 ms of
+``range``. The sign-off command put the sum at 37.3 s and 37.5 s in two runs at a load of 8 to
+12, against 86 s in run 018. Those readings came from another machine of the same kind; the
+machine that ran 2.0.1's sign-off is slower per run, and the figures that count are those of
+the next table.
+
+Alone on an idle machine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each run's ``.cmd`` file from a ``signoff run --only design,bench`` was started alone, one after
+the other, on the 15-core machine of run 019 before any other job ran on it (load 1.1). Wall
+time equals CPU time within 0.02 s in every run. "Before" is the bench of revision 2.0 (commit
+a03ef24, the bench of run 018), "after" the bench of 2.0.1, with its stuck bits in ``tap`` and
+both ``resets`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (s)
+     - after (s)
+   * - ``workload``
+     - 5.45
+     - 5.69
+   * - ``dwell``
+     - 2.96
+     - 1.74
+   * - ``bins``
+     - 6.84
+     - 4.32
+   * - ``phase``
+     - 0.97
+     - 1.64
+   * - ``frames``
+     - 10.66
+     - 6.36
+   * - ``range``
+     - 9.72
+     - 7.88
+   * - ``peers``
+     - 11.81
+     - 8.84
+   * - ``host``
+     - 2.25
+     - 1.50
+   * - ``tap``
+     - 0.31
+     - 0.29
+   * - ``bist``
+     - 2.20
+     - 1.29
+   * - ``resets``
+     - 0.96
+     - 1.68
+   * - ``resets`` with seed 7
+     - 0.97
+     - 1.20
+   * - all twelve
+     - 55.1
+     - 42.4
+
+``resets`` and ``phase`` rose because both ``resets`` runs now end with a BIST run over the TAP
+that must find their stuck bits, and ``phase`` keeps ``tck`` and the 3.0 ns converter phase.
+``workload`` is the same simulation as before (its pins and figures are unchanged); its 0.24 s
+is the scatter of a single reading. The sign-off command's own sum in the same session, with
+the two benches built and run side by side, was 43 s for 2.0.1 and 62 s for 2.0.
 
 What was not reached
 ~~~~~~~~~~~~~~~~~~~~
 
-A sum well under 15 s alone would need shorter simulated time in ``peers``, ``range`` and
+The sum of 42.4 s alone is over the 40 s that the sign-off command advises, and stays listed as
+open. 36.7 s of it is ``peers``, ``range``, ``frames`` and ``bins``, whose simulated time the
+specification sets (whole code periods per slot, a ring of 256 records to wrap, one relay bit
+per code period), and 5.7 s is ``workload``, which stays as it is for the power figures. The
+cost per simulated cycle is set by the design: each time step re-evaluates the triggers of the
+82 gated clocks. A ``perf`` profile of ``peers`` puts 62% of its time in the simulator's
+trigger and active-region evaluation, 18% in the non-blocking region, and about 13% in the
+scheduling of the bench's waiting processes (resume queues, delays, allocation). Two time steps per ``clk`` cycle are the least, since the
+bench drives its inputs on the falling edge and the design has falling-edge pin registers. We
+tried the test waits (``wait_until``) as one delay again on this machine: callgrind counts
+11.006 billion instructions for ``dwell`` against 11.118 billion, 1%, so the change was not
+kept. A sum well under 15 s alone would need shorter simulated time in ``peers``, ``range`` and
 ``frames``, and that means dropping a case. We tried C/N0 blocks of 16 dumps in ``peers`` to cut
 96 periods (3.3 ms). The record of slot 3 then read 51.05 dB-Hz against the model's 55.80, which
 is outside the 3 dB of the check, so the blocks stay at 32 dumps. The runs that stop ``tck``
@@ -1262,7 +1337,10 @@ search reads it. The A_BIST_REN bad input is run as::
     make BUILD=build/bad build/bad/formal/mutant94_wrapper.log MUTANT94_EDIT='s/\.A_BIST_REN  \(bist_ren_q\)/.A_BIST_REN  (1\x27b0)/'
 
 ``make formal`` with both new proofs passed in 10 min 17 s on a loaded machine (mutant 7 in
-5 s, mutant 12 in 2 min 33 s, mutant 94 in 7 min 26 s, the rest under 10 s).
+5 s, mutant 12 in 2 min 33 s, mutant 94 in 7 min 26 s, the rest under 10 s). On the machine of
+run 019, at commit c3caa3f and beside two flow runs (load 10 to 14), it passed again in 7 min
+32 s (mutant 7 in 5 s, mutant 12 in 1 min 19 s, mutant 94 in 5 min 56 s, ``mbist_reads``,
+``mutant94_wrapper`` and ``srch_idle`` under 1 s each, every bad input ending ``DONE (FAIL)``).
 
 The proof is made on the module, so it covers mutant 93 of the draw with seed 21 as well. That
 mutant is mutant 95 on ``srch_sram1``, which takes the same ``bist_ctl`` and reset.
