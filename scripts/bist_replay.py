@@ -93,7 +93,9 @@ def main():
     # BUILD
     started = time.monotonic()
     compiled = work / "bist_replay.vvp"
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", *defines, "-s", "bist_replay", "-o", str(compiled),
+    # -I at the root: the bench's SRAM models include tb/sram_model_body.svh.
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-I", str(REPO), *defines,
+               "-s", "bist_replay", "-o", str(compiled),
                str(BENCH), str(netlist)] + [str(model) for model in models]
     build = subprocess.run(command, capture_output=True, text=True)
     (work / "iverilog.log").write_text(" ".join(command) + "\n" + build.stdout + build.stderr)
