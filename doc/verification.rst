@@ -316,8 +316,10 @@ Memory BIST with stuck bits
 
 The bench does not use the kit's SRAM models. Each of the three macro types has a model of our
 own in ``tb/`` (``sram_512x32_model.sv``, ``sram_512x64_model.sv`` and ``sram_256x64_model.sv``),
-given to the sign-off command under ``[[macro]]`` as ``model``. The command builds it into the RTL
-bench and into both gate-level benches. The models do what the kit's behavioural model does:
+given to the sign-off command under ``[[macro]]`` as ``model``. Each holds the kit's ports and
+its sizes, and includes the body that the three share (``tb/sram_model_body.svh``). The command
+builds them into the RTL bench and into both gate-level benches. The models do what the kit's
+behavioural model does:
 the BIST port takes over address, data, mask, enables and clock while A_BIST_EN is high, a write
 changes only the bits set in the mask, a write with read enabled also returns the written word,
 and the read data holds between reads. Without a fault they behave exactly as the kit's model,
