@@ -1344,6 +1344,10 @@ run 019, at commit c3caa3f and beside two flow runs (load 10 to 14), it passed a
 32 s (mutant 7 in 5 s, mutant 12 in 1 min 19 s, mutant 94 in 5 min 56 s, ``mbist_reads``,
 ``mutant94_wrapper`` and ``srch_idle`` under 1 s each, every bad input ending ``DONE (FAIL)``).
 
+``make formal-probe`` runs the same rule as ``mutant94`` (one make recipe for both, with the
+mutant wrapper in place of ``srch_sram1``); on the machine of run 019 the two passed side by
+side in 7 min 21 s and 8 min 50 s.
+
 The proof is made on the module, so it covers mutant 93 of the draw with seed 21 as well. That
 mutant is mutant 95 on ``srch_sram1``, which takes the same ``bist_ctl`` and reset.
 

@@ -63,26 +63,34 @@ $(FORMAL_DIR)/mutant12.log: formal/mutant12.sby formal/mutant12.ys formal/mutant
 MUTANT94_EDIT ?= s/\.A_BIST_REN  \(bist_ren_q\)/.A_BIST_REN  (1\x27b1)/
 MUTANT94_MODE ?= s/assume \(test_mode == level\);/assume (test_mode == 1\x27b0);/
 
-$(FORMAL_DIR)/mutant94.log: formal/mutant94.sby formal/mutant94.ys formal/mutant94_env.sv formal/mutant94_macro.v \
+MUTANT94_INPUTS = formal/mutant94.sby formal/mutant94.ys formal/mutant94_env.sv formal/mutant94_macro.v \
   formal/mutant94_clock.v formal/mutant94_mode.v formal/cells.v rtl/srch_accum.sv rtl/srch_code.sv rtl/srch_energy.sv \
   rtl/sram_512x32.sv rtl/mbist_collar.sv rtl/clk_gate.sv rtl/divest_isl.sv
-	@mkdir -p $(FORMAL_DIR)/mutant94
-	test "$$(grep -o 'parameter int LANES = [0-9]*' rtl/divest_isl.sv)" = \
-	  "$$(grep -o 'parameter int LANES = [0-9]*' formal/mutant94_env.sv)"
-	cp formal/mutant94.sby formal/mutant94.ys formal/mutant94_env.sv formal/mutant94_macro.v formal/mutant94_clock.v \
-	  formal/cells.v rtl/srch_accum.sv rtl/srch_code.sv rtl/srch_energy.sv rtl/sram_512x32.sv rtl/mbist_collar.sv \
-	  rtl/clk_gate.sv $(FORMAL_DIR)/mutant94/
-	perl -pe '$(MUTANT94_MODE)' formal/mutant94_mode.v > $(FORMAL_DIR)/mutant94/mutant94_mode.v
-	grep -q "assume (test_mode ==" $(FORMAL_DIR)/mutant94/mutant94_mode.v
-	perl -0pe 's/^module sram_512x32 \(/module sram_512x32_mutant (/m; $(MUTANT94_EDIT)' \
-	  rtl/sram_512x32.sv > $(FORMAL_DIR)/mutant94/sram_512x32_mutant.sv
-	test $$(diff rtl/sram_512x32.sv $(FORMAL_DIR)/mutant94/sram_512x32_mutant.sv | grep -c '^>') -eq 2
-	perl -pe 's/^module srch_accum #\(/module srch_accum_mutant #(/; s/^  sram_512x32 srch_sram0 \(/  sram_512x32_mutant srch_sram0 (/' \
-	  rtl/srch_accum.sv > $(FORMAL_DIR)/mutant94/srch_accum_mutant.sv
-	test $$(diff rtl/srch_accum.sv $(FORMAL_DIR)/mutant94/srch_accum_mutant.sv | grep -c '^>') -eq 2
-	cd $(FORMAL_DIR)/mutant94 && sby -f -d sby mutant94.sby 2>&1 | tee $(abspath $@).new > /dev/null
-	grep -q "DONE (PASS" $@.new
-	mv $@.new $@
+
+# $(call mutant94_proof,FOLDER,INSTANCE): mutant94.sby in $(FORMAL_DIR)/FOLDER, with the mutant
+# wrapper in place of the SRAM INSTANCE of srch_accum.
+define mutant94_proof
+@mkdir -p $(FORMAL_DIR)/$(1)
+test "$$(grep -o 'parameter int LANES = [0-9]*' rtl/divest_isl.sv)" = \
+  "$$(grep -o 'parameter int LANES = [0-9]*' formal/mutant94_env.sv)"
+cp formal/mutant94.sby formal/mutant94.ys formal/mutant94_env.sv formal/mutant94_macro.v formal/mutant94_clock.v \
+  formal/cells.v rtl/srch_accum.sv rtl/srch_code.sv rtl/srch_energy.sv rtl/sram_512x32.sv rtl/mbist_collar.sv \
+  rtl/clk_gate.sv $(FORMAL_DIR)/$(1)/
+perl -pe '$(MUTANT94_MODE)' formal/mutant94_mode.v > $(FORMAL_DIR)/$(1)/mutant94_mode.v
+grep -q "assume (test_mode ==" $(FORMAL_DIR)/$(1)/mutant94_mode.v
+perl -0pe 's/^module sram_512x32 \(/module sram_512x32_mutant (/m; $(MUTANT94_EDIT)' \
+  rtl/sram_512x32.sv > $(FORMAL_DIR)/$(1)/sram_512x32_mutant.sv
+test $$(diff rtl/sram_512x32.sv $(FORMAL_DIR)/$(1)/sram_512x32_mutant.sv | grep -c '^>') -eq 2
+perl -pe 's/^module srch_accum #\(/module srch_accum_mutant #(/; s/^  sram_512x32 $(2) \(/  sram_512x32_mutant $(2) (/' \
+  rtl/srch_accum.sv > $(FORMAL_DIR)/$(1)/srch_accum_mutant.sv
+test $$(diff rtl/srch_accum.sv $(FORMAL_DIR)/$(1)/srch_accum_mutant.sv | grep -c '^>') -eq 2
+cd $(FORMAL_DIR)/$(1) && sby -f -d sby mutant94.sby 2>&1 | tee $(abspath $@).new > /dev/null
+grep -q "DONE (PASS" $@.new
+mv $@.new $@
+endef
+
+$(FORMAL_DIR)/mutant94.log: $(MUTANT94_INPUTS)
+	$(call mutant94_proof,mutant94,srch_sram0)
 
 # Mutant 94 in test mode. There the wrapper returns the registered write data, so the macro
 # reaches only the collar. The wrapper is compared at its ports with test_mode at 1 and every
@@ -131,26 +139,8 @@ $(FORMAL_DIR)/mutant94_wrapper.log: $(FORMAL_DIR)/mbist_reads.log formal/mutant9
 
 formal-probe: $(FORMAL_DIR)/srch_sram1_ren.log
 
-$(FORMAL_DIR)/srch_sram1_ren.log: formal/mutant94.sby formal/mutant94.ys formal/mutant94_env.sv formal/mutant94_macro.v \
-  formal/mutant94_clock.v formal/mutant94_mode.v formal/cells.v rtl/srch_accum.sv rtl/srch_code.sv rtl/srch_energy.sv \
-  rtl/sram_512x32.sv rtl/mbist_collar.sv rtl/clk_gate.sv rtl/divest_isl.sv
-	@mkdir -p $(FORMAL_DIR)/srch_sram1_ren
-	test "$$(grep -o 'parameter int LANES = [0-9]*' rtl/divest_isl.sv)" = \
-	  "$$(grep -o 'parameter int LANES = [0-9]*' formal/mutant94_env.sv)"
-	cp formal/mutant94.sby formal/mutant94.ys formal/mutant94_env.sv formal/mutant94_macro.v formal/mutant94_clock.v \
-	  formal/cells.v rtl/srch_accum.sv rtl/srch_code.sv rtl/srch_energy.sv rtl/sram_512x32.sv rtl/mbist_collar.sv \
-	  rtl/clk_gate.sv $(FORMAL_DIR)/srch_sram1_ren/
-	perl -pe '$(MUTANT94_MODE)' formal/mutant94_mode.v > $(FORMAL_DIR)/srch_sram1_ren/mutant94_mode.v
-	grep -q "assume (test_mode ==" $(FORMAL_DIR)/srch_sram1_ren/mutant94_mode.v
-	perl -0pe 's/^module sram_512x32 \(/module sram_512x32_mutant (/m; $(MUTANT94_EDIT)' \
-	  rtl/sram_512x32.sv > $(FORMAL_DIR)/srch_sram1_ren/sram_512x32_mutant.sv
-	test $$(diff rtl/sram_512x32.sv $(FORMAL_DIR)/srch_sram1_ren/sram_512x32_mutant.sv | grep -c '^>') -eq 2
-	perl -pe 's/^module srch_accum #\(/module srch_accum_mutant #(/; s/^  sram_512x32 srch_sram1 \(/  sram_512x32_mutant srch_sram1 (/' \
-	  rtl/srch_accum.sv > $(FORMAL_DIR)/srch_sram1_ren/srch_accum_mutant.sv
-	test $$(diff rtl/srch_accum.sv $(FORMAL_DIR)/srch_sram1_ren/srch_accum_mutant.sv | grep -c '^>') -eq 2
-	cd $(FORMAL_DIR)/srch_sram1_ren && sby -f -d sby mutant94.sby 2>&1 | tee $(abspath $@).new > /dev/null
-	grep -q "DONE (PASS" $@.new
-	mv $@.new $@
+$(FORMAL_DIR)/srch_sram1_ren.log: $(MUTANT94_INPUTS)
+	$(call mutant94_proof,srch_sram1_ren,srch_sram1)
 
 # SEARCH CODE READS BETWEEN SEARCHES
 # The search raises no code request from a stop or reset to the next start. The rule is proved
