@@ -132,6 +132,21 @@ def all_log_lines(log_name, pattern, label):
             (f", failing: {'; '.join(failed[:3])}" if failed else ""), not failed)
 
 
+def replay_verdict(log_name):
+    # A replay with a stuck bit reports its faulted SRAM as FAIL by design; it passes on the
+    # script's closing line, which it prints only when exactly that SRAM failed.
+    text = own_logs.get(log_name)
+    if text is None:
+        return (None, False)
+    closing = re.findall(r"^bist_replay: (.*)$", text, re.M)
+    failed = re.findall(r"^FAIL (.*)$", text, re.M)
+    if failed:
+        return (f"{log_name}: {failed[0]}", False)
+    if not closing:
+        return (None, False)
+    return (f"{log_name}: {closing[-1]}", True)
+
+
 def check_status(check):
     entry = checks.get(check)
     if entry is None:
@@ -250,7 +265,8 @@ add("Full scan: two balanced chains, none ending on a synchronizer's first stage
 add("Scan shift simulation through every chain on the final netlist", "scripts/scan_shift.py",
     [all_log_lines("scan_shift.log", r"chain \d+:", "scan_shift.log")], ["scan_shift", "check_scan_shift"])
 bist_logs = sorted(name for name in own_logs if fnmatch.fnmatch(name, "bist_replay*.log"))
-bist_parts = [all_log_lines(name, "", name) for name in bist_logs] or [(None, False)]
+bist_parts = [replay_verdict(name) if "_fault" in name else all_log_lines(name, "", name)
+              for name in bist_logs] or [(None, False)]
 add("BIST vector file replayed on the final netlist", "own BIST replay (bist_replay*.log)", bist_parts,
     ["bist_replay"])
 add("No control output unknown after reset (Icarus, four-state)", "scripts/known_after_reset.py",
@@ -308,9 +324,15 @@ for row in [["requirement", "measured by", "figure", "run", "state", "pending ro
     out.extend(f"     - {cell}" for cell in row[1:])
 out.append("")
 
+# A build folder that is a link elsewhere shows in the sign-off report by its real path; the
+# checklist names it build/ as the checkout sees it.
+text = "\n".join(out) + "\n"
+build_link = os.path.join(args.root, "build")
+if os.path.islink(build_link):
+    text = text.replace(os.path.realpath(build_link) + "/", "build/")
 os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
 with open(args.out, "w") as handle:
-    handle.write("\n".join(out) + "\n")
+    handle.write(text)
 for row in rows:
     if row[3] != "met":
         print(f"{row[3].upper()} {row[0]}: {row[2]}")
