@@ -457,7 +457,9 @@ Each run alone, built as the sign-off command builds the bench:
      - 1.06 s
 
 All three faulted runs pass on the synthesized and the final netlist of run 018, from each of
-the four starts of the gate-level check, with the same status as on the RTL.
+the four starts of the gate-level check, with the same status as on the RTL. In run 019 the
+sign-off command's gate-level check passed every run of this bench on both netlists of the
+same layout from all four starts (24 of 24 items, 646 s).
 
 Seen failing
 ~~~~~~~~~~~~
@@ -483,7 +485,9 @@ then report ``rq_sram0, rq_sram3, expected rq_sram0``.
 
 On the final netlist of run 018 the replay with the stuck bit reads MBIST_STATUS 0x102 with no
 ``tdo`` mismatch at the 58 compared bits and passes (5 s to compile, 16 s to replay). The bad
-input reads 0x902, gives one mismatch at vector 1683 and fails as it must.
+input reads 0x902, gives one mismatch at vector 1683 and fails as it must. Run 019 gave the
+same on its final netlist: 0x102, ``rq_sram0 alone failed``, and the bad input reported
+``rq_sram0, rq_sram3, expected rq_sram0``.
 
 Limits of the bench
 -------------------
@@ -596,7 +600,8 @@ In ``workload`` the pins are the same in every cycle as before, both inputs and 
 stays at 98.8% of lines and 97.9% of branches. We ran a gate-level subset on the final netlist
 of run 018 with random and all-ones starts (``dwell``, ``bins``, ``frames``, ``range``,
 ``peers``, ``host``, ``tap``, ``bist``, ``resets`` and ``phase``), and all of it passed. The full
-gate-level and mutant checks were not rerun.
+gate-level and mutant checks ran in run 019: gate-level 24 of 24, mutants 28 of 30 and 18 of
+20, coverage 98.84% of lines and 97.95% of branches.
 
 Results
 ~~~~~~~
@@ -1118,7 +1123,8 @@ Mutants of the 2.0 RTL
 The draw changes with the RTL. Mutants 14 and 95 make the same changes as mutants 12 and 94 of
 the frozen RTL's draw under new numbers. With the stuck-bit runs the bench now catches 28 of 30
 over all modules (93.3%, bar 85%) and 18 of 20 in control logic (90%, bar 70%), against 27 and
-18 in run 018. A bench case counts only when the run fails with the mutant and passes without
+18 in run 018. Run 019 and a CI run on a clean clone of commit c3caa3f drew the same survivors
+(7, 14, 95 and 103). A bench case counts only when the run fails with the mutant and passes without
 it, and a proof counts only when it ends ``DONE (PASS)`` and its make rule also fails on a bad
 input.
 
