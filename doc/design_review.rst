@@ -45,7 +45,7 @@ built as written.
      - The request crosses into ``clk``. The controller holds the SRAM owners in reset with
        idle ports, switches A_BIST_EN on a ``clk`` edge with an idle cycle on each side, and
        restarts the owners through reset. ``trst_n`` never drives A_BIST_EN.
-     - testbench run test=bist: SVF vectors in a transmit slot and a final dwell, and with ``trst_n`` pulsed mid-run, ``host_rx_ready`` low for exactly the hold (passes); the BIST replay also passes on the synthesized netlist in the sign-off gate-level runs (run 005)
+     - testbench run test=bist: SVF vectors in a transmit slot and a final dwell, and with ``trst_n`` pulsed mid-run, ``host_rx_ready`` low for exactly the hold (passes); the BIST replay also passes on the synthesized netlist in the sign-off gate-level runs (run 005); runs test=tap and test=resets end with a BIST run over the TAP that reads exactly their stuck-bit SRAMs as failing, every collar failing in some run, and the final-netlist replay with ``rq_sram0`` stuck reads its fail bit alone (run 019)
    * - R4
      - At LANES = 30 an eighteenth group wrapped bins 1,024 to 1,079 onto 0 to 55, which then
        got two energies per dwell. Bin 1,023 asked for a chip that a 1,023-chip code does not
@@ -346,7 +346,7 @@ below before the RTL was written, except for P7, which stays open.
      - Enables are formed from flops or one gate level after them, and deep compares are kept
        off the enable (the enable may cover more cycles than the load condition). Every gate
        enable pin is a timing endpoint of the clock-gating check.
-     - sign-off setup at slow in func and mbist, gating checks included (run 018)
+     - sign-off setup at slow in func and mbist, gating checks included (runs 018 and 019)
    * - P3
      - Hold from an ungated flop to a gated one on a scan path (Q to scan input) at fast has
        about 0.15 ns before skew. With the gated branch balanced only to the 0.7 ns skew limit,
@@ -354,7 +354,7 @@ below before the RTL was written, except for P7, which stays open.
      - medium
      - The clock balance step delays early branches to the latest sink, gated branches
        included, and hold is repaired at the tree and at global route with the flow's margin.
-     - sign-off hold at slow and fast in func and shift (run 018)
+     - sign-off hold at slow and fast in func and shift (runs 018 and 019)
    * - P4
      - Smaller clock buffers add delay. With buf_2 leaves and gates in series in the lanes, the
        insertion at slow (3.12 ns in the plan's estimate) reaches the 3.5 ns limit.
@@ -362,7 +362,7 @@ below before the RTL was written, except for P7, which stays open.
      - Leaves take sg13g2_buf_4, trees behind the trunk's gates keep sg13g2_buf_8 inside, and
        no two gates are in series: a bank gate inside a gated unit runs on the free-running
        clock with the unit's enable ANDed in.
-     - the project's insertion and skew check at three corners (run 018)
+     - the project's insertion and skew check at three corners (runs 018 and 019)
    * - P5
      - The plan said that resets need no clock edge. The ``relay`` symbol registers are cleared
        in ``mod_en`` cycles while the BIST hold is asserted, a synchronous clear. A gate that
@@ -380,7 +380,7 @@ below before the RTL was written, except for P7, which stays open.
      - medium
      - No gate enable reads a link pin directly: the host port's banks load on registered
        conditions (``rx_take_q``, ``request_load``) and the framer's on ``mod_en`` terms.
-     - sign-off timing of the gate enable pins (run 018)
+     - sign-off timing of the gate enable pins (runs 018 and 019)
    * - P7
      - With the test enable on ``test_mode`` every gate is open in shift and capture, so a
        stuck-at fault on a gate's own enable pin or latch is not observed by scan. The enable
@@ -405,7 +405,7 @@ below before the RTL was written, except for P7, which stays open.
      - low
      - The power note gives the reasons (a tree branch and an enable path per gate) and keeps
        the smaller banks as a reserve.
-     - the power figure of run 018
+     - the power figure of runs 018 and 019
    * - P10
      - The SRAM views carry almost no power (0.02 mW for ten macros at 117.5 MHz), so every
        power figure and the IR drop at 1.25 times that power leave the macros out.
@@ -419,5 +419,5 @@ below before the RTL was written, except for P7, which stays open.
      - low
      - The reset tree stage builds a tree for every net that drives flop reset pins from a
        reset synchronizer or from the BIST hold logic.
-     - sign-off recovery and removal in func and mbist at both corners (run 018)
+     - sign-off recovery and removal in func and mbist at both corners (runs 018 and 019)
 

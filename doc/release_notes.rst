@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Hand-off 2.0.1
+--------------
+
+Hand-off 2.0.1 is the layout of revision 2.0 with more verification. No build input changes:
+the RTL, the constraints, the flow and the layout are those of run 018, and the final netlist
+and GDS are compared against a rebuild of run 018's commit in run 019
+(``runs/019_2v0_1_handoff.rst``). Only the bench, the proofs and the documents change.
+
+What changes
+~~~~~~~~~~~~
+
+- The bench has a model of each of the three SRAM types, given to the sign-off command as the
+  macros' models. ``+sram_fault`` holds one bit of one word stuck in the named instances, and
+  without it the models behave as the kit's. ``tap`` and both ``resets`` runs end with a BIST
+  run over the TAP that must read exactly their faulted SRAMs as failing. Every one of the ten
+  collars fails in some run, at the first and the last address, at bits in both halves of the
+  word, stuck at 0 and at 1 (verification notes, Memory BIST with stuck bits).
+- The BIST replay on the final netlist runs a second time with ``rq_sram0`` faulted and expects
+  its fail bit alone, beside the fault-free replay and the existing bad input.
+- Mutant 29 (the collar's clear condition) is caught by ``tap`` and by ``resets`` with seed 7.
+- The search specification and the interface state the code feed's idle rule: between two
+  searches the search raises no code request. ``make formal`` proves it on ``srch_code`` and
+  the proof fails on mutant 103, which breaks it and changes no pin in any run.
+- Mutant 95 is proved in test mode at the SRAM wrapper, beside its proof with ``test_mode`` low.
+- A probe draw with seed 21, outside CI: 27 of 30 and 19 of 20 caught. Mutant 93 is proved;
+  11, 15 and 26 stay listed with their reasons.
+- Bench time: alone on an idle machine the twelve runs take 42.4 s, against 55.1 s for the
+  bench of 2.0, with every check, case and figure kept. The workload run is unchanged, so the
+  power figures of run 018 stand.
+- Flow notes: the tree and ECO stages read the forwarded-clock ports with the capture latency
+  of the other corner; sign-off reads +3.52 ns setup on ``mod_tx_en``. The flow change waits for
+  the next layout revision.
+
+Verdict
+~~~~~~~
+
+Run 019 built the layout from a clean clone and ran ``make signoff`` at commit 3bac60d::
+
+   SIGNOFF PASS divest_isl: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff run signoff/divest_isl.toml --release
+   SIGNOFF PASS divest_isl: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check passed against run 018's 20 rows, with none renewed. The lock is not
+applicable in the build's clone, and ``signoff lock`` in the checkout gave ``LOCK PASS``. Every
+own check passed and failed on its bad input, and the checklist has 46 of 46 rows met. The
+final database, the netlist, the abstract and the timing views are equal byte for byte to
+those of a rebuild of run 018's commit on the same machine, the parasitics but for their date
+line, and ``strmcmp`` finds the merged and final GDS equal. Power is unchanged: 56.55 mW in
+the peak slot and 49.39 mW over the whole workload.
+
+Known limits
+~~~~~~~~~~~~
+
+- With the test enable on ``test_mode``, faults on the clock gates' own enable pins and
+  latches are not observed by scan (design review P7).
+- The bench's runs take 42.4 s alone on an idle machine, over the 40 s that the sign-off
+  command advises. The simulated time of ``peers``, ``range`` and ``frames`` is set by the
+  specification, and every time step evaluates the triggers of the 82 gated clocks.
+- Mutants 11, 15 and 26 of the seed-21 probe draw survive with reasons and no test or proof:
+  the bench does not check the early correlator sums (11), queue slot 4 of the code feed is
+  read only at even distances (15), and bit 6 of ``RELAY_DRAINED`` shows only in test mode (26).
+- The proofs of mutant 95 cover ``test_mode`` at either static level, not a change of
+  ``test_mode`` while the chip runs, and not a scan unload after a BIST write in test mode.
+
 Revision 2.0
 ------------
 

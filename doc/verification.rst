@@ -749,8 +749,10 @@ both ``resets`` runs.
 ``resets`` and ``phase`` rose because both ``resets`` runs now end with a BIST run over the TAP
 that must find their stuck bits, and ``phase`` keeps ``tck`` and the 3.0 ns converter phase.
 ``workload`` is the same simulation as before (its pins and figures are unchanged); its 0.24 s
-is the scatter of a single reading. The sign-off command's own sum in the same session, with
-the two benches built and run side by side, was 43 s for 2.0.1 and 62 s for 2.0.
+is the scatter of a single reading. The sign-off command's own sum on the same machine, with
+the two benches built and run side by side, was 43 s for 2.0.1 and 62 s for 2.0. In run 019,
+with the command's other checks and a second flow build running beside the bench, it was 57 s,
+and the command noted it as over 40 s.
 
 What was not reached
 ~~~~~~~~~~~~~~~~~~~~

@@ -200,3 +200,14 @@ until the design is routed. Area is the standard-cell area in the core after the
      - 0
      - 1,112,708
      - :doc:`018_2v0_signoff`
+   * - 019
+     - c3caa3f, 3bac60d
+     - hand-off 2.0.1: run 018's layout built again from a clean clone (equal to a rebuild of
+       a03ef24), with the 2.0.1 bench; SIGNOFF PASS, every own check passing
+     - +0.253 (setup, recovery included)
+     - 0.00
+     - +0.070
+     - 0
+     - 0
+     - 1,112,708
+     - :doc:`019_2v0_1_handoff`
