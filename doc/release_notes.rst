@@ -30,6 +30,8 @@ What changes
 - Bench time: alone on an idle machine the twelve runs take 42.4 s, against 55.1 s for the
   bench of 2.0, with every check, case and figure kept. The workload run is unchanged, so the
   power figures of run 018 stand.
+- The tapeout checklist judges the stuck-bit replay by its closing line, which the replay
+  prints only when the faulted SRAM alone failed.
 - Flow notes: the tree and ECO stages read the forwarded-clock ports with the capture latency
   of the other corner; sign-off reads +3.52 ns setup on ``mod_tx_en``. The flow change waits for
   the next layout revision.
@@ -37,7 +39,8 @@ What changes
 Verdict
 ~~~~~~~
 
-Run 019 built the layout from a clean clone and ran ``make signoff`` at commit 3bac60d::
+Run 019 built the layout in a clean clone at commit c3caa3f, moved the clone's sources to
+commit 3bac60d, where make redid no stage, and ran ``make signoff`` there::
 
    SIGNOFF PASS divest_isl: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    signoff run signoff/divest_isl.toml --release
