@@ -27,8 +27,8 @@ What changes
 - Mutant 95 is proved in test mode at the SRAM wrapper, beside its proof with ``test_mode`` low.
 - A probe draw with seed 21, outside CI: 27 of 30 and 19 of 20 caught. Mutant 93 is proved;
   11, 15 and 26 stay listed with their reasons.
-- Bench time: alone on an idle machine the twelve runs take 42.4 s, against 55.1 s for the
-  bench of 2.0, with every check, case and figure kept. The workload run is unchanged, so the
+- Bench time: alone on an idle machine the twelve runs take 42.4 and 42.8 s in two passes,
+  against 55.1 and 55.3 s for the bench of 2.0, with every check, case and figure kept. The workload run is unchanged, so the
   power figures of run 018 stand.
 - The tapeout checklist judges the stuck-bit replay by its closing line, which the replay
   prints only when the faulted SRAM alone failed.
@@ -59,8 +59,8 @@ Known limits
 
 - With the test enable on ``test_mode``, faults on the clock gates' own enable pins and
   latches are not observed by scan (design review P7).
-- The bench's runs take 42.4 s alone on an idle machine, over the 40 s that the sign-off
-  command advises. The simulated time of ``peers``, ``range`` and ``frames`` is set by the
+- The bench's runs take 42.4 to 42.8 s alone on an idle machine, over the 40 s that the
+  sign-off command advises. The simulated time of ``peers``, ``range`` and ``frames`` is set by the
   specification, and every time step evaluates the triggers of the 82 gated clocks.
 - Mutants 11, 15 and 26 of the seed-21 probe draw survive with reasons and no test or proof:
   the bench does not check the early correlator sums (11), queue slot 4 of the code feed is

@@ -746,18 +746,25 @@ both ``resets`` runs.
      - 55.1
      - 42.4
 
-``resets`` and ``phase`` rose because both ``resets`` runs now end with a BIST run over the TAP
-that must find their stuck bits, and ``phase`` keeps ``tck`` and the 3.0 ns converter phase.
-``workload`` is the same simulation as before (its pins and figures are unchanged); its 0.24 s
-is the scatter of a single reading. The sign-off command's own sum on the same machine, with
-the two benches built and run side by side, was 43 s for 2.0.1 and 62 s for 2.0. In run 019,
-with the command's other checks and a second flow build running beside the bench, it was 57 s,
-and the command noted it as over 40 s.
+A second pass on the idle machine after run 019, with the bench of commit 3bac60d (the same
+runs; the SRAM models share one body), gave 42.8 s in all against 55.3 s. Single runs moved by
+up to 0.8 s between the passes (``resets`` 1.68 s and 0.89 s, ``phase`` 1.64 s and 0.94 s), the
+sums by under 0.4 s.
+
+``resets`` and ``phase`` read higher than before in the first pass and as before in the
+second, so that difference is the scatter of single readings; the BIST run that now ends both
+``resets`` runs adds 85 us of simulated time, about 0.1 s. ``workload`` is the same simulation
+as before (its pins and figures are unchanged), and its 0.24 s is scatter as well.
+
+The sign-off command's own sum on the same machine, with the two benches built and run side by
+side, was 43 s for 2.0.1 and 62 s for 2.0. In run 019, with the command's other checks and a
+second flow build running beside the bench, it was 57 s, and the command noted it as over
+40 s; in the release-bar run on the same build it was 44 s.
 
 What was not reached
 ~~~~~~~~~~~~~~~~~~~~
 
-The sum of 42.4 s alone is over the 40 s that the sign-off command advises, and stays listed as
+The sum of 42.4 s and 42.8 s alone (two passes) is over the 40 s that the sign-off command advises, and stays listed as
 open. 36.7 s of it is ``peers``, ``range``, ``frames`` and ``bins``, whose simulated time the
 specification sets (whole code periods per slot, a ring of 256 records to wrap, one relay bit
 per code period), and 5.7 s is ``workload``, which stays as it is for the power figures. The

@@ -144,6 +144,7 @@ run 018).
 Bench time
 ----------
 
-Each bench run was timed alone on the idle machine before the flow builds started
-(``doc/verification.rst``, Bench time): 42.4 s in all for the 2.0.1 bench against 55.1 s for
-the bench of run 018, still over the 40 s that the sign-off command advises. It stays open.
+Each bench run was timed alone on the idle machine, once before the flow builds started and
+once after the release bars (``doc/verification.rst``, Bench time): 42.4 s and 42.8 s in all
+for the 2.0.1 bench against 55.1 s and 55.3 s for the bench of run 018, still over the 40 s
+that the sign-off command advises. It stays open.

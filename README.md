@@ -67,7 +67,7 @@ every own check passing, and the release bars (`--release`) passing on the recor
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (new draw) | 28 of 30, 18 of 20; probe draw (seed 21) 27 of 30, 19 of 20 | met |
 | search and hand-off | at most 131,000 cycles per dwell; hand-off at most 16 cycles | 130,980 and 7 | 130,980 and 7 | 130,980 and 7 | met |
 | cells | about 32,000 (estimate) | 48,451 logic cells | 48,406 logic cells at LANES = 16 | 48,406 | over the estimate |
-| bench time | the twelve runs under 40 s together (the sign-off command's advice) | | 55.1 s alone on an idle machine (timed beside run 019); 64 to 86 s in sign-off | 42.4 s alone on an idle machine; 57 s in sign-off beside other checks | open |
+| bench time | the twelve runs under 40 s together (the sign-off command's advice) | | 55.1 s alone on an idle machine (timed beside run 019); 64 to 86 s in sign-off | 42.4 and 42.8 s alone on an idle machine (two passes); 57 s in sign-off beside other checks | open |
 | sign-off | SIGNOFF PASS under the release bars | PASS, record 20 of 20 | PASS, release bars pass | PASS, record 20 of 20 against run 018, release bars pass | met |
 
 ## What is closed and what is open
@@ -104,8 +104,8 @@ Open:
 
 - With the test enable on `test_mode`, faults on the gates' own enable pins are not observed
   by scan (design review P7).
-- Bench time: alone on an idle machine the twelve runs take 42.4 s (55.1 s for the bench of
-  2.0), over the sign-off command's advised 40 s. The simulated time of `peers`, `range` and
+- Bench time: alone on an idle machine the twelve runs take 42.4 and 42.8 s in two passes
+  (55.1 and 55.3 s for the bench of 2.0), over the sign-off command's advised 40 s. The simulated time of `peers`, `range` and
   `frames` is set by the specification, and every simulator time step evaluates the triggers
   of the 82 gated clocks (`doc/verification.rst`, Bench time). In run 019 the
   sign-off command summed 57 s, with its other checks and a second flow build beside it.
