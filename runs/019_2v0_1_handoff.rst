@@ -25,7 +25,9 @@ In the 2.0.1 clone the sources were then moved to commit 3bac60d (``git checkout
 since c3caa3f change only ``tb/``, ``formal/``, ``scripts/bist_replay.py`` and
 ``doc/verification.rst``) and ``make signoff`` ran there with an empty ``HOME``. Make found
 every stage up to date by its content stamps and ran the sign-off command and the own checks
-only.
+only. The commits after 3bac60d change the documents and the checklist script, which only
+``make reports`` runs; none of them is an input of ``make signoff``. A CI run (``.ci/run`` with
+an empty ``HOME``) on a clean clone of the last of them passed in 13 min 10 s.
 
 Same layout as run 018
 ~~~~~~~~~~~~~~~~~~~~~~
