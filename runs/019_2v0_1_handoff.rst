@@ -27,7 +27,8 @@ since c3caa3f change only ``tb/``, ``formal/``, ``scripts/bist_replay.py`` and
 every stage up to date by its content stamps and ran the sign-off command and the own checks
 only. The commits after 3bac60d change the documents and the checklist script, which only
 ``make reports`` runs; none of them is an input of ``make signoff``. A CI run (``.ci/run`` with
-an empty ``HOME``) on a clean clone of the last of them passed in 13 min 10 s.
+an empty ``HOME``) on a clean clone of commit 5e26ee0 passed in 13 min 10 s; the commits
+after it change documents only.
 
 Same layout as run 018
 ~~~~~~~~~~~~~~~~~~~~~~
