@@ -267,7 +267,7 @@ Where requests meet
      - every functional unit is held in reset for the run, its ports idle, and restarts from reset afterwards. The modulator pins go idle as the modulator link table gives, so ``mod_tx_en`` falls one ``mod_clk`` period after the others
    * - clear by register write and a counted event in the same cycle
      - the clear wins and the event is not counted. This holds for the relay queues' drop and abort counts, ``FRAMES``, and the host interface's error counters. A count at 0xFFFF stays there until cleared
-   * - ``SMP_MATCH`` write that arms a capture and a matching sample in the same cycle
+   * - ``SMP_MATCH`` write that arms a capture and a matching sample in the cycle in which the write acts
      - the write wins: the capture stays armed and ``SMP_CAPTURE`` is not valid until a later match
    * - memory BIST start while the host is sending
      - the host link enters the hold at a rising edge H of ``host_clk``, within four ``clk`` cycles of the other units. A byte offered at H is taken and parsed after the run. ``host_rx_ready`` and ``host_tx_valid`` are low from just after H until the link leaves the hold, and a packet open before H is lost without an answer.

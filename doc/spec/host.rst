@@ -182,8 +182,8 @@ Receive flow control
   at the first edge after the transmit FIFO has taken the packet's answer, or after the
   packet's CRC check has failed.
 - It goes low at the edge that takes the last byte of a relay packet only when the transmit
-  FIFO has fewer than 6 free bytes in the enable cycle before that edge. It rises again as for
-  a write.
+  FIFO has fewer than 6 free bytes in the enable cycle before that edge. A byte offered on the
+  transmit link has already left the FIFO and does not count. It rises again as for a write.
 - Otherwise it is high. In particular a relay packet that does not fit its queue never holds
   the link.
 

@@ -24,7 +24,9 @@ Time alignment
 The host writes ``TIME_ALIGN`` with a value and ``ARM`` set. On the first slot-pulse rising edge
 detected after that write, ``time_now`` takes the value in cycle ``a + 3`` and counts on from
 there. ``ARM`` then clears and ``ALIGNED`` in ``RNG_STATUS`` is set. Writing ``TIME_ALIGN`` with
-``ARM`` clear disarms it. An edge detected in the same cycle as the write is not used.
+``ARM`` clear disarms it. A write to ``TIME_ALIGN`` is taken two cycles after its bus request.
+An edge detected in that cycle acts on ``TIME_ALIGN`` as it was before the write, so it is not
+used when ``ARM`` was clear and loads the earlier value when it was set.
 
 Alignment never moves the sample port's pop schedule. It can change the parity of the sample
 tags, which ``SMP_STATUS.PHASE`` reports.

@@ -218,6 +218,10 @@ not answered.
 
 Status fields are sampled in the ack cycle.
 
+A write to ``SMP_MATCH`` acts in the cycle after its bus request, in which the unit's ``reg_req``
+is high. A matching sample with ``smp_valid`` in that cycle is not captured, and samples from the
+next cycle on are compared with the written pattern.
+
 Timing constraints
 ------------------
 
