@@ -199,16 +199,18 @@ restoring divider:
 1. Envelopes :math:`|E| = \max(|E_I|, |E_Q|) + \min(|E_I|, |E_Q|)/2`, and :math:`|L|` the same
    way (the halving truncates).
 2. Code discriminator :math:`d = (|E| - |L|) / (|E| + |L|)`, signed, in units of
-   :math:`2^{-15}`, limited to :math:`\pm(2^{15} - 1)`, and 0 when both envelopes are 0. For
-   sharp chips ``d`` is twice the code error in chips. Band-limited chips and the replica dither
-   lower the slope, to about 1.5 in the bench.
+   :math:`2^{-15}`, limited to :math:`\pm(2^{15} - 1)`, and 0 when both envelopes are 0. The
+   division is of the magnitudes, with the sign applied to the quotient, so it truncates toward
+   zero. For sharp chips ``d`` is twice the code error in chips. Band-limited chips and the
+   replica dither lower the slope, to about 1.5 in the bench.
 3. Carrier phase :math:`\theta`, the angle of :math:`(P_I, P_Q)` folded into a quarter cycle
    either side of the I axis, in units of :math:`2^{-16}` cycle. With :math:`a = |P_I|`,
    :math:`b = |P_Q|`: if :math:`a \ge b`, :math:`\theta = \lfloor (b/a) \cdot 2^{15} \rfloor / 4`,
    else :math:`\theta = 2^{14} - \lfloor (a/b) \cdot 2^{15} \rfloor / 4`. The sign is negative
-   when :math:`P_I` and :math:`P_Q` have different signs. The divisions are 15-bit restoring
-   divisions, and the final divide by 4 truncates. This is a Costas angle, blind to the data
-   bit, with an error of at most 4 degrees from a true arctangent.
+   when :math:`P_I` and :math:`P_Q` have different signs, and :math:`\theta` is 0 when both are
+   0. The divisions are 15-bit restoring divisions, and the final divide by 4 truncates. This is
+   a Costas angle, blind to the data bit, with an error of at most 4 degrees from a true
+   arctangent.
 4. Frequency error :math:`e_f = \theta - \theta_{prev}`, brought into :math:`[-2^{14}, 2^{14})`
    by adding or subtracting :math:`2^{15}`. It is 0 for the first used dump after a hand-off.
 5. Code loop: the rate takes :math:`(d \cdot 2^{16}) \gg K_R` and the next sample's step takes
@@ -236,7 +238,8 @@ With the PLL locked, :math:`Q_P` is noise alone and :math:`E|Q_P| = \sigma \sqrt
 ratio gives the dump SNR, and dividing by twice the period (69.65 us) gives C/N0. The logarithms
 are taken as the position of the leading one plus the next eight bits as a linear fraction, which
 is within 0.09 of the true value. The constant 6.0195 is :math:`4 + 2 + 2^{-6} + 2^{-8}`. The
-result is limited to 0 to 255.996 dB-Hz. ``trk_lock`` is set at the end of a block when
+result is limited to 0 to 255.996 dB-Hz. It is 0 when :math:`S_I` is 0, and 255.996 dB-Hz when
+:math:`S_Q` alone is 0. ``trk_lock`` is set at the end of a block when
 :math:`S_I > 2^{R} \cdot S_Q` and ``cn0`` is at least ``CN0_MIN``, and cleared otherwise.
 
 The estimate is meaningful only with the carrier locked and between about 40 and 60 dB-Hz. Below,
@@ -306,8 +309,10 @@ The channel runs while ``trk_enable`` is high. Its NCOs, correlators and loop pr
 behind a ``clk_gate`` whose enable is ``trk_enable`` or an outstanding code request, with
 ``test_mode`` as test enable. While the clock is stopped the state is held. When ``trk_enable``
 rises again without a hand-off, the channel resumes from the same NCO state with the code select
-``trk_code_sel`` and fetches its two code words again. The NCOs have not moved while it was off,
-so after a long gap the sequencer should search and hand off again.
+``trk_code_sel`` and fetches its two code words again. Its first samples come before the
+refetched words, so the period in which it resumes is skipped and, when complete, counted in
+``MISSES``. The NCOs have not moved while it was off, so after a long gap the sequencer should
+search and hand off again.
 
 A hand-off is taken only while ``trk_enable`` is high, so a slot with HANDOFF must also have
 TRACK set. ``trk_doppler`` is not used.
@@ -321,6 +326,10 @@ Registers
 
 Each access is answered two cycles after the bus request (one after the unit's ``reg_req``). Other addresses from 0x0039 to 0x003F are
 not answered. Read-only fields are sampled in the ack cycle.
+
+``TRK_PROMPT`` shows every dump, whether the loops use it or not. The dump of the partial first
+period after a hand-off holds the sums from the first correlated prompt sample on. A dump of a
+period in which a replica chip was not available (a late code word) has no defined value.
 
 .. list-table::
    :header-rows: 1
