@@ -163,8 +163,10 @@ sent whenever the queue is empty, so ``mod_valid`` stays high for the whole slot
 
 The queue's committed read count moves past the L bytes at the end of the frame's last code
 period. A frame cut off by the end of the transmission consumes nothing, and its bytes start
-the next frame from that queue. A slot shorter than 40 code periods therefore never delivers
-data, and a transmission of 168 code periods or more always completes its first frame.
+the next frame from that queue. Because the first symbol comes 16 ``mod_clk`` periods after T0,
+a transmit slot of N code periods carries N - 1 whole code periods of symbols. A slot shorter
+than 49 periods therefore never delivers data, and one of 169 periods or more always completes
+its first frame.
 
 With ``tx_data_off`` high, d(n) is 0 for the whole transmission, no frame is sent and the queue
 is not touched.
