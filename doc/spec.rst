@@ -206,7 +206,9 @@ within 16 to 40, and any value in that range must work.
 
 The cycles per dwell are ceil(1,023 / (2 x LANES)) x 4,092. The plan assumed LANES = 32,
 which gives 16 x 4,092 = 65,472 cycles, and set a search goal of 66,000 cycles, leaving 528 for
-the start of the dwell and the drain of the last group.
+the drain of the last group. The goal counts ``SRCH_T_LASTWR`` minus ``SRCH_T_START`` of a search
+of one dwell. It leaves out the start, which takes 263 or 264 cycles from ``srch_start`` to
+``SRCH_T_START``, and the 2 cycles from the last write to ``srch_done``.
 
 The first synthesis gave about 45,200 logic cells at LANES = 16 and about 54,000 at
 LANES = 32, so LANES = 16 comes nearest the 32,000-cell estimate and is the value built. A

@@ -65,7 +65,7 @@ every own check passing, and the release bars (`--release`) passing on the recor
 | gate-level simulation | the bench on both netlists | 24 of 24 | 24 of 24 (locked 1.2 bench) | 24 of 24 (2.0.1 bench with stuck bits) | met |
 | coverage | 90% of lines and branches | 98.8% / 97.8% | 98.8% / 97.9% | 98.8% / 97.9% | met |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (new draw) | 28 of 30, 18 of 20; probe draw (seed 21) 27 of 30, 19 of 20 | met |
-| search and hand-off | at most 131,000 cycles per dwell; hand-off at most 16 cycles | 130,980 and 7 | 130,980 and 7 | 130,980 and 7 | met |
+| search and hand-off | at most 131,000 cycles per dwell (`SRCH_T_START` to `SRCH_T_LASTWR`); hand-off at most 16 cycles | 130,980 and 7 | 130,980 and 7 | 130,980 and 7 | met |
 | cells | about 32,000 (estimate) | 48,451 logic cells | 48,406 logic cells at LANES = 16 | 48,406 | over the estimate |
 | bench time | the twelve runs under 40 s together (the sign-off command's advice) | | 55.1 s alone on an idle machine (timed beside run 019); 64 to 86 s in sign-off | 42.4 and 42.8 s alone on an idle machine (two passes); 57 s in sign-off beside other checks | open |
 | sign-off | SIGNOFF PASS under the release bars | PASS, record 20 of 20 | PASS, release bars pass | PASS, record 20 of 20 against run 018, release bars pass | met |
