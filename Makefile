@@ -17,7 +17,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: help synth scan floorplan macros pdn spares global stitch place cts groute decap route eco ci-flow check \
+.PHONY: help synth scan floorplan macros pdn spares global stitch place cts links groute decap route eco ci-flow check \
   check-faults ci picture FORCE
 
 help:
@@ -31,6 +31,7 @@ help:
 	@echo "make stitch      two scan chains stitched by placement, written to scan_chains.txt"
 	@echo "make place       repair, detailed placement, timing"
 	@echo "make cts         clock trunk, H-tree and taps, trees below them, setup and hold repair"
+	@echo "make links       delay cells ahead of the link output pads for the board's hold window"
 	@echo "make groute      global routing, repair, antenna diodes and timing at global route"
 	@echo "make decap       decap cells, at least 10% of the standard-cell area"
 	@echo "make route       detailed routing, antenna repair and fill"
@@ -76,7 +77,9 @@ $(STAGE_DIR)/place.sum: $(STAGE_DIR)/stitch.sum FORCE
 	$(call stamp,$< flow/place.tcl flow/sram_capture.tcl flow/reset_tree.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/cts.sum: $(STAGE_DIR)/place.sum FORCE
 	$(call stamp,$< flow/cts.tcl flow/trunk.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
-$(STAGE_DIR)/groute.sum: $(STAGE_DIR)/cts.sum FORCE
+$(STAGE_DIR)/links.sum: $(STAGE_DIR)/cts.sum FORCE
+	$(call stamp,$< flow/links.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
+$(STAGE_DIR)/groute.sum: $(STAGE_DIR)/links.sum FORCE
 	$(call stamp,$< flow/groute.tcl flow/antennas.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
 $(STAGE_DIR)/decap.sum: $(STAGE_DIR)/groute.sum FORCE
 	$(call stamp,$< flow/decap.tcl $(STAGE_SCRIPTS) $(SDC_FILE))
@@ -125,7 +128,12 @@ place: $(STAGE_DIR)/3_place.odb
 # CLOCK TREE AND ROUTING
 $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/cts.sum $(STAGE_DIR)/3_place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log > /dev/null
-$(STAGE_DIR)/5_1_groute.odb: $(STAGE_DIR)/groute.sum $(STAGE_DIR)/4_cts.odb
+# The link outputs' delay cells are chosen at the slow corner and checked at the fast one,
+# each in a session of its own.
+$(STAGE_DIR)/4_1_links.odb: $(STAGE_DIR)/links.sum $(STAGE_DIR)/4_cts.odb
+	LINK_CORNER=slow $(OPENROAD) flow/links.tcl 2>&1 | tee $(LOGS)/4_1_links_slow.log > /dev/null
+	LINK_CORNER=fast $(OPENROAD) flow/links.tcl 2>&1 | tee $(LOGS)/4_1_links_fast.log > /dev/null
+$(STAGE_DIR)/5_1_groute.odb: $(STAGE_DIR)/groute.sum $(STAGE_DIR)/4_1_links.odb
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/5_1_groute.log > /dev/null
 
 $(STAGE_DIR)/5_2_decap.odb: $(STAGE_DIR)/decap.sum $(STAGE_DIR)/5_1_groute.odb
@@ -145,6 +153,7 @@ $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def &: $(STAGE_DIR)/eco.sum $(STAGE_DI
 	ECO_FINAL=1 ECO_ROUND=0 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_final.log | tail -n 2
 
 cts: $(STAGE_DIR)/4_cts.odb
+links: $(STAGE_DIR)/4_1_links.odb
 groute: $(STAGE_DIR)/5_1_groute.odb
 decap: $(STAGE_DIR)/5_2_decap.odb
 route: $(STAGE_DIR)/5_3_route.odb

@@ -38,7 +38,8 @@ set_max_transition -clock_path 0.23 [get_clocks {clk adc_clk tck}]
 
 # MARGINS
 set_clock_uncertainty -setup 0.25 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
+set hold_uncertainty 0.05
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -93,10 +94,16 @@ set adc_reference [expr {$mode eq "shift" ? "clk" : "adc_clk"}]
 set_input_delay -clock $adc_reference -max 7.5 $adc_inputs
 set_input_delay -clock $adc_reference -min 0.0 $adc_inputs
 
+# LINK HOLD WINDOW
+# The board is told that the modulator and host outputs stay valid for 3.7 ns after
+# each rising edge of their forwarded clock at the pins, so the far end's hold check
+# is a minimum output delay of minus that window.
+set link_hold_window 3.7
+
 # MODULATOR
 set mod_outputs [get_ports {mod_sym[*] mod_valid mod_tx_en}]
 set_output_delay -clock mod_clk -max 8.0 $mod_outputs
-set_output_delay -clock mod_clk -min 0.0 $mod_outputs
+set_output_delay -clock mod_clk -min [expr {-$link_hold_window}] $mod_outputs
 
 # The modulator pins are launched by falling-edge flops half a core cycle after each
 # rising edge of mod_clk, and they hold until the same point of the next mod_clk period
@@ -112,7 +119,7 @@ set host_outputs [get_ports {host_rx_ready host_tx_data[*] host_tx_valid}]
 set_input_delay -clock host_clk -max 15.0 $host_inputs
 set_input_delay -clock host_clk -min 0.0 $host_inputs
 set_output_delay -clock host_clk -max 14.0 $host_outputs
-set_output_delay -clock host_clk -min 0.0 $host_outputs
+set_output_delay -clock host_clk -min [expr {-$link_hold_window}] $host_outputs
 
 # The host link pins are launched by falling-edge flops half a core cycle after each
 # rising edge of host_clk and hold for a whole host_clk period (assertions tx_on_enable

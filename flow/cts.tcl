@@ -516,6 +516,9 @@ report_worst_slack -min
 report_tns -min
 
 # SETUP AND HOLD REPAIR
+# Hold repair leaves the link outputs to flow/links.tcl, because with both corners
+# loaded their forwarded clocks take the other corner's latency.
+set_false_path -hold -to [get_clocks {mod_clk host_clk}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/common.tcl
-load_stage 4_cts.odb
+load_stage 4_1_links.odb
 source flow/antennas.tcl
 
 # ROUTING MODEL
@@ -26,7 +26,9 @@ report_worst_slack -min
 report_tns -min
 
 # REPAIR
-# Repaired cells are legalized and their nets routed again incrementally.
+# Repaired cells are legalized and their nets routed again incrementally. The link
+# outputs' hold is left to flow/links.tcl, as in the tree stage.
+set_false_path -hold -to [get_clocks {mod_clk host_clk}]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

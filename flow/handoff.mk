@@ -73,7 +73,8 @@ $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v &: $(STAGE_DIR)/final.
 	@mkdir -p $(LOGS)
 	HANDOFF_VIEW=abstract $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/7_abstract.log > /dev/null
 
-$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(STAGE_DIR)/final.odb $(STAGE_DIR)/handoff.sum
+$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef $(HANDOFF)/$(DESIGN_NAME)_%.window: \
+  $(STAGE_DIR)/final.odb $(STAGE_DIR)/handoff.sum
 	@mkdir -p $(LOGS)
 	HANDOFF_VIEW=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/7_corner_$*.log > /dev/null
 
@@ -100,7 +101,7 @@ $(HANDOFF)/readback/gds.log: $(HANDOFF)/$(DESIGN_NAME).gds $(STAGE_DIR)/final.de
 	@mv $@.run $@
 
 $(HANDOFF)/readback/abstract.log: $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME)_func.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF)/$(DESIGN_NAME)_$(corner).window)
 	$(call readback,HANDOFF_VIEW=read_abstract $(OPENROAD))
 
 $(HANDOFF)/readback/%.log: $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_VIEWS)
@@ -108,9 +109,9 @@ $(HANDOFF)/readback/%.log: $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_VIEWS)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
 
-# Each read-back must fail on a known bad view: a fast model written with the slow delays, a SPEF
-# that lacks one net, an SDC that names a port the chip does not have, a missing LEF and a GDS
-# without seal ring and fill.
+# Each read-back must fail on a known bad view: a fast model written with the slow delays, a
+# link output whose hold window is short, a SPEF that lacks one net, an SDC that names a port the
+# chip does not have, a missing LEF and a GDS without seal ring and fill.
 HANDOFF_FAULTS = $(BUILD)/handoff_faults
 FAULT_ENV = STAGE_DIR=$(HANDOFF_FAULTS) HANDOFF_DIE=$(handoff_die) HANDOFF_SIGNALS=$(handoff_signals)
 
@@ -123,6 +124,12 @@ handoff-faults: $(HANDOFF_VIEWS) $(HANDOFF)/readback/gds.log
 	  > $(HANDOFF_FAULTS)/handoff/$(DESIGN_NAME)_fast.lib
 	! $(FAULT_ENV) HANDOFF_VIEW=read_abstract $(OPENROAD) flow/handoff.tcl > $(HANDOFF_FAULTS)/slow_as_fast.log 2>&1
 	grep "FAIL host_clk arrival" $(HANDOFF_FAULTS)/slow_as_fast.log
+	ln -sf $(abspath $(HANDOFF))/$(DESIGN_NAME)_fast.lib $(HANDOFF_FAULTS)/handoff/
+	for corner in $(HANDOFF_CORNERS); do ln -s $(abspath $(HANDOFF))/$(DESIGN_NAME)_$$corner.window $(HANDOFF_FAULTS)/handoff/; done
+	rm $(HANDOFF_FAULTS)/handoff/$(DESIGN_NAME)_slow.window
+	sed '2s/window [0-9.]*$$/window 3.500/' $(HANDOFF)/$(DESIGN_NAME)_slow.window > $(HANDOFF_FAULTS)/handoff/$(DESIGN_NAME)_slow.window
+	! $(FAULT_ENV) HANDOFF_VIEW=read_abstract $(OPENROAD) flow/handoff.tcl > $(HANDOFF_FAULTS)/short_window.log 2>&1
+	grep "FAIL link hold window at slow 3.5" $(HANDOFF_FAULTS)/short_window.log
 	rm $(HANDOFF_FAULTS)/handoff/$(DESIGN_NAME)_slow.spef
 	awk '/^\*D_NET/ {count++} count == 500 && /^\*D_NET/ {skip = 1} skip && /^\*END/ {skip = 0; next} !skip' \
 	  $(HANDOFF)/$(DESIGN_NAME)_slow.spef > $(HANDOFF_FAULTS)/handoff/$(DESIGN_NAME)_slow.spef

@@ -97,6 +97,23 @@ switch -glob $view {
     close $spef
     read_spef $spef_file
 
+    # LINK HOLD WINDOW
+    # Each link output's earliest change after the rising edge of its forwarded clock at the
+    # pins, for each data edge, with the constraints' derating: the clock edge is taken late
+    # and the data early, as in the hold check against the board's window.
+    set window_file [open $views/${top}_$view.window w]
+    puts $window_file "promised $::link_hold_window"
+    foreach port [get_ports {mod_sym[*] mod_valid mod_tx_en host_rx_ready host_tx_data[*] host_tx_valid}] {
+      foreach edge {rise fall} {
+        set path [find_timing_paths -path_delay min -${edge}_to $port]
+        set arrival [get_property $path arrival]
+        set clock [expr {[get_property $path required] - $::link_hold_window - $::hold_uncertainty}]
+        puts $window_file [format "%s %s data %.3f clock %.3f window %.3f" [get_full_name $port] $edge \
+          $arrival $clock [expr {$arrival - $clock}]]
+      }
+    }
+    close $window_file
+
     # TIMING MODEL
     # The forwarded clocks are removed so that mod_clk and host_clk become ordinary outputs
     # with an arc from clk. Kept as generated clocks, their pins get an arc from themselves,
@@ -117,6 +134,7 @@ switch -glob $view {
     # chip and times every corner in one session.
     foreach corner $corners {
       require_file $views/${top}_$corner.lib
+      require_file $views/${top}_$corner.window
     }
     require_file $views/$top.lef
     require_file $views/${top}_func.sdc
@@ -211,6 +229,24 @@ switch -glob $view {
       }
       expect {"none" ni $delays && $slow > $typ && $typ > $fast} \
         "$name arrival slow $slow, typ $typ, fast $fast ns"
+    }
+
+    # The board's hold window must hold at every corner for both data edges of every link
+    # output.
+    foreach corner $corners {
+      set file [open $views/${top}_$corner.window]
+      set lines [split [string trim [read $file]] \n]
+      close $file
+      set promised [lindex [lindex $lines 0] 1]
+      set least {}
+      foreach line [lrange $lines 1 end] {
+        lassign $line name edge - data - clock - window
+        if {$least eq {} || $window < [lindex $least 0]} {
+          set least [list $window $name $edge]
+        }
+      }
+      expect {[llength $lines] == 41 && $promised > 0 && [lindex $least 0] >= $promised} \
+        "link hold window at $corner [lindex $least 0] ns ([lindex $least 1] [lindex $least 2]) against $promised ns"
     }
   }
 

@@ -107,6 +107,14 @@ set cts_branch_distance 60.0
 set setup_margin 0.25
 set hold_margin 0.07
 
+# LINK OUTPUTS
+# Delay cells ahead of the modulator and host output pads keep their data for the board's
+# hold window after the forwarded clock's edge (flow/links.tcl). The margin is on the
+# placement estimate after the tree.
+set link_delay_cell sg13g2_dlygate4sd3_1
+set link_delay_limit 6              ;# cells on one pin
+set link_hold_margin 0.3
+
 # GLOBAL ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 50
