@@ -178,7 +178,7 @@ module host_if (
   // PIN REGISTER
   // host_rx_ready is launched on the falling edge of clk, half a cycle after the edge on which
   // host_clk rises, so that at the pads it changes midway between host_clk edges. Only the
-  // boundary-scan mux may sit between this flop and its pad.
+  // boundary-scan mux and the layout's hold delay cells may sit between this flop and its pad.
   always_ff @(negedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       rx_ready <= 1'b0;

@@ -224,7 +224,7 @@ module host_tx (
   // PIN REGISTERS
   // The pins are launched on the falling edge of clk, half a cycle after the edge on which
   // host_clk rises, so that at the pads they change midway between host_clk edges. Only the
-  // boundary-scan mux may sit between these flops and the pads.
+  // boundary-scan mux and the layout's hold delay cells may sit between these flops and the pads.
   always_ff @(negedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       tx_valid <= 1'b0;

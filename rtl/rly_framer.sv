@@ -442,7 +442,8 @@ module rly_framer (
   // PIN REGISTERS
   // The pins are launched on the falling edge of clk, half a cycle after the edge on which
   // mod_clk rises, so that at the pads they change midway between mod_clk edges instead of
-  // racing the clock. Only the boundary-scan mux may sit between these flops and the pads.
+  // racing the clock. Only the boundary-scan mux and the layout's hold delay cells may sit
+  // between these flops and the pads.
   // mod_tx_en_q changes only at a rising edge of mod_clk, so its copies from the last two
   // falling edges hold mod_tx_en high for one mod_clk period after it falls.
   logic [1:0] mod_tx_tail;
