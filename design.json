@@ -2,6 +2,7 @@
   "top": "divest_isl",
   "files": [
     "rtl/sync_2ff.sv",
+    "rtl/sync_fall.sv",
     "rtl/reset_sync.sv",
     "rtl/clk_gate.sv",
     "rtl/clk_mux.sv",

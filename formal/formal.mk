@@ -164,7 +164,9 @@ $(FORMAL_DIR)/srch_idle.log: formal/srch_idle.sby formal/srch_idle.sv formal/clk
 # CLOCK GATE PROOFS
 # Each unit that holds a clock gate is proved sequentially equal at its ports to its 1.2 RTL,
 # with every gate on the kit cell's latch model and the clocks free. The 1.2 RTL is commit
-# 848eb4c (tag v1.2) with the ECO 1 patch applied. GATES_RTL may name other sources to prove.
+# 848eb4c (tag v1.2) with the ECO 1 patch applied, and then the revision 2.1 patch, which gives
+# smp_port its 2.1 function, so that the proof of that unit still compares only
+# its clock gates. GATES_RTL may name other sources to prove.
 GATES_DIR = $(BUILD)/formal/gates
 GATES_REF ?= 848eb4c
 GATES_RTL ?= $(CURDIR)/rtl
@@ -178,7 +180,9 @@ $(GATES_DIR)/rtl12:
 	mkdir -p $@.tmp
 	git archive $(GATES_REF) rtl eco/eco1/rtl.patch | tar -x -C $@.tmp
 	cd $@.tmp && patch -p1 -s < eco/eco1/rtl.patch
+	cd $@.tmp && patch -p1 -s < $(CURDIR)/formal/gates/rev21.patch
 	grep -q mod_tx_tail $@.tmp/rtl/rly_framer.sv
+	grep -q u_write_gray_fall_sync $@.tmp/rtl/smp_port.sv
 	mv $@.tmp/rtl $@
 	rm -rf $@.tmp
 

@@ -29,9 +29,7 @@ module smp_port (
   localparam logic [15:0] ADDR_MATCH   = 16'h0012;
   localparam logic [15:0] ADDR_CAPTURE = 16'h0013;
 
-  // Nominal fill seen at a pop is 2 or 3; anything else means a slip.
-  localparam logic [3:0] FILL_LOW  = 4'd2;
-  localparam logic [3:0] FILL_HIGH = 4'd3;
+  localparam logic [3:0] FILL_NOMINAL = 4'd2;
 
   typedef enum logic [1:0] {
     ST_DRAIN,   // waiting for the write side to stop
@@ -149,12 +147,35 @@ module smp_port (
   assign write_bin_clk[1] = ^write_gray_sync[3:1];
   assign write_bin_clk[0] = ^write_gray_sync[3:0];
 
+  // SLIP DETECTION POINTER
+  // A second copy of the pointer is taken on the falling edge of clk. In the cycle before a
+  // pop it counts the writes made 1.5 cycles before the pop, and that count changes exactly
+  // where the tag of the popped sample moves.
+  logic [3:0] write_gray_fall;
+  logic [3:0] write_bin_fall;
+
+  sync_fall #(
+    .WIDTH (4),
+    .INIT  (4'd0)
+  ) u_write_gray_fall_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (write_gray),
+    .q     (write_gray_fall)
+  );
+
+  assign write_bin_fall[3] = write_gray_fall[3];
+  assign write_bin_fall[2] = ^write_gray_fall[3:2];
+  assign write_bin_fall[1] = ^write_gray_fall[3:1];
+  assign write_bin_fall[0] = ^write_gray_fall[3:0];
+
   // READ SIDE
   read_state_t read_state;
   logic [3:0]  read_bin;
   logic [3:0]  fill;
   logic        pop_enable;      // one-in-two pop toggle
-  logic        fill_in_window;
+  logic [3:0]  fill_fall;       // fill by the falling-edge pointer
+  logic        slip;
   logic        fill_readable;
   logic [3:0]  pop_fill;
   logic        lock_lost;
@@ -163,7 +184,8 @@ module smp_port (
   logic [15:0] pop_data;
 
   assign fill = write_bin_clk - read_bin;
-  assign fill_in_window = fill >= FILL_LOW && fill <= FILL_HIGH;
+  assign fill_fall = write_bin_fall - read_bin;
+  assign slip = read_state == ST_RUN && !pop_enable && fill_fall != FILL_NOMINAL;
   assign fill_readable = fill >= 4'd1 && fill <= 4'd5;
   assign stream_stopped = read_state == ST_RUN && !write_run_clk;
   assign pop_data = fifo_mem[read_bin[2:0]];
@@ -239,7 +261,7 @@ module smp_port (
       lock_lost <= 1'b0;
     end else if (stream_stopped) begin
       lock_lost <= 1'b1;
-    end else if (read_state == ST_RUN && pop_enable && !fill_in_window) begin
+    end else if (slip) begin
       lock_lost <= 1'b1;
     end else if (clear_lock_lost) begin
       lock_lost <= 1'b0;

@@ -82,7 +82,7 @@ reason = "payload slot pulse, asynchronous to clk, into the two-stage synchroniz
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_smp_port.write_gray", "u_core.u_smp_port.write_bin[3]", "u_core.u_smp_port.write_run"]
-reason = "Gray write pointer and write run flag of the sample FIFO into clk through two-stage sync_2ff"
+reason = "Gray write pointer and write run flag of the sample FIFO into clk through two-stage sync_2ff, and the Gray pointer a second time through sync_fall, whose first stage samples on the falling edge of clk"
 
 [[crossing]]
 scheme = "synchroniser"
