@@ -165,8 +165,8 @@ $(FORMAL_DIR)/srch_idle.log: formal/srch_idle.sby formal/srch_idle.sv formal/clk
 # Each unit that holds a clock gate is proved sequentially equal at its ports to its 1.2 RTL,
 # with every gate on the kit cell's latch model and the clocks free. The 1.2 RTL is commit
 # 848eb4c (tag v1.2) with the ECO 1 patch applied, and then the revision 2.1 patch, which gives
-# smp_port its 2.1 function, so that the proof of that unit still compares only
-# its clock gates. GATES_RTL may name other sources to prove.
+# smp_port and trk_chan their 2.1 function, so that the proof of those two still compares only
+# their clock gates. GATES_RTL may name other sources to prove.
 GATES_DIR = $(BUILD)/formal/gates
 GATES_REF ?= 848eb4c
 GATES_RTL ?= $(CURDIR)/rtl
@@ -183,6 +183,7 @@ $(GATES_DIR)/rtl12:
 	cd $@.tmp && patch -p1 -s < $(CURDIR)/formal/gates/rev21.patch
 	grep -q mod_tx_tail $@.tmp/rtl/rly_framer.sv
 	grep -q u_write_gray_fall_sync $@.tmp/rtl/smp_port.sv
+	grep -q handoff_chip_ahead $@.tmp/rtl/trk_chan.sv
 	mv $@.tmp/rtl $@
 	rm -rf $@.tmp
 

@@ -383,6 +383,32 @@ module trk_chan (
   assign fetch_done = code_req && code_ack;
   assign index_after = shift_pending ? word_index + 4'd1 : word_index;
 
+  // CURRENT WORD PREDICTION
+  // The NCO keeps stepping while a word is read, so a request for the current word asks for
+  // the word of the prompt chip at the first sample that can use it. That sample is three steps
+  // ahead when the deciding cycle has a sample and two otherwise. Both sums start from the
+  // registers to keep sample_step off their carry chains.
+  logic [33:0] fraction_two_steps;
+  logic [33:0] fraction_three_steps;
+  logic [1:0]  chips_ahead;
+  logic [10:0] chip_ahead_sum;
+  logic [10:0] chip_ahead_wrapped;
+  logic [9:0]  chip_ahead;
+  logic [9:0]  handoff_chip;
+  logic [9:0]  handoff_chip_ahead;
+
+  assign fraction_two_steps = {2'b00, chip_fraction} + {1'b0, code_step, 1'b0};
+  assign fraction_three_steps = {2'b00, chip_fraction} + {2'b00, code_step} + {1'b0, code_step, 1'b0};
+  assign chips_ahead = sample_step ? fraction_three_steps[33:32] : fraction_two_steps[33:32];
+  assign chip_ahead_sum = {1'b0, chip} + {9'd0, chips_ahead};
+  assign chip_ahead_wrapped = chip_ahead_sum - 11'd1023;
+  assign chip_ahead = chip_ahead_sum > {1'b0, LAST_CHIP} ? chip_ahead_wrapped[9:0] : chip_ahead_sum[9:0];
+
+  // The NCO is loaded in the hand-off cycle, so its first usable sample is two nominal
+  // half-chip steps past ho_phase.
+  assign handoff_chip = ho_phase[10:1];
+  assign handoff_chip_ahead = handoff_chip >= LAST_CHIP ? 10'd0 : handoff_chip + 10'd1;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_req <= 1'b0;
@@ -407,12 +433,12 @@ module trk_chan (
         end
       end else if (handoff) begin
         code_req <= 1'b1;
-        code_addr <= {ho_code_sel, ho_phase[10:7]};
-        fetch_index <= ho_phase[10:7];
+        code_addr <= {ho_code_sel, handoff_chip_ahead[9:6]};
+        fetch_index <= handoff_chip_ahead[9:6];
       end else if (tracking && enable && !resume && !word_current_valid) begin
         code_req <= 1'b1;
-        code_addr <= {active_code_sel, index_after};
-        fetch_index <= index_after;
+        code_addr <= {active_code_sel, chip_ahead[9:6]};
+        fetch_index <= chip_ahead[9:6];
       end else if (tracking && enable && !resume && !word_next_valid) begin
         code_req <= 1'b1;
         code_addr <= {active_code_sel, index_after + 4'd1};
