@@ -30,6 +30,10 @@ this count.
    * - pointer synchronizer
      - ``clk``
      - ``sync_2ff``, two stages
+   * - slip pointer synchronizer
+     - ``clk``
+     - ``sync_fall``, a second copy of the Gray pointer for ``LOCK_LOST`` only, first stage on
+       the falling edge and second stage on the rising edge
    * - pop
      - ``clk``
      - read pointer and pop toggle
@@ -57,21 +61,24 @@ A pop reads the oldest entry. Its sample leaves the output register in the next 
 ``smp_valid`` high, so ``smp_valid`` is high on every second cycle while the port runs and never
 on two adjacent cycles.
 
-With the converter frequency locked to the core, the fill seen at a pop is 2, or 3 when the
-pointer crossing resolved late at the moment of the first pop. Any other fill at a pop means
-that the schedule has slipped by a sample. It sets the sticky ``LOCK_LOST`` flag, and
-``smp_lock_lost`` follows the flag. A pop with a fill of 0 or above 5 gives no strobe, since its
-entry is not safe to read. ``LOCK_LOST`` is also set when the sample stream stops because the
-sample domain was reset while the port was running.
+The slip pointer is the write pointer taken on the falling edge of ``clk``. In the cycle before
+each pop after the first, the slip pointer minus the read pointer counts the unread samples that
+were written at least 1.5 core cycles before the pop. This count is 2 as long as the capture edges
+stay within their tag windows (see Phase and latency below). Any other count in a cycle before a
+pop means that the schedule has slipped by a sample. It sets the sticky ``LOCK_LOST`` flag, and
+``smp_lock_lost`` follows the flag. ``LOCK_LOST`` is also set when the sample stream stops because
+the sample domain was reset while the port was running.
+
+While no slip is flagged, the fill seen at a pop is 2 or 3. A pop with a fill of 0 or above 5
+gives no strobe, since its entry is not safe to read.
 
 Phase and latency
 -----------------
 
 Because the pop toggle flips every cycle and pops happen on its high cycles, all tags of a run
 have the same parity. ``PHASE`` in ``SMP_STATUS`` reports that parity (bit 0 of ``time_now`` in
-the strobe cycles). It is also the parity of the core cycles that contain the converter's
-capture edges. ``PHASE`` can change only when time alignment loads ``time_now`` with a value of
-the other parity.
+the strobe cycles). ``PHASE`` can change only when time alignment loads ``time_now`` with a value
+of the other parity.
 
 The latency is defined at the pins. Let ``t`` be the ``adc_clk`` rising edge at the pin that
 captures a sample, and ``T`` = 8.51 ns the core period. Take the ``clk`` rising edges at the pin
@@ -83,9 +90,9 @@ tag is
 
    \mathit{smp\_tag} = N + 8
 
-In RTL simulation this is the same as taking ``N`` from the cycle that contains ``t`` (an
-``adc_clk`` edge that coincides with a ``clk`` edge belongs to the cycle that this edge
-begins). The rule with ``t + T/2`` keeps the count at 8 on netlists as long as the crossing skew
+In RTL simulation the start handshake places ``t`` in the cycle that begins at ``N`` (an
+``adc_clk`` edge that coincides with a ``clk`` edge belongs to the cycle that this edge begins).
+The rule with ``t + T/2`` keeps the count at 8 on netlists as long as the crossing skew
 stays within half a core period. The crossing skew is the delay from the ``adc_clk`` pin to the
 write pointer at the first synchronizer stage, minus the delay from the ``clk`` pin to that
 stage's clock pin, plus its setup time. It is zero in RTL. In the layout the core clock's
@@ -94,6 +101,16 @@ nanoseconds negative and well inside the range.
 
 The count is 8 for both values of ``PHASE`` and for every ``adc_clk`` phase. The software adds
 the fixed delays outside the chip when it calibrates the range bias.
+
+The converter phase can drift while the port runs. The count stays 8 as long as every capture
+edge stays within ``[N - T/2, N + 3T/2)`` of the ``N`` of its scheduled tag. From its start in
+the cycle that begins at ``N``, ``t`` can therefore move between half a core period and one and
+a half either way. Let sample ``m`` be the first whose edge has left that window, so that its tag
+by the rule has moved by two. ``LOCK_LOST`` is then set about 1.5 core cycles after the capture
+edge of ``m``, whichever way the phase moves, and so before the strobe of ``m``. The count at a
+pop already reflects the edges of the next two or three samples, so the first strobe that sees
+the flag is that of sample ``m - 3`` when the phase moves earlier and of ``m - 2`` when it moves
+later.
 
 The testbench measures the latency through the registers:
 
@@ -223,6 +240,9 @@ Timing constraints
 
 - The Gray pointer and ``write_run`` enter ``clk`` through ``sync_2ff``, and ``read_run`` enters
   the sample domain the same way. Each path gets a maximum delay of one core period.
+- The Gray pointer also enters the falling-edge first stage of ``sync_fall`` with the same
+  maximum delay. The path from that stage to the rising-edge second stage is a half-period path
+  within ``clk``, so the first stage has about half a core period to resolve.
 - The FIFO entries are read in ``clk`` at least two core cycles after they were written, so the
   path from ``fifo_mem`` to the output registers also gets a maximum delay of one core period.
 - The converter inputs are constrained at 7.5 ns against ``adc_clk`` at the pins.

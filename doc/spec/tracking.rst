@@ -175,20 +175,26 @@ both NCOs at once:
 - code select: ``ho_code_sel``.
 
 The loaded phases apply to the first ``smp_valid`` after cycle ``h``, and both NCOs advance on
-every ``smp_valid`` from then on. In cycle ``h + 1`` the channel requests the word holding the
-prompt chip. The code port grants an urgent request at once and acknowledges it three cycles
-later, in ``h + 4``, and the word is held from ``h + 5``. The first prompt sample is correlated at
-the first ``smp_valid`` after the NCOs are loaded and the word is held. ``time_now`` in that cycle
-goes to ``TRK_T_FIRST``. The hand-off also clears the sums, the dither register, the loop
-history, the lock indicator and the C/N0 block. The loop processor is cleared one cycle later than
-the NCOs, so ``trk_lock``, ``trk_cn0`` and the loop's rate and frequency take their hand-off values
-in cycle ``h + 2``. The NCO steps are loaded in cycle ``h`` and are not affected.
+every ``smp_valid`` from then on. In cycle ``h + 1`` the channel requests the word that holds the
+prompt chip at the first sample that can use the word. After two nominal steps that chip is
+``ho_phase[10:1] + 1`` modulo 1,023. The code port grants an urgent request at once and
+acknowledges it three cycles later, in ``h + 4``, and the word is held from ``h + 5``. The first
+prompt sample is correlated at the first ``smp_valid`` after the NCOs are loaded and the word is
+held. ``time_now`` in that cycle goes to ``TRK_T_FIRST``. The hand-off also clears the sums, the
+dither register, the loop history, the lock indicator and the C/N0 block. The loop processor is
+cleared one cycle later than the NCOs, so ``trk_lock``, ``trk_cn0`` and the loop's rate and
+frequency take their hand-off values in cycle ``h + 2``. The NCO steps are loaded in cycle ``h``
+and are not affected.
 
 The search raises ``ho_valid`` in cycle ``W + 2`` after its last write ``W``, and its samples
 reach the channel in cycles ``W + 3``, ``W + 5`` and so on. The first prompt sample is then in
 ``W + 7``, so ``TRK_T_FIRST`` minus ``SRCH_T_LASTWR`` is 7. If a read of the channel is in flight
 at the hand-off, the hand-off word is requested after its acknowledge, and the count is at most
-11. The testbench checks that it is at most 16.
+11. A request for the current word after an in-flight acknowledge or a resume also asks for the
+word of the prompt chip at the first sample that can use it. That sample lies two NCO steps after
+the cycle in which the request is decided, or three if that cycle has a sample. The count is
+therefore 7 from idle and at most 11 with a read in flight, for every prompt position. The
+testbench checks that it is at most 16.
 
 Loops
 -----
