@@ -39,10 +39,11 @@ help:
 	@echo "make check       floorplan and settings check on the globally placed design"
 	@echo "make check-faults the floorplan and constraint checks on known bad inputs, which must fail"
 	@echo "make picture     the placement picture for the README"
-	@echo "make ci          what CI runs: signoff's lock, design, bench, coverage and mutants, ci-flow, signoff --early"
+	@echo "make ci          what CI runs: signoff's lock, design, bench, coverage and mutants, the hand-off sweep, ci-flow, signoff --early"
 	@echo "make formal     equivalence proofs of the surviving mutants 7, 12 and 94 (14 and 95 of the 2.0 draw, test mode at the wrapper), and the idle rule of srch_code that mutant 103 breaks"
 	@echo "make formal-probe proof of mutant 93 of the seed-21 probe draw"
 	@echo "make formal-gates proofs that every unit with clock gates equals its 1.2 RTL (formal-gates-faults: on a bad gate)"
+	@echo "make handoff-sweep the tracking channel's hand-off and resume at every prompt position (handoff-sweep-fault: on a bad hand-off index)"
 	@echo "A stage is redone when the content of its inputs changes."
 
 # STAMPS
@@ -182,6 +183,8 @@ check-faults: $(STAGE_DIR)/3_2_stitch.odb
 
 ci:
 	signoff run signoff/divest_isl.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) handoff-sweep
+	$(MAKE) handoff-sweep-fault
 	$(MAKE) ci-flow
 	$(MAKE) check-faults
 	signoff run signoff/divest_isl.toml --early $(STAGE_DIR)/3_2_stitch.odb
@@ -202,6 +205,7 @@ picture: doc/img/placement.png doc/img/route.png
 
 include flow/handoff.mk
 include scripts/checks.mk
+include tb/handoff_sweep.mk
 
 # SIGN-OFF
 # The whole run: every stage to GDS and the hand-off views, then the sign-off command and
