@@ -409,6 +409,12 @@ module trk_chan (
   assign handoff_chip = ho_phase[10:1];
   assign handoff_chip_ahead = handoff_chip >= LAST_CHIP ? 10'd0 : handoff_chip + 10'd1;
 
+  // A held next word that the buffer shifts in now, or that holds the predicted chip, becomes
+  // the current word without a second read.
+  logic next_word_moves_in;
+
+  assign next_word_moves_in = word_next_valid && (shift_pending || chip_ahead[9:6] == index_after + 4'd1);
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_req <= 1'b0;
@@ -435,7 +441,7 @@ module trk_chan (
         code_req <= 1'b1;
         code_addr <= {ho_code_sel, handoff_chip_ahead[9:6]};
         fetch_index <= handoff_chip_ahead[9:6];
-      end else if (tracking && enable && !resume && !word_current_valid) begin
+      end else if (tracking && enable && !resume && !word_current_valid && !next_word_moves_in) begin
         code_req <= 1'b1;
         code_addr <= {active_code_sel, chip_ahead[9:6]};
         fetch_index <= chip_ahead[9:6];
