@@ -246,7 +246,8 @@ specification.
 - SRAM read path at the slow corner, about 1.1 ns of slack for the 512-word macros.
 - Pad ring, 24 slots a side against 22 at most.
 - Forwarded-clock output budgets with 5 pF loads, since clock and data use the same pad type.
-- Hand-off, 7 of 16 cycles, measured at 7 by the testbench.
+- Hand-off, 7 of 16 cycles from an idle channel and at most 11 with a read in flight, for every
+  prompt position (the hand-off sweep, ``make handoff-sweep``).
 - Clock insertion, about 2.95 of 3.5 ns.
 - IR limit scaled to 1.6% at the workload's own power.
 

@@ -147,8 +147,9 @@ Each popped sample is tagged with the 48-bit time counter. The register stages f
 converter pins to the tag are fixed in the RTL, so the pin-to-timestamp latency is one constant
 count for each reported phase, the same on RTL and on every netlist. No flow step may retime
 these registers, and the same holds for the path from the transmit time stamp to the
-``mod_sym`` pins. A FIFO fill outside its window sets a sticky lock-lost flag, and a search that
-sees it marks its result invalid.
+``mod_sym`` pins. A slip of the schedule by a sample, seen by a second copy of the write pointer
+taken on the falling edge of ``clk``, sets a sticky lock-lost flag, and a search that sees it
+marks its result invalid.
 
 Search
 ~~~~~~
@@ -235,16 +236,15 @@ frame.
      - 1
    * - load of both NCOs
      - 1
-   * - code word read from the active frame
-     - 2
-   * - wait for the next sample
-     - up to 2
+   * - read of the code word that holds the prompt chip at the first sample
+     - 4
    * - total
      - 7 of 16
 
-The compare and the load are not pipelined further. The nine spare cycles also cover the
-looser bound of 3 cycles for an urgent code read in the unit interface, which would make the
-total 8.
+The count is 7 for every prompt position, because the word requested is the one that the prompt
+reaches by the first sample, not the one it holds at the request. A read of the channel in
+flight at the hand-off delays the request and makes the count at most 11. The compare and the
+load are not pipelined further.
 
 Tracking and ranging
 ~~~~~~~~~~~~~~~~~~~~

@@ -253,14 +253,16 @@ always in cycle W + 3, where W is the last write. This gives
    * - W + 2
      - ``srch_accum``, ``trk_chan``
      - ``ho_valid``, both NCOs loaded at the end of the cycle
-   * - W + 3, W + 4
+   * - W + 3 to W + 6
      - ``trk_chan``
-     - urgent code word read (``smp_valid`` of search sample m* is in W + 3)
-   * - W + 5, W + 6
+     - urgent read of the code word that holds the prompt chip at W + 7, acknowledged in W + 6
+       (``smp_valid`` of search sample m* is in W + 3)
+   * - W + 7
      - ``trk_chan``
-     - wait for the next sample
+     - first prompt sample
 
-The search's part ends at W + 2, and the budget comes to 7 of the 16 cycles that the slot allows.
+The search's part ends at W + 2, and the budget comes to 7 of the 16 cycles that the slot allows
+for every prompt position. A read of the channel in flight at the hand-off makes it at most 11.
 
 Lane bank
 ---------
