@@ -163,7 +163,14 @@ Runs
      - ``adc_clk`` moved by 0.25 ns in each of 36 converter resets (9 ns in all), some with
        ``rst_n`` as well. Two marked samples about 1,000 cycles apart must carry the tags
        that the pin times give, so no sample is lost or repeated. ``PHASE``, ``FILL`` and
-       ``LOCK_LOST``, and the same checks after alignments to an odd and an even time.
+       ``LOCK_LOST``, and the same checks after alignments to an odd and an even time. Then six
+       drift passes, each from a converter reset, two from each of three start phases a third
+       of a core period apart. Every later rising edge of ``adc_clk`` moves by 20 ps every 10 to
+       30 core cycles, 26.5 ns earlier in one pass and 26.5 ns later in the other, and a sample
+       is marked at every 0.5 ns of drift. Its tag must be the one that the pin time gives, or
+       ``LOCK_LOST`` must already be set. ``LOCK_LOST`` must stay clear while the capture edge
+       has crossed no boundary of the rule and lies at least 1 ns from both. Each pass prints
+       the drift at which ``LOCK_LOST`` first reads set and at which the tag first differs.
      - R1
    * - ``+test=frames``
      - Frames of two one-period slots, whose slot 0 sends a code that tells which entry 0 ran.

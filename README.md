@@ -102,6 +102,9 @@ Closed with revision 2.0:
 
 Open:
 
+- The bench run `phase` fails on this RTL and is listed in `signoff/pending`. A converter phase
+  that drifts by 20 ps steps moves the sample tag a sample off the pin time while `LOCK_LOST`
+  stays clear.
 - With the test enable on `test_mode`, faults on the gates' own enable pins are not observed
   by scan (design review P7).
 - Bench time: alone on an idle machine the twelve runs take 42.4 and 42.8 s in two passes
