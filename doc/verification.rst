@@ -45,7 +45,7 @@ Bench structure
   release of ``rst_n`` (``time_now`` is 0 in the second cycle after it) and at each slot pulse
   that it drives (``TIME_ALIGN`` in cycle ``a + 3``).
 - Watchdog. Every run stops with an error after 15 ms of simulated time. The longest run
-  (``peers``) ends near 11 ms.
+  (``peers``) ends near 12 ms.
 - Build time. Verilator inlines every task call, with all the tasks that it calls, into the
   process that makes it. One process therefore makes every register access and checks its
   status and read value, one process in the TAP driver makes every scan, and one more runs the
@@ -58,6 +58,14 @@ Bench structure
 Every run checks the pin-to-timestamp latency at least twice. The bench writes ``SMP_MATCH``
 with the pattern 0x80 on both buses, which no model stream contains, drives it for one
 converter cycle and compares ``SMP_CAPTURE`` with the tag that it computed from the pin time.
+
+Every hand-off is timed from ``SRCH_T_LASTWR`` to ``TRK_T_FIRST``. The count must be 7, or at
+most 11 when a code word read of the tracking channel is in flight at the hand-off, and the bench
+decides which from the stream. The read in question is the one raised after the tracked prompt
+entered a new word at the sample in W - 3 or W - 1. The prompt leads the stream's code phase by
+less than a sample, so this is the case when the tracked phase at W + 3 lies 1 or 2 samples past
+a word boundary. Slots are whole code periods apart, so a tracked peer is then at the phase that
+its own hand-off gave.
 
 Aligning a search with the model
 --------------------------------
@@ -186,11 +194,16 @@ Runs
        (the two late bytes) and the data count of ``FRAMES`` are read after each slot.
      - R5, decisions 2 and 5
    * - ``+test=peers``
-     - One stream with two peers on codes 0 and 1 (57.7 and 55.8 dB-Hz). Slots 2 and 4
-       acquire peer 0 and slot 3 peer 1, from one frame, each slot long enough for two C/N0
-       blocks after its hand-off. Peak against the model, hand-off time and code, lock, and
-       each record's tracked epoch, C/N0 and lock. ``TRK_PROMPT`` of the part period and of
-       the first whole period after each hand-off must equal the model exactly. In the last
+     - One stream with two peers on codes 0 and 1 (57.7 and 55.8 dB-Hz) at code phases 372 and
+       694, so that the first prompt chip after a hand-off is the last chip of a code word for
+       peer 0 and the second for peer 1. Slots 2 and 4 acquire peer 0 and slot 3 peer 1, from
+       one frame, each slot long enough for two C/N0 blocks after its hand-off. Slot 2 hands
+       off from an idle channel, and slot 4 while the channel's read of peer 1's next word is
+       in flight. Slot 5 acquires peer 0 again while tracking it, with no read in flight, and
+       lasts 35 periods, too short for a C/N0 block. Peak against the model, hand-off time and
+       code, lock, and each record's tracked epoch, C/N0 and lock. ``TRK_PROMPT`` of the part period and of
+       the first whole period after each hand-off must equal the model exactly (see Limits of
+       the bench for a part period that is left out). In the last
        slot the channel tracks on while the converter pins are held at zero. Every sum is then 0, so ``TRK_PROMPT``
        must read 0 and the code rate must not move over three dumps, because the code
        discriminator is 0 when both envelopes are 0.
@@ -513,6 +526,10 @@ Limits of the bench
   about a sixth of the signal. Up to the first used dump after a hand-off the loops change
   nothing, so the prompt sums of the part period and of the first whole period are exact, and
   the bench compares them bit for bit. Early and late sums are not visible at the pins.
+- The dither register restarts at each hand-off with a negative replica dither, so a first
+  prompt sample on the first chip of a code word takes the last chip of the word before, which
+  the channel does not hold after a hand-off. Such a part period is not compared. In
+  ``peers`` this is the case for peer 0 when its hand-off takes 7 cycles.
 - The streams are held at 55 to 58 dB-Hz, inside the range where the specification says the
   estimator holds. C/N0 is taken over blocks of 32 dumps (``B`` = 5), which leaves about 1.1 dB
   rms of noise in each reading, and every reading comes from the second block after a
@@ -575,8 +592,9 @@ measurable.
 Most of the simulated time is set by the specification, because slots last whole code periods
 (34.8 us):
 
-- ``peers`` runs 310 periods. Each of its three tracked slots needs 32 periods of search and two
-  C/N0 blocks of 32 dumps, the first holding the pull-in.
+- ``peers`` runs 345 periods. Each of its first three tracked slots needs 32 periods of search
+  and two C/N0 blocks of 32 dumps, the first holding the pull-in, and slot 5 a search and the
+  first two dumps.
 - ``range`` runs 264 one-period slots, since the record ring of 256 entries must wrap.
 - ``frames`` spends 174 periods on three relay frames of 56 bits at one bit per code period.
 - ``workload`` (5.02 ms) is left exactly as it is, since its activity gives the power figures.

@@ -40,7 +40,11 @@ SEARCH_CASES = {
 HANDOFF_CASES = ("dwell",)
 
 # peers: code, code phase in chips, amplitude, carrier turns per period, Doppler bin
-PEERS = [(0, 100, 5, 3, 1), (1, 700, 4, -3, -1)]
+# At LANES = 16 the first prompt chip after a hand-off is the peak bin plus 11. The phases put
+# peer 0's in the last chip of a code word (383) and peer 1's in the second (705), so the
+# channel meets a peer 0 word that the code NCO leaves before it arrives, and a read of peer
+# 1's next word that is still in flight when the channel hands off to peer 0.
+PEERS = [(0, 372, 5, 3, 1), (1, 694, 4, -3, -1)]
 PEERS_NOISE = 35
 PEERS_PERIODS = 32
 

@@ -188,7 +188,7 @@ The search raises ``ho_valid`` in cycle ``W + 2`` after its last write ``W``, an
 reach the channel in cycles ``W + 3``, ``W + 5`` and so on. The first prompt sample is then in
 ``W + 7``, so ``TRK_T_FIRST`` minus ``SRCH_T_LASTWR`` is 7. If a read of the channel is in flight
 at the hand-off, the hand-off word is requested after its acknowledge, and the count is at most
-11. The testbench checks that it is at most 16.
+11.
 
 Loops
 -----

@@ -102,9 +102,11 @@ Closed with revision 2.0:
 
 Open:
 
-- The bench run `phase` fails on this RTL and is listed in `signoff/pending`. A converter phase
-  that drifts by 20 ps steps moves the sample tag a sample off the pin time while `LOCK_LOST`
-  stays clear.
+- Two bench runs fail on this RTL and are listed in `signoff/pending`. In `phase`, a converter
+  phase that drifts by 20 ps steps moves the sample tag a sample off the pin time while
+  `LOCK_LOST` stays clear. In `peers`, a hand-off takes 13 cycles when the first prompt chip is
+  the last of a code word, and 15 with the channel's own read in flight, where the tracking
+  specification gives 7 and at most 11.
 - With the test enable on `test_mode`, faults on the gates' own enable pins are not observed
   by scan (design review P7).
 - Bench time: alone on an idle machine the twelve runs take 42.4 and 42.8 s in two passes
