@@ -566,8 +566,28 @@ C++ at -O1, four compile jobs), starts the twelve runs side by side and adds up 
 That sum should stay under 40 s, since gate-level and mutant runs repeat every run. In the
 sign-off runs of revision 2.0 it came to 64 to 86 s, with other runs on the machine. Each run
 alone on an idle machine (see Alone on an idle machine below) took 55.1 s in all for the bench
-of revision 2.0 and takes 42.4 s for the bench of 2.0.1, for 50.5 and 48.7 ms of simulated
+of revision 2.0 and took 42.4 s for the bench of 2.0.1, for 50.5 and 48.7 ms of simulated
 time. The sum stays over 40 s, and What was not reached gives the cause.
+
+The drift passes of ``phase`` (160,052 cycles) and slot 5 of ``peers`` (143,324 cycles) add
+2.58 ms of simulated time. We ran each of the twelve runs alone, the bench before and after
+these additions in turn, in three passes at a load of 10 to 15 on the 15-core machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (s)
+     - after (s)
+   * - ``phase``
+     - 1.27, 1.14, 1.01
+     - 3.03, 2.69, 3.03
+   * - ``peers``
+     - 10.38, 8.34, 9.81
+     - 11.73, 11.18, 11.75
+   * - all twelve
+     - 51.8, 45.9, 48.6
+     - 53.8, 51.7, 52.8
 
 Where the time goes
 ~~~~~~~~~~~~~~~~~~~

@@ -109,8 +109,10 @@ Open:
   specification gives 7 and at most 11.
 - With the test enable on `test_mode`, faults on the gates' own enable pins are not observed
   by scan (design review P7).
-- Bench time: alone on an idle machine the twelve runs take 42.4 and 42.8 s in two passes
-  (55.1 and 55.3 s for the bench of 2.0), over the sign-off command's advised 40 s. The simulated time of `peers`, `range` and
+- Bench time: alone on an idle machine the twelve runs took 42.4 and 42.8 s in two passes
+  (55.1 and 55.3 s for the bench of 2.0), over the sign-off command's advised 40 s. The drift
+  passes of `phase` and the fifth slot of `peers` add 2.58 ms of simulated time, about 4 s at a
+  load of 10 to 15. The simulated time of `peers`, `range` and
   `frames` is set by the specification, and every simulator time step evaluates the triggers
   of the 82 gated clocks (`doc/verification.rst`, Bench time). In run 019 the
   sign-off command summed 57 s, with its other checks and a second flow build beside it.
