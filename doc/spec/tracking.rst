@@ -193,8 +193,7 @@ at the hand-off, the hand-off word is requested after its acknowledge, and the c
 11. A request for the current word after an in-flight acknowledge or a resume also asks for the
 word of the prompt chip at the first sample that can use it. That sample lies two NCO steps after
 the cycle in which the request is decided, or three if that cycle has a sample. The count is
-therefore 7 from idle and at most 11 with a read in flight, for every prompt position. The
-testbench checks that it is at most 16.
+therefore 7 from idle and at most 11 with a read in flight, for every prompt position.
 
 Loops
 -----
