@@ -84,6 +84,9 @@ set_case_analysis 0 [get_pins u_tap.pin_capture*/Q]
 
 # BOARD
 set_input_transition 1.0 [all_inputs]
+# The board's clock may have edges as fast as 0.3 ns at the pin. A fast edge shortens the
+# input pad's falling delay, which launches the link outputs earlier (see LINK HOLD WINDOW).
+set_input_transition -min 0.3 [get_ports clk]
 set_load 5.0 [all_outputs]
 
 # CONVERTER
@@ -97,8 +100,13 @@ set_input_delay -clock $adc_reference -min 0.0 $adc_inputs
 # LINK HOLD WINDOW
 # The board is told that the modulator and host outputs stay valid for 3.7 ns after
 # each rising edge of their forwarded clock at the pins, so the far end's hold check
-# is a minimum output delay of minus that window.
+# is a minimum output delay of minus that window. The outputs leave on the falling edge
+# of clk, so a high time of 48% instead of 50% brings them earlier by 2% of the period,
+# which is added to their hold uncertainty.
 set link_hold_window 3.7
+set link_hold_uncertainty [expr {$hold_uncertainty + 0.02 * $core_period}]
+set_clock_uncertainty -hold $link_hold_uncertainty -fall_from [get_clocks clk] \
+  -rise_to [get_clocks {mod_clk host_clk}]
 
 # MODULATOR
 set mod_outputs [get_ports {mod_sym[*] mod_valid mod_tx_en}]
