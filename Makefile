@@ -129,11 +129,12 @@ place: $(STAGE_DIR)/3_place.odb
 # CLOCK TREE AND ROUTING
 $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/cts.sum $(STAGE_DIR)/3_place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log > /dev/null
-# The link outputs' delay cells are chosen at the slow corner and checked at the fast one,
-# each in a session of its own.
+# The link outputs' delay cells are added at the slow corner, then at the fast one, and
+# checked at the slow one again, each in a session of its own.
 $(STAGE_DIR)/4_1_links.odb: $(STAGE_DIR)/links.sum $(STAGE_DIR)/4_cts.odb
 	LINK_CORNER=slow $(OPENROAD) flow/links.tcl 2>&1 | tee $(LOGS)/4_1_links_slow.log > /dev/null
 	LINK_CORNER=fast $(OPENROAD) flow/links.tcl 2>&1 | tee $(LOGS)/4_1_links_fast.log > /dev/null
+	LINK_CORNER=slow LINK_CHECK=1 $(OPENROAD) flow/links.tcl 2>&1 | tee $(LOGS)/4_1_links_check.log > /dev/null
 $(STAGE_DIR)/5_1_groute.odb: $(STAGE_DIR)/groute.sum $(STAGE_DIR)/4_1_links.odb
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/5_1_groute.log > /dev/null
 

@@ -107,7 +107,7 @@ switch -glob $view {
       foreach edge {rise fall} {
         set path [find_timing_paths -path_delay min -${edge}_to $port]
         set arrival [get_property $path arrival]
-        set clock [expr {[get_property $path required] - $::link_hold_window - $::hold_uncertainty}]
+        set clock [expr {[get_property $path required] - $::link_hold_window - $::link_hold_uncertainty}]
         puts $window_file [format "%s %s data %.3f clock %.3f window %.3f" [get_full_name $port] $edge \
           $arrival $clock [expr {$arrival - $clock}]]
       }
