@@ -25,9 +25,9 @@ built as written.
        The planned overflow flag could never fire.
      - high
      - Eight-entry FIFO popped on a free-running one-in-two enable from a fill of two. The pop
-       phase is chosen once after reset and reported. A fill outside its window sets a sticky
-       lock-lost flag.
-     - testbench run test=phase: ``adc_clk`` moved in 0.25 ns steps with converter and core resets, one pop every two cycles and the latency of 8 checked at each step (passes)
+       phase is chosen once after reset and reported. A slip of the schedule by a sample sets a
+       sticky lock-lost flag (revision 2.1, S1).
+     - testbench run test=phase: ``adc_clk`` moved in 0.25 ns steps with converter and core resets, one pop every two cycles and the latency of 8 checked at each step, and six drift passes (passes)
    * - R2
      - At LANES = 32 a group's 64 bins all went to one single-port SRAM, and the dump chain
        delivered them in 32 cycles while a read-modify-write takes two. 48 values had nowhere
@@ -422,3 +422,89 @@ below before the RTL was written, except for P7, which stays open.
        reset synchronizer or from the BIST hold logic.
      - sign-off recovery and removal in func and mbist at both corners (runs 018 and 019)
 
+Revision 2.1
+------------
+
+Revision 2.1 mends three faults of the 2.0 layout: the sample port's lock-lost flag under
+converter phase drift, the hand-off when the prompt enters the next code word before its word
+arrives, and the link outputs' hold window, which the constraints did not check. The change
+plan was reviewed before it was built, from the requirements, the specification and the plan
+only. The cases worked were drift both ways from every start phase with the layout's crossing
+skew, metastability of a half-cycle synchronizer, both resets, scan shift, every hand-off
+phase with and without a read in flight, the wrap after chip 1,022, an early acknowledge, the
+hold window at each corner with OCV, the board clock's edge and duty cycle, and setup,
+electrical limits and the range bias after the delay cells. V1 to V4 are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With the converter edges drifting earlier, the fill at a pop moves from 2 to 3 when the
+       write side has gained a sample, and the tag of a marked sample reads N + 10 with
+       ``LOCK_LOST`` clear until the fill reaches 4. Drifting later, the tag reads N + 6 for
+       about half a core period before the fill reaches 1.
+     - high
+     - ``LOCK_LOST`` comes from a second copy of the write pointer taken through ``sync_fall``
+       (falling-edge first stage), which in the cycle before each pop counts the writes made
+       1.5 core cycles earlier. The count is 2 exactly while the capture edge lies in the
+       window of its tag by the t + T/2 rule.
+     - testbench run test=phase, six drift passes: ``LOCK_LOST`` first reads set at the same
+       drift as the tag first leaves the rule
+   * - S2
+     - A hand-off whose prompt chip is the last of a code word takes 13 cycles, and 15 or 17
+       with the channel's own read in flight, over the requirement's 16. The word requested
+       holds the prompt at the request, the NCO moves on before it arrives, and it is thrown
+       away and read again.
+     - high
+     - Every request for the current word names the word that holds the prompt at the first
+       sample that can use it, and a held next word that is about to shift in is not read again.
+     - testbench run test=peers (slots 2, 4 and 5); the hand-off sweep over every phase with and
+       without a read in flight (``make handoff-sweep``)
+   * - S3
+     - The board is told that the link outputs hold for 3.7 ns after each rise of their
+       forwarded clock, but the constraints asked for 0 ns, and the published 3.79 ns came
+       from the later of the rising and falling arrivals without derating. With 5% OCV at slow
+       the window of the 2.0 layout is 2.7 to 4.1 ns after the tree.
+     - high
+     - A minimum output delay of -3.7 ns on both links in every mode. The links stage puts delay
+       cells ahead of the pads in one-corner sessions, and the hand-off views publish the
+       earliest arrival of each data edge against the latest clock edge at every corner.
+     - sign-off hold in every mode at slow and fast (run 020); the read-back of the window files
+       and its bad input (``make handoff-faults``)
+   * - V1
+     - On the layout the falling-edge stage of ``sync_fall`` sees the pointer with a crossing
+       skew of about -2.6 ns at slow, since the core clock's insertion is the larger. Its count
+       then turns that much after the rule's boundary when the phase drifts later, so the tag
+       can be a sample off with ``LOCK_LOST`` clear.
+     - high
+     - The links stage puts delay cells ahead of each first stage of ``sync_fall`` until its
+       skew to the pins is within half a cell at slow, and reports it at fast.
+     - the skew figures of the links stage and of sign-off's extraction (run 020)
+   * - V2
+     - A predicted word can arrive in the cycle in which the buffer shifts, and the plan did not
+       say which wins. If the shift wins, the word is lost and read again, up to 17 cycles.
+     - medium
+     - An arriving word that matches the new current index is written as current after the
+       shift, and no second request is raised while the held next word moves in.
+     - the hand-off sweep (32 colliding phases among the 2,046, and every resume position)
+   * - V3
+     - The links leave on the falling edge of ``clk``. A sharper board clock edge shortens the
+       input pad's falling delay by up to 0.52 ns at slow, and a 45% high time brings the
+       falling edge 0.43 ns earlier, so the window could fall under 3.7 ns while sign-off passes.
+     - medium
+     - The constraints time the window with ``clk`` edges down to 0.3 ns and a 2% duty-cycle
+       tolerance, and the integration notes state both as requirements on the board's clock.
+     - sign-off hold of the link outputs (run 020)
+   * - V4
+     - The planned fast-corner session cannot report the slow corner's margins after it adds
+       cells, and the 2.7 ns figure disagreed with the published arrivals.
+     - low
+     - A third session checks the slow corner after the fast one. Both figures are taken again
+       from one database (run 020's record).
+     - the links stage's check session (run 020)
