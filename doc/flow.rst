@@ -1077,10 +1077,36 @@ Notes
   corner, and estimates on nets added by repair. Metal1 values are not fitted, because
   global routes hardly use Metal1.
 
+Link outputs and slip pointer
+-----------------------------
+
+``make links`` (``flow/links.tcl``) reads ``4_cts.odb`` and writes ``4_1_links.odb`` in three
+OpenROAD sessions, each with one corner's Liberty alone, because a session with both corners
+gives the forwarded clocks the other corner's latency.
+
+- The board is told that the link outputs hold for 3.7 ns after each rise of their forwarded
+  clock. The outputs leave on the falling edge of ``clk`` through the same pad type as the
+  clocks, and with 5% OCV, ``clk`` edges down to 0.3 ns and the 2% duty tolerance of the
+  constraints the window at slow after the tree is only 2.3 to 3.3 ns (run 020). The slow and
+  then the fast session put ``sg13g2_dlygate4sd3_1`` cells between the boundary-scan mux and
+  each pad until the hold slack on the placement estimate is at least 0.3 ns at that corner, at
+  most six a pin. A last slow session checks that every link output keeps that hold slack and
+  the 0.25 ns setup margin. The fast corner decides, because a delay cell gives 0.65 ns at slow
+  and only 0.27 ns at fast.
+- The sample port's slip pointer (``sync_fall``) is taken on the falling edge of ``clk``, and
+  the specification places the slip at the pins. The core clock reaches that stage about 1 ns
+  later than the Gray bits do at slow, so the slow session puts ``sg13g2_dlygate4sd1_1`` cells
+  ahead of each first stage until the bits arrive as long after their ``adc_clk`` edge at the
+  pin as the clock after its falling edge at the pin, within half a cell. The cells scale
+  less than the tree between corners, so the fast corner keeps about 0.6 ns of the skew.
+
+Every added cell is marked don't-touch, and the ECO stage leaves the forwarded-clock outputs
+out of repair, so the cells reach the final layout as placed here.
+
 Global routing
 --------------
 
-``make groute`` (``flow/groute.tcl``) routes ``4_cts.odb`` globally on Metal2 to Metal5 and
+``make groute`` (``flow/groute.tcl``) routes ``4_1_links.odb`` globally on Metal2 to Metal5 and
 writes ``5_1_groute.odb``. The layer adjustments are 0.65 on Metal2, 0.5 on Metal3 and 0.15
 on Metal4 and Metal5, which keeps Metal2 free for the detailed router. The router gets 50
 congestion iterations and must finish without overflow. Parasitics then come from the global
@@ -1469,14 +1495,15 @@ generated clocks before ``write_timing_model``. The read-back of the models load
 corners together, but those models hold no generated clock. In run 018 their arrivals fall from
 slow to fast as they should (``mod_tx_en`` 11.960, 9.271 and 7.865 ns).
 
-For the next layout revision
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Revision 2.1
+^^^^^^^^^^^^
 
-The layout of revision 2.0 is frozen, so these changes wait for the next one.
+The tree and global-route stages set ``set_false_path -hold -to [get_clocks {mod_clk
+host_clk}]`` before ``repair_timing``, and the links stage judges those outputs' hold one
+corner at a time (Link outputs and slip pointer, below). The rest waits for a later revision:
 
-- ``flow/cts.tcl`` and ``flow/groute.tcl`` set the ECO stage's ``set_false_path -to
-  [get_clocks {mod_clk host_clk}]`` before ``repair_timing``, and print the two groups beside
-  the worst slack instead of inside it.
+- ``flow/cts.tcl`` and ``flow/groute.tcl`` also leave the forwarded clocks out of setup repair,
+  and print the two groups beside the worst slack instead of inside it.
 - ``flow/place.tcl`` does the same for its setup repair, because an ideal clock carries no
   forwarded latency and sign-off did not need the larger output registers.
 - Each stage report takes the forwarded ports' slack from a session with one corner loaded, as
