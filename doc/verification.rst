@@ -1111,7 +1111,9 @@ Clock gate proofs
 
 Every unit that holds a clock gate is proved sequentially equal at its ports to its 1.2 RTL
 (``make formal-gates``, ``formal/gates``). The 1.2 RTL is taken from commit 848eb4c (tag v1.2)
-with its ECO patch applied. Both units sit in one miter with the same inputs, each gate on the
+with its ECO patch applied, and with ``formal/gates/rev21.patch``, which makes the functional
+change of revision 2.1 to ``smp_port`` and ``trk_chan`` there too, so that only the gates
+differ. Both units sit in one miter with the same inputs, each gate on the
 kit cell's latch model (transparent while its clock is low), and the clocks free. The SRAM
 macros are cut out: their read data is a free input that both sides share and their pins are
 compared as outputs. Every register starts at zero and every reset is held low for the first
@@ -1155,7 +1157,7 @@ counterexample and counts as a fail either way.
    * - ``trk_chan`` (with ``trk_corr`` and ``trk_loop``)
      - 11
      - equal
-     - 42
+     - 62
 
 ``srch_lane``, ``trk_corr`` and ``trk_loop`` are proved inside their parents, because their
 bank gates run on the free-running clock with the unit's enable while their other registers
@@ -1470,3 +1472,43 @@ new:
 The four time-outs (mutants 10, 28, 29 and 97) all ran in ``tap`` and printed errors before the
 limit, such as ``write 0x01a5 of a block: no answer with status 0``. The bench keeps going after
 an error, so each of these runs takes the full time limit.
+
+Hand-off sweep
+~~~~~~~~~~~~~~
+
+A hand-off in the chip bench needs a search dwell of 130,944 cycles, so the bench reaches only
+the prompt positions of its streams. ``tb/trk_handoff_tb.sv`` hands off every position instead:
+the real ``trk_chan`` and ``code_port``, a model of the active frame SRAM that answers three
+cycles after the access, samples on every second cycle and ``ho_valid`` in W + 2, as the search
+gives them. ``make handoff-sweep`` builds it with Verilator and runs it in about 20 s, and CI runs
+it. The count is ``TRK_T_FIRST`` read over the register bus, less W.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - runs
+     - check
+     - result
+   * - idle after reset, every ``ho_phase`` 0 to 2,045
+     - 2,046
+     - exactly 7
+     - 7
+   * - idle while tracking, every ``ho_phase``
+     - 2,046
+     - exactly 7
+     - 7
+   * - the channel's read raised in each cycle from W - 7 to W + 2, by a word crossing of the
+       tracked prompt or by a resume, every ``ho_phase``
+     - 34,782
+     - 7 with no read in flight, else at most 11 (and 16)
+     - 7, 9 or 11
+   * - resume at every prompt position, ``trk_enable`` rising in a sample cycle or between
+     - 4,092
+     - every word read once and used
+     - correlating again after 6 to 12 cycles
+
+``make handoff-sweep-fault`` runs the sweep on a copy of ``trk_chan.sv`` whose hand-off asks for
+the word of the prompt in the request cycle, and the sweep must fail there (13 from an idle
+channel at ``ho_phase`` 126).
+
