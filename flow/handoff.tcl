@@ -114,6 +114,18 @@ switch -glob $view {
     }
     close $window_file
 
+    # SLIP POINTER SKEW
+    # Late arrival of each Gray bit at a first stage of sync_fall after its adc_clk edge at the
+    # pin, less the late arrival of that stage's clock after the falling clk edge at the pin.
+    set half_period [expr {[get_property [get_clocks clk] period] / 2}]
+    foreach stage [get_cells *u_write_gray_fall_sync.stage1*] {
+      set name [get_full_name $stage]
+      set pin [get_pins $name/D]
+      set data [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      set clock [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $half_period}]
+      puts [format "slip pointer skew %s %.3f ns" $name [expr {$data - $clock}]]
+    }
+
     # TIMING MODEL
     # The forwarded clocks are removed so that mod_clk and host_clk become ordinary outputs
     # with an arc from clk. Kept as generated clocks, their pins get an arc from themselves,
