@@ -106,8 +106,8 @@ switch -glob $view {
     foreach port [get_ports {mod_sym[*] mod_valid mod_tx_en host_rx_ready host_tx_data[*] host_tx_valid}] {
       foreach edge {rise fall} {
         set path [find_timing_paths -path_delay min -${edge}_to $port]
-        set arrival [get_property $path arrival]
-        set clock [expr {[get_property $path required] - $::link_hold_window - $::link_hold_uncertainty}]
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        set clock [expr {$arrival - [get_property $path slack] - $::link_hold_window - $::link_hold_uncertainty}]
         puts $window_file [format "%s %s data %.3f clock %.3f window %.3f" [get_full_name $port] $edge \
           $arrival $clock [expr {$arrival - $clock}]]
       }
