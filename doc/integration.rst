@@ -119,35 +119,33 @@ Every output, the forwarded clocks included, is timed with 5 pF at its pin. This
 point to point to one receiver, with trace and receiver together at most 5 pF. A heavier load
 slows the clock and its data alike, but the budgets below were met only at 5 pF.
 
-The arrivals below are read from the hand-off timing models of revision 2.0 with 5 pF on each
-output, after the rising edge of ``clk`` at its pin (run 018, ``handoff/readback/abstract.log``).
-The data change at least 3.79 ns after the rising edge of their forwarded clock at every corner
-(``mod_sym[7]`` at slow), which is the hold time that the far end gets. Release 1.1 gave at
-least 3.90 ns (host outputs at slow, run 009).
+The hold window is the time from the forwarded clock's rising edge at its pin to the earliest
+change of the data at theirs. The hand-off's timing sessions take it for each output and each
+data edge, one corner at a time, with 5 pF on every output, 5% OCV (the clock edge late and the
+data early), a 0.3 ns ``clk`` edge for the data and a 1.0 ns one for the clock, and a 50% duty
+cycle (``handoff/divest_isl_CORNER.window``).
+Run 020 gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - output
+   * - outputs
      - slow
      - typical
      - fast
-   * - ``mod_clk``
-     - 7.47 ns
-     - 4.58 ns
-     - 3.13 ns
-   * - ``mod_sym``, ``mod_valid``, ``mod_tx_en``
-     - 11.26 to 11.96 ns
-     - 8.86 to 9.27 ns
-     - 7.63 to 7.87 ns
-   * - ``host_clk``
-     - 7.35 ns
-     - 4.52 ns
-     - 3.11 ns
-   * - ``host_rx_ready``, ``host_tx_data``, ``host_tx_valid``
-     - 11.16 to 11.95 ns
-     - 8.81 to 9.31 ns
-     - 7.60 to 7.94 ns
+   * - ``mod_sym``, ``mod_valid``, ``mod_tx_en`` against ``mod_clk``
+     - 4.56 to 5.23 ns
+     - 4.39 to 4.99 ns
+     - 4.31 to 4.82 ns
+   * - ``host_rx_ready``, ``host_tx_data``, ``host_tx_valid`` against ``host_clk``
+     - 4.63 to 5.26 ns
+     - 4.46 to 5.00 ns
+     - 4.36 to 4.80 ns
+
+The least window, 4.31 ns on the falling edge of ``mod_tx_en`` at the fast corner, leaves
+0.61 ns over the 3.7 ns that the board is given, which covers the 2% duty-cycle tolerance
+(0.17 ns). Delay cells between the boundary-scan mux and each pad hold the data back, and the
+constraints check the window in every mode at both sign-off corners.
 
 Resets
 ------
@@ -184,9 +182,8 @@ Board timing budgets
 Each budget is taken at the chip's pins against the named clock at its own pin, with 5 pF on
 every output. The chip launches its modulator and host outputs on the falling core edge half a
 ``clk`` cycle (4.26 ns) after the forwarded clock rises, and the far end captures them on the
-next rising edge. At the pins the outputs therefore stay valid for at least 3.7 ns after each
-rising edge of their clock, 0.09 ns inside the least arrival in the forwarded clock table
-above.
+next rising edge. At the pins the outputs stay valid for at least 3.7 ns after each rising edge
+of their clock, inside the least window above.
 
 .. list-table::
    :header-rows: 1

@@ -112,6 +112,14 @@ pop already reflects the edges of the next two or three samples, so the first st
 the flag is that of sample ``m - 3`` when the phase moves earlier and of ``m - 2`` when it moves
 later.
 
+On a netlist the slip pointer has a crossing skew of its own, taken as above at the falling edge
+that clocks its first stage, and the flag turns where ``t`` plus that skew leaves the window. The
+layout puts delay cells ahead of the first stages to bring the skew near zero at the slow corner.
+In run 020 it is +0.03 to +0.10 ns at slow, -0.28 to -0.34 ns at typical and -0.44 to -0.49 ns at
+fast. A negative skew sets ``LOCK_LOST`` that much before the tag moves when the phase moves
+earlier and that much after it when the phase moves later, so at the fast corner a tag can be a
+sample off with ``LOCK_LOST`` clear over 0.49 ns of drift.
+
 The testbench measures the latency through the registers:
 
 1. Write ``SMP_MATCH`` with a pattern and ``ARM`` set. This clears ``SMP_CAPTURE``.
