@@ -117,8 +117,9 @@ that clocks its first stage, and the flag turns where ``t`` plus that skew leave
 layout puts delay cells ahead of the first stages to bring the skew near zero at the slow corner.
 In run 020 it is +0.03 to +0.10 ns at slow, -0.28 to -0.34 ns at typical and -0.44 to -0.49 ns at
 fast. A negative skew sets ``LOCK_LOST`` that much before the tag moves when the phase moves
-earlier and that much after it when the phase moves later, so at the fast corner a tag can be a
-sample off with ``LOCK_LOST`` clear over 0.49 ns of drift.
+earlier and that much after it when the phase moves later, and a positive one the reverse. A tag
+can therefore be a sample off with ``LOCK_LOST`` clear over up to 0.10 ns of earlier drift at
+slow and up to 0.49 ns of later drift at fast.
 
 The testbench measures the latency through the registers:
 
