@@ -479,13 +479,15 @@ electrical limits and the range bias after the delay cells. V1 to V4 are the rev
        and its bad input (``make handoff-faults``)
    * - V1
      - On the layout the falling-edge stage of ``sync_fall`` sees the pointer with a crossing
-       skew of about -2.6 ns at slow, since the core clock's insertion is the larger. Its count
-       then turns that much after the rule's boundary when the phase drifts later, so the tag
-       can be a sample off with ``LOCK_LOST`` clear.
+       skew of its own, about -1 ns at slow after the tree (run 020), since the core clock's
+       insertion is the larger. Its count then turns that much after the rule's boundary when
+       the phase drifts later, so the tag can be a sample off with ``LOCK_LOST`` clear.
      - high
      - The links stage puts delay cells ahead of each first stage of ``sync_fall`` until its
-       skew to the pins is within half a cell at slow, and reports it at fast.
-     - the skew figures of the links stage and of sign-off's extraction (run 020)
+       skew to the pins is within half a cell at slow. The cells scale less than the tree, so
+       the skew stays -0.44 to -0.49 ns at fast (open, README).
+     - the skew printed by the hand-off's timing sessions on extracted parasitics (run 020:
+       +0.03 to +0.10 ns at slow)
    * - V2
      - A predicted word can arrive in the cycle in which the buffer shifts, and the plan did not
        say which wins. If the shift wins, the word is lost and read again, up to 17 cycles.
