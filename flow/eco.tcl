@@ -44,6 +44,20 @@ if {[info exists ::env(ECO_FINAL)]} {
       $moved setPlacementStatus $status
     }
   }
+
+  # HELD CELLS' SUPPLIES
+  # global_connect leaves don't-touch cells alone, so the delay cells of the links stage
+  # get their supply pins here, with don't-touch lifted for the call.
+  set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  puts "supplies tied on [llength $held] don't-touch cells"
+
   write_db $out/final.odb
   write_def $out/final.def
 
