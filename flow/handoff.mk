@@ -119,13 +119,13 @@ handoff-faults: $(HANDOFF_VIEWS) $(HANDOFF)/readback/gds.log
 	rm -rf $(HANDOFF_FAULTS)
 	mkdir -p $(HANDOFF_FAULTS)/handoff/readback
 	for view in $(abspath $(filter-out %.gds,$(HANDOFF_VIEWS))); do ln -s $$view $(HANDOFF_FAULTS)/handoff/; done
+	for corner in $(HANDOFF_CORNERS); do ln -s $(abspath $(HANDOFF))/$(DESIGN_NAME)_$$corner.window $(HANDOFF_FAULTS)/handoff/; done
 	rm $(HANDOFF_FAULTS)/handoff/$(DESIGN_NAME)_fast.lib
 	sed 's/library ($(DESIGN_NAME)_slow)/library ($(DESIGN_NAME)_fast)/' $(HANDOFF)/$(DESIGN_NAME)_slow.lib \
 	  > $(HANDOFF_FAULTS)/handoff/$(DESIGN_NAME)_fast.lib
 	! $(FAULT_ENV) HANDOFF_VIEW=read_abstract $(OPENROAD) flow/handoff.tcl > $(HANDOFF_FAULTS)/slow_as_fast.log 2>&1
 	grep "FAIL host_clk arrival" $(HANDOFF_FAULTS)/slow_as_fast.log
 	ln -sf $(abspath $(HANDOFF))/$(DESIGN_NAME)_fast.lib $(HANDOFF_FAULTS)/handoff/
-	for corner in $(HANDOFF_CORNERS); do ln -s $(abspath $(HANDOFF))/$(DESIGN_NAME)_$$corner.window $(HANDOFF_FAULTS)/handoff/; done
 	rm $(HANDOFF_FAULTS)/handoff/$(DESIGN_NAME)_slow.window
 	sed '2s/window [0-9.]*$$/window 3.500/' $(HANDOFF)/$(DESIGN_NAME)_slow.window > $(HANDOFF_FAULTS)/handoff/$(DESIGN_NAME)_slow.window
 	! $(FAULT_ENV) HANDOFF_VIEW=read_abstract $(OPENROAD) flow/handoff.tcl > $(HANDOFF_FAULTS)/short_window.log 2>&1
