@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Revision 2.1
+------------
+
+Revision 2.1 mends three faults of revision 2.0 in a new layout run with the same floorplan, pad
+ring, SRAM places, power grid, pins and register map (run 020, ``runs/020_2v1_signoff.rst``).
+
+What changes
+~~~~~~~~~~~~
+
+- Sample port: ``LOCK_LOST`` comes from a second copy of the write pointer, taken through
+  ``sync_fall`` with its first stage on the falling edge of ``clk``. While the converter phase
+  drifts it is set no later than the strobe of the first sample whose tag moves, whichever way
+  the phase moves. In 2.0 a drift towards earlier edges gave tags a sample (17.02 ns, about 5 m
+  of range) off with ``LOCK_LOST`` clear until the fill reached 4, and a drift towards later
+  edges did so for half a core period. ``FILL`` reads 2 or 3 while no slip is flagged, and the
+  pin-to-timestamp count is 8 as before.
+- Tracking hand-off: each request for the current code word names the word that holds the
+  prompt chip at the first sample that can use it. The hand-off takes 7 cycles from an idle
+  channel and at most 11 with the channel's own read in flight, for every prompt position
+  (2.0: 13 when the prompt chip was the last of a word, 15 and 17 with a read in flight). A
+  resume reads each word once.
+- Link outputs: the board's hold budget for the modulator and host outputs was 4.0 ns in
+  release 1.2 and is 3.7 ns since revision 2.0, but 2.0's constraints checked only 0 ns and its
+  published 3.79 ns came from late arrivals. The constraints now time the 3.7 ns window at every
+  corner with OCV, ``clk`` edges down to 0.3 ns and a 2% duty-cycle tolerance, and delay cells
+  ahead of the link pads keep it. The earliest data change is 4.31 ns after the forwarded
+  clock's edge (integration notes, Forwarded clocks). The board's clock must meet the duty cycle
+  and edge range that the integration notes now state.
+- The hand-off views give each link output's window for both data edges at each corner
+  (``handoff/divest_isl_CORNER.window``).
+
+Verdict
+~~~~~~~
+
+Run 020 built the layout from a clean clone with an empty ``HOME``; every stage's inputs equal
+those of commit 7045a9d. ``make signoff SIGNOFF_ARGS="--record"`` there gave::
+
+   SIGNOFF PASS divest_isl: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The release bars on the same build (``signoff run signoff/divest_isl.toml --release``) gave
+SIGNOFF PASS with 29 passed and the record check 20 of 20. Every own check passed and failed on its bad input but one: the clock-path slew
+is 0.242 ns at slow at two pins of one net, over the 0.23 ns limit, so revision 2.1 is not
+signed off (``signoff/pending``). The checklist has 45 of 46 rows met. Power is 56.29 mW in the
+peak slot and 49.38 mW over the whole workload, setup +0.256 ns and hold +0.069 ns, DRC 0 and
+LVS 26 of 26.
+
+Known limits
+~~~~~~~~~~~~
+
+- On the layout the slip pointer's first stage has a crossing skew of +0.03 to +0.10 ns at slow
+  and -0.44 to -0.49 ns at fast, so a tag can be a sample off with ``LOCK_LOST`` clear over up
+  to 0.10 ns of earlier drift at slow and 0.49 ns of later drift at fast (sample port
+  specification, Phase and latency).
+- With the test enable on ``test_mode``, faults on the clock gates' own enable pins and
+  latches are not observed by scan (design review P7).
+- The bench's runs take longer than the 40 s that the sign-off command advises (verification
+  notes, Bench time).
+- Mutants 11, 15 and 26 of the seed-21 probe draw survive with reasons and no test or proof, and
+  the proofs of mutant 95 cover ``test_mode`` at either static level only.
+
 Hand-off 2.0.1
 --------------
 

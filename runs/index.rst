@@ -211,3 +211,14 @@ until the design is routed. Area is the standard-cell area in the core after the
      - 0
      - 1,112,708
      - :doc:`019_2v0_1_handoff`
+   * - 020
+     - 39c485c to 7045a9d
+     - whole run of revision 2.1 (sample port slip pointer, hand-off prediction, link hold
+       window with delay cells); SIGNOFF PASS, own clock-path slew check over at two pins
+     - +0.256 (setup, recovery included)
+     - 0.00
+     - +0.069
+     - 0
+     - 0
+     - 1,089,810
+     - :doc:`020_2v1_signoff`
