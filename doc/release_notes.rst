@@ -41,15 +41,18 @@ those of commit 7045a9d. ``make signoff SIGNOFF_ARGS="--record"`` there gave::
    SIGNOFF PASS divest_isl: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The release bars on the same build (``signoff run signoff/divest_isl.toml --release``) gave
-SIGNOFF PASS with 29 passed and the record check 20 of 20. Every own check passed and failed on its bad input but one: the clock-path slew
-is 0.242 ns at slow at two pins of one net, over the 0.23 ns limit, so revision 2.1 is not
-signed off (``signoff/pending``). The checklist has 45 of 46 rows met. Power is 56.29 mW in the
+SIGNOFF PASS with 29 passed and the record check 20 of 20. Every own check passed and failed
+on its bad input but one: the clock-path slew is 0.242 ns at slow at two pins of one net, over
+the 0.23 ns limit, so revision 2.1 is not signed off (``signoff/pending``). The checklist has 45 of 46 rows met. Power is 56.29 mW in the
 peak slot and 49.38 mW over the whole workload, setup +0.256 ns and hold +0.069 ns, DRC 0 and
 LVS 26 of 26.
 
 Known limits
 ~~~~~~~~~~~~
 
+- The clock gate of one lane's dump bank (``u_srch_bank.g_group[1].g_lane[3].u_lane.u_dump_gate``,
+  ``sg13g2_slgcp_1``) drives its level-2 buffer with 0.242 ns of slew at slow, over the 0.23 ns
+  clock-path limit. The next layout run must mend it in the tree stage.
 - On the layout the slip pointer's first stage has a crossing skew of +0.03 to +0.10 ns at slow
   and -0.44 to -0.49 ns at fast, so a tag can be a sample off with ``LOCK_LOST`` clear over up
   to 0.10 ns of earlier drift at slow and 0.49 ns of later drift at fast (sample port
