@@ -127,8 +127,8 @@ It runs the sign-off command on the lock, the design description, the testbench,
 mutants, the hand-off sweep and its bad input, the flow through global placement and scan
 stitching with its constraint, floorplan, supply and chain checks (each also on its bad input),
 and the early sign-off on the stitched database. It takes 15 to 25 minutes, most of it the
-mutant runs (20 min 46 s on a clean clone of commit 83258c4 with an empty `HOME`, beside a
-flow run).
+mutant runs (14 min 45 s on a clean clone of commit b8b9e7d with an empty `HOME`, and
+20 min 46 s at 83258c4 beside a flow run).
 
 `make help` lists the flow's stages. `make route` builds through detailed routing in
 `build/` (a link to a folder outside the checkout is fine), `make links` puts the delay cells
