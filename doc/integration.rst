@@ -98,9 +98,10 @@ Clocks
      - 29.375 MHz
 
 ``adc_clk`` must stay at exactly half the ``clk`` rate, since the sample FIFO pops one sample
-every two core cycles. Its phase may drift freely. Once the drift moves a sample's tag by the
-specification's rule, ``LOCK_LOST`` is set no later than that sample's strobe (sample port
-specification, Phase and latency). ``mod_clk`` and ``host_clk`` stop low while ``rst_n`` is asserted and keep running
+every two core cycles. Its phase may drift freely. ``LOCK_LOST`` is set, before the strobe of
+the sample concerned, when the drift moves a tag by the specification's rule: in RTL exactly
+then, and on the layout within the slip pointer's skew (sample port specification, Phase and
+latency). ``mod_clk`` and ``host_clk`` stop low while ``rst_n`` is asserted and keep running
 through a memory BIST run.
 
 At its pin ``clk`` must have a high time of 48% to 52% of its period and edges of 0.3 to 1.0 ns.

@@ -269,5 +269,7 @@ Where requests meet
      - the clear wins and the event is not counted. This holds for the relay queues' drop and abort counts, ``FRAMES``, and the host interface's error counters. A count at 0xFFFF stays there until cleared
    * - ``SMP_MATCH`` write that arms a capture and a matching sample in the cycle in which the write acts
      - the write wins: the capture stays armed and ``SMP_CAPTURE`` is not valid until a later match
+   * - ``TIME_ALIGN`` write and a slot-pulse edge detected in the cycle in which the write is taken (two cycles after its bus request)
+     - the edge acts on ``TIME_ALIGN`` as it was before the write: it is not used when ``ARM`` was clear, and when ``ARM`` was set it loads the earlier value and sets ``ALIGNED``. ``TIME_ALIGN`` then holds the written value and ``ARM``
    * - memory BIST start while the host is sending
      - the host link enters the hold at a rising edge H of ``host_clk``, within four ``clk`` cycles of the other units. A byte offered at H is taken and parsed after the run. ``host_rx_ready`` and ``host_tx_valid`` are low from just after H until the link leaves the hold, and a packet open before H is lost without an answer.

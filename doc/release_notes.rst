@@ -12,10 +12,11 @@ What changes
 
 - Sample port: ``LOCK_LOST`` comes from a second copy of the write pointer, taken through
   ``sync_fall`` with its first stage on the falling edge of ``clk``. While the converter phase
-  drifts it is set no later than the strobe of the first sample whose tag moves, whichever way
-  the phase moves. In 2.0 a drift towards earlier edges gave tags a sample (17.02 ns, about 5 m
-  of range) off with ``LOCK_LOST`` clear until the fill reached 4, and a drift towards later
-  edges did so for half a core period. ``FILL`` reads 2 or 3 while no slip is flagged, and the
+  drifts it is set, in RTL, no later than the strobe of the first sample whose tag moves,
+  whichever way the phase moves, and on the layout within the slip pointer's skew (Known
+  limits). In 2.0 a drift towards earlier edges gave tags a sample (17.02 ns, about 5 m of
+  range) off with ``LOCK_LOST`` clear until the fill reached 4, and a drift towards later edges
+  did so for half a core period. ``FILL`` reads 2 or 3 while no slip is flagged, and the
   pin-to-timestamp count is 8 as before.
 - Tracking hand-off: each request for the current code word names the word that holds the
   prompt chip at the first sample that can use it. The hand-off takes 7 cycles from an idle

@@ -213,8 +213,9 @@ restoring divider:
    :math:`b = |P_Q|`: if :math:`a \ge b`, :math:`\theta = \lfloor (b/a) \cdot 2^{15} \rfloor / 4`,
    else :math:`\theta = 2^{14} - \lfloor (a/b) \cdot 2^{15} \rfloor / 4`. The sign is negative
    when :math:`P_I` and :math:`P_Q` have different signs, and :math:`\theta` is 0 when both are
-   0. The divisions are 15-bit restoring divisions, and the final divide by 4 truncates. This is
-   a Costas angle, blind to the data bit, with an error of at most 4 degrees from a true
+   0. The divisions are 15-bit restoring divisions, and the final divide by 4 truncates. A
+   quotient is limited to :math:`2^{15} - 1`, so :math:`\theta` is 8191 when :math:`a = b`.
+   This is a Costas angle, blind to the data bit, with an error of at most 4 degrees from a true
    arctangent.
 4. Frequency error :math:`e_f = \theta - \theta_{prev}`, brought into :math:`[-2^{14}, 2^{14})`
    by adding or subtracting :math:`2^{15}`. It is 0 for the first used dump after a hand-off.

@@ -9,9 +9,10 @@ is configured by CRC-checked packets on a byte-wide host port. The chip is flat 
 at 117.5 MHz, with ten SRAMs and 78 pads, on a fixed 2,599 um square die.
 
 This repository holds revision 2.1: the low-power design of revision 2.0 with three faults
-mended in a new layout on the same floorplan, pads and pins. The sample port's `LOCK_LOST` is
-set no later than a drift of the converter phase moves a tag, the tracking hand-off takes 7
-cycles from an idle channel and at most 11 with a read in flight for every prompt position,
+mended in a new layout on the same floorplan, pads and pins. Under a drift of the converter
+phase the sample port's `LOCK_LOST` is set, in RTL, exactly when a tag moves, and on the layout
+within the slip pointer's skew given in the sample port specification. The tracking hand-off
+takes 7 cycles from an idle channel and at most 11 with a read in flight for every prompt position,
 and the link outputs' 3.7 ns hold window is constrained and kept by delay cells ahead of their
 pads. Register banks with a load condition run on clock gates, each synchronized reset is
 spread by a tree that the flow builds, and the clock tree's leaves are smaller
