@@ -180,7 +180,7 @@ um. The floorplan stage measures the starting utilization against that core and 
 and ``scripts/check_floorplan.tcl`` holds it to 52% within a point.
 
 From the die edge, the 70 um seal ring offset, the 70 um bond pads and the 180 um pad cells
-take 320 um, and the core ring (4.5 um offset, two 8 um rings and 3 um between them, 23.5 um in
+take 320 um, and the core ring (2.5 um offset, two 8 um rings and 5 um between them, 23.5 um in
 all) leaves 3 um to the pad cells. The pad row is then ``D - 640`` um long. The longest segment
 is the south half of the east edge with eleven modulator pads, which needs 11 x 81 + 1 = 892
 um, far below the 979 um half row. The die is square.
@@ -253,12 +253,16 @@ Power grid
 ----------
 
 - Core ring on TopMetal1 (vertical sides) and TopMetal2 (horizontal sides), 8 um wide with
-  3 um spacing, 4.5 um outside the core, joined by ``-connect_to_pads`` to the core supply
+  5 um spacing, 2.5 um outside the core, joined by ``-connect_to_pads`` to the core supply
   pins of every pad cell. The pad ring's ``vdd`` and ``vss`` pins take the nets VDD and VSS
   before ``connect_by_abutment``. Without those rules, abutment makes the ring nets of its own
   (``IO_CORNER_NORTH_WEST_INST.vdd_RING``), and the ten core supply pads feed nothing, which
   runs up to 007 had. ``scripts/check_final_floorplan.tcl`` checks the nets of every pad's
-  supply pins and the ring's wires into the pad ring.
+  supply pins and the ring's wires into the pad ring. The two TopMetal2 sides run the full
+  width of the core at 8 um, so the kit's recommended rule TM2.bR asks for 5 um between them.
+  Sign-off's DRC passed run 022's GDS, whose rings stood 3 um apart, so
+  ``rules/topmetal2_wide_space.drc`` checks TM2.bR on the GDS as an own deck of the sign-off DRC
+  (``[decks] own``).
 - Metal1 rails along the rows.
 - TopMetal1 straps 4 um wide every 60.48 um, stacked down to the rails, and TopMetal2 straps
   6 um wide every 60.48 um. The TopMetal1 straps are kept narrow because each via stack to the

@@ -44,8 +44,10 @@ set sequencer_channel 200.0         ;# slot sequencer between the south strip an
 
 # POWER GRID
 set ring_width 8.0
-set ring_spacing 3.0
-set ring_offset 4.5
+# TopMetal2 lines over 5 um wide need 5 um between them over a run of more than 50 um
+# (TM2.bR), so the rings stand 5 um apart and the span stays 23.5 um.
+set ring_spacing 5.0
+set ring_offset 2.5
 set rail_width 0.44
 set strap_pitch 60.48
 set vertical_strap_width 4.0        ;# TopMetal1, stacked down to the rails

@@ -161,3 +161,16 @@ check-own-faults: $(FINAL_DB) $(START_DB) $(FINAL_NETLIST) $(SCAN_CHAINS) $(KNOW
 	$(PYTHON_EXE) tests/cases/antenna_fault.py $(FAULT_DIR)/antenna_diode.gds --diode
 	python3 scripts/check_antenna_gds.py $(FAULT_DIR)/antenna_diode.gds antenna_fault $(FAULT_DIR)/antenna_diode \
 	  > $(FAULT_DIR)/antenna_diode.log 2>&1
+	$(PYTHON_EXE) tests/cases/topmetal2_space_fault.py $(FAULT_DIR)/topmetal2_fault.gds
+	klayout -b -r rules/topmetal2_wide_space.drc -rd input=$(CURDIR)/$(FAULT_DIR)/topmetal2_fault.gds \
+	  -rd top_cell=topmetal2_fault -rd report=$(CURDIR)/$(FAULT_DIR)/topmetal2_fault.lyrdb \
+	  > $(FAULT_DIR)/topmetal2_fault.log 2>&1
+	test "$$(grep -c "<category>'TM2.bR'</category>" $(FAULT_DIR)/topmetal2_fault.lyrdb)" -gt 0
+	for case in "--spacing 5" "--width 5"; do \
+	  $(PYTHON_EXE) tests/cases/topmetal2_space_fault.py $(FAULT_DIR)/topmetal2_pass.gds $$case && \
+	  klayout -b -r rules/topmetal2_wide_space.drc -rd input=$(CURDIR)/$(FAULT_DIR)/topmetal2_pass.gds \
+	    -rd top_cell=topmetal2_fault -rd report=$(CURDIR)/$(FAULT_DIR)/topmetal2_pass.lyrdb \
+	    > $(FAULT_DIR)/topmetal2_pass.log 2>&1 && \
+	  grep -q "<categories>" $(FAULT_DIR)/topmetal2_pass.lyrdb && \
+	  ! grep -q "<category>'TM2.bR'</category>" $(FAULT_DIR)/topmetal2_pass.lyrdb || exit 1; \
+	done

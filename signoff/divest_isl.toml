@@ -7,6 +7,11 @@ synth = "build/divest_isl/1_synth.v"
 odb = "build/divest_isl/final.odb"
 gds = "build/divest_isl/final.gds"
 
+# DECKS
+# The kit's recommended rule TM2.bR (TopMetal2 beside a wide line) comes from a deck of our own.
+[decks]
+own = ["rules/topmetal2_wide_space.drc"]
+
 # CORNERS
 # The pad ring's Liberty comes with the flow platform, so each corner names it.
 [[corner]]
