@@ -125,7 +125,7 @@ change of the data at theirs. The hand-off's timing sessions take it for each ou
 data edge, one corner at a time, with 5 pF on every output, 5% OCV (the clock edge late and the
 data early), a 0.3 ns ``clk`` edge for the data and a 1.0 ns one for the clock, and a 50% duty
 cycle (``handoff/divest_isl_CORNER.window``).
-Run 022 gives:
+Run 023 gives:
 
 .. list-table::
    :header-rows: 1
@@ -135,16 +135,16 @@ Run 022 gives:
      - typical
      - fast
    * - ``mod_sym``, ``mod_valid``, ``mod_tx_en`` against ``mod_clk``
-     - 4.51 to 5.28 ns
-     - 4.37 to 5.02 ns
-     - 4.30 to 4.83 ns
+     - 4.78 to 5.41 ns
+     - 4.52 to 5.09 ns
+     - 4.38 to 4.87 ns
    * - ``host_rx_ready``, ``host_tx_data``, ``host_tx_valid`` against ``host_clk``
-     - 4.42 to 5.13 ns
-     - 4.33 to 4.93 ns
-     - 4.26 to 4.76 ns
+     - 4.37 to 5.14 ns
+     - 4.30 to 4.93 ns
+     - 4.24 to 4.75 ns
 
-The least window, 4.26 ns on the falling edge of ``host_rx_ready`` at the fast corner, leaves
-0.56 ns over the 3.7 ns that the board is given, which covers the 2% duty-cycle tolerance
+The least window, 4.24 ns on the falling edge of ``host_rx_ready`` at the fast corner, leaves
+0.54 ns over the 3.7 ns that the board is given, which covers the 2% duty-cycle tolerance
 (0.17 ns). Delay cells between the boundary-scan mux and each pad hold the data back, and the
 constraints check the window in every mode at both sign-off corners.
 

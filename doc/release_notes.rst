@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Hand-off 2.1.2
+--------------
+
+Hand-off 2.1.2 is hand-off 2.1.1 with its core ring mended for the kit's rule TM2.bR. The RTL,
+constraints, core box, pads, SRAM places and pins are those of 2.1, and the layout is built
+again from synthesis (run 023, ``runs/023_topmetal2_ring.rst``).
+
+What changes
+~~~~~~~~~~~~
+
+- The south and north sides of the core ring are 8 um TopMetal2 lines along the whole core. In
+  2.1.1 they stood 3 um apart, and TM2.bR asks for 5 um beside a line over 5 um wide. The rings
+  now stand 5 um apart and the inner ring 2.5 um from the core, so the span of 23.5 um, the outer
+  ring and its pad connections stay where they were.
+- Sign-off's DRC runs ``rules/topmetal2_wide_space.drc``, which checks TM2.bR, as an own deck.
+
+Verdict
+~~~~~~~
+
+Run 023 built the layout from synthesis with an empty ``HOME``; every stage's inputs equal those
+of commit fe5d338. ``signoff run signoff/divest_isl.toml --record`` there gave::
+
+   SIGNOFF PASS divest_isl: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The DRC check passed its four items, the own deck among them. Every own check passed, and
+failed on its bad input. The checklist has 46 of 46 rows met. Power is 56.50 mW in the peak slot
+and 49.55 mW over the whole workload, setup +0.267 ns and hold +0.070 ns, LVS 26 of 26. The
+least link hold window is 4.24 ns. The release bars on the same build gave SIGNOFF PASS with
+30 checks passed and the record check 20 of 20.
+
+Known limits
+~~~~~~~~~~~~
+
+- The limits of hand-off 2.1.1 below still hold. The slip pointer's crossing skew is now +0.05 to
+  +0.11 ns at slow and -0.44 to -0.48 ns at fast (run 023).
+
 Hand-off 2.1.1
 --------------
 

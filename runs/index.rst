@@ -245,3 +245,14 @@ until the design is routed. Area is the standard-cell area in the core after the
      - 0
      - 1,111,942
      - :doc:`022_antenna_gds`
+   * - 023
+     - fe5d338
+     - hand-off 2.1.2 from synthesis (core ring sides 5 um apart for TM2.bR, own TM2.bR deck in
+       sign-off's DRC); SIGNOFF PASS and release bars pass, every own check passes
+     - +0.267 (setup, recovery included)
+     - 0.00
+     - +0.070
+     - 0
+     - 0
+     - 1,112,102
+     - :doc:`023_topmetal2_ring`

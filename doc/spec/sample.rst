@@ -115,10 +115,10 @@ later.
 On a netlist the slip pointer has a crossing skew of its own, taken as above at the falling edge
 that clocks its first stage, and the flag turns where ``t`` plus that skew leaves the window. The
 layout puts delay cells ahead of the first stages to bring the skew near zero at the slow corner.
-In run 022 it is +0.04 to +0.09 ns at slow, -0.29 to -0.32 ns at typical and -0.45 to -0.48 ns at
+In run 023 it is +0.05 to +0.11 ns at slow, -0.28 to -0.32 ns at typical and -0.44 to -0.48 ns at
 fast. A negative skew sets ``LOCK_LOST`` that much before the tag moves when the phase moves
 earlier and that much after it when the phase moves later, and a positive one the reverse. A tag
-can therefore be a sample off with ``LOCK_LOST`` clear over up to 0.09 ns of earlier drift at
+can therefore be a sample off with ``LOCK_LOST`` clear over up to 0.11 ns of earlier drift at
 slow and up to 0.48 ns of later drift at fast.
 
 The testbench measures the latency through the registers:

@@ -18,63 +18,73 @@ pads. Register banks with a load condition run on clock gates, each synchronized
 spread by a tree that the flow builds, and the clock tree's leaves are smaller
 (`doc/power.rst`). Hand-off 2.1.1 is the same design laid out again with an antenna diode at
 every SRAM input and at every gate that an SRAM drives, and with a flow stage that checks the
-streamed GDS against the kit's antenna rule, the SRAMs' own metal and gates included.
+streamed GDS against the kit's antenna rule, the SRAMs' own metal and gates included. Hand-off
+2.1.2 sets the two rings of the core ring 5 um apart, so that their 8 um TopMetal2 sides meet the
+kit's rule TM2.bR, and adds that rule to sign-off's DRC as an own deck.
 
 ![Floorplan and upper routing](doc/img/route.png)
 
 Left: pads (grey) with their bond pads, the ten SRAMs (blue) and the standard-cell density
 in 40 um tiles (light to dark green). Right: the signal wires on Metal4 (orange) and Metal5
-(blue) over the SRAM and pad outlines. The placement is run 022's, the same as run 020's, and
-the routing is run 022's (`make picture`).
+(blue) over the SRAM and pad outlines. The placement and routing are run 023's
+(`make picture`).
 
 ## Targets and results
 
-The 2.1.1 figures come from run 022 (`runs/022_antenna_gds.rst`): the layout built from
+The 2.1.2 figures come from run 023 (`runs/023_topmetal2_ring.rst`): the layout built from
 synthesis with eight threads and an empty `HOME`, every stage's inputs equal to those of commit
-433d86c, then `make signoff SIGNOFF_ARGS="--record"` there, whose own checks were run by the same
-make targets beside the sign-off command instead of after it. The sign-off command gives
-**SIGNOFF PASS** with 29 checks passed. Every own check passes and fails on its bad input, and
-the tapeout checklist has 46 of 46 rows met. Sign-off's antenna check can't see the faults that
-the project's GDS antenna check finds, so that item stays open in `signoff/pending` with a
-'tool:' reason and the GDS check standing in (it passes). The release bars (`--release`) pass on
-the same build with 30 checks, the record check 20 of 20. The 2.1 figures come from run 021 (`runs/021_2v1_signoff.rst`, SIGNOFF PASS with the
-release bars, at commit 06ab1cc), whose GDS held the antenna fault.
-The 2.0 figures come from run 018 (`runs/018_2v0_signoff.rst`, SIGNOFF PASS with the release
-bars), and hand-off 2.0.1 (run 019) built that layout again. Release 1.1 figures are in run 013's record.
+fe5d338, then `signoff run signoff/divest_isl.toml --record` there, with the own checks run by
+their make targets beside it. The sign-off command gives **SIGNOFF PASS** with 29 checks passed,
+its DRC including the own deck `rules/topmetal2_wide_space.drc` (TM2.bR). Every own check passes
+and fails on its bad input, and the tapeout checklist has 46 of 46 rows met. Sign-off's antenna
+check can't see the faults that the project's GDS antenna check finds, so that item stays open
+in `signoff/pending` with a 'tool:' reason and the GDS check standing in (it passes). The release
+bars (`--release`) pass on the same build with 30 checks, the record check 20 of 20. The 2.1.1 figures come from run 022
+(`runs/022_antenna_gds.rst`, commit 433d86c), whose GDS broke TM2.bR on the core ring. The 2.1
+figures come from run 021 (`runs/021_2v1_signoff.rst`), whose GDS held an antenna fault. The 2.0
+figures are in run 018's record and release 1.1's in run 013's.
 
-| target | required | 2.0 (run 018) | 2.1 (run 021) | 2.1.1 (run 022) | state |
+| target | required | 2.1 (run 021) | 2.1.1 (run 022) | 2.1.2 (run 023) | state |
 |---|---|---|---|---|---|
-| power, peak slot | at most 70.0 mW (goal of 2.0), typical corner, peak slot of the workload run | 56.55 mW (clock tree 18.33, sequential 25.02, combinational 6.12, pads 7.07) | 56.55 mW (clock tree 18.97, sequential 25.01, combinational 5.54, pads 7.01) | 56.50 mW (clock tree 18.93, sequential 25.00, combinational 5.56, pads 7.00) | met |
-| power, whole workload | reported (`make average-power`) | 49.39 mW | 49.60 mW (`make average-power` on run 021's build) | 49.55 mW (`make average-power` on run 022's build) | reported |
-| timing, setup | slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty, every mode; goal of 2.0 at least +0.05 ns with recovery | +0.253 ns (func, mbist), +0.910 ns (shift), recovery included | +0.320 ns (func, mbist), +1.027 ns (shift), recovery included | +0.230 ns (func, mbist), +0.971 ns (shift), recovery included | met |
-| timing, hold | slow and fast, 50 ps uncertainty, every mode; goal of 2.0 at least +0.05 ns with removal | +0.070 ns at fast, +0.206 ns at slow, every mode | +0.070 ns at fast, +0.214 ns at slow, every mode | +0.065 ns at fast, +0.206 ns at slow, every mode | met |
-| link hold window | the board is given 3.7 ns after each rise of `mod_clk` and `host_clk` (integration notes) | not checked (constraint 0 ns) | 4.16 ns at slow and typical, 4.18 ns at fast (`mod_valid` falling), with 5% OCV, 0.3 ns `clk` edges and 2% duty tolerance in sign-off | 4.26 ns at fast, 4.33 ns at typical, 4.42 ns at slow (`host_rx_ready` falling), same conditions | met |
-| clock `clk` | 117.5 MHz (8.51 ns) | 8.51 ns in every functional mode | 8.51 ns | 8.51 ns | met |
-| clock insertion | at most 3.5 ns from the pad | 3.39 ns at slow | 3.432 ns at slow | 3.429 ns at slow | met |
-| clock skew | at most 0.7 ns over every sink | 0.509 / 0.378 / 0.478 ns (slow, typical, fast) | 0.516 / 0.435 / 0.522 ns | 0.569 / 0.451 / 0.524 ns | met |
-| clock-path slew | 0.23 ns at slow | 0.216 ns at slow, 0 pins over | 0.210 ns at slow, 0 pins over; 0.160 ns typical | 0.190 ns at slow, 0 pins over; 0.145 ns typical | met |
-| die and utilization | square, 52% starting utilization, outline 2,599 um | 52.15% | 51.94% (CI's check on the stitched database, placement of run 020) | 51.94% (CI's check on the stitched database, the placement of runs 020 and 021) | met |
-| pads, pin places, SRAM places, power grid | as 1.1 | unchanged scripts, checked on the stitched and final database | unchanged scripts, checked again | unchanged scripts, checked again | met |
-| IR drop | at most 2% per rail at 1.25 times the peak power | VDD 0.38%, VSS 0.30% | VDD 0.35%, VSS 0.28% (`doc/ir.rst`) | VDD 0.35%, VSS 0.28% at 1.25 times the peak (`doc/ir.rst`) | met |
-| decap | at least 10% of cell area, none in SRAM halos | 10.44%, none in a halo | 10.45%, none in a halo | 10.33%, none in a halo (one decap cell gave its place to an antenna diode) | met |
+| power, peak slot | at most 70.0 mW (goal of 2.0), typical corner, peak slot of the workload run | 56.55 mW (clock tree 18.97, sequential 25.01, combinational 5.54, pads 7.01) | 56.50 mW (clock tree 18.93, sequential 25.00, combinational 5.56, pads 7.00) | 56.50 mW (clock tree 18.93, sequential 25.00, combinational 5.55, pads 7.00) | met |
+| power, whole workload | reported (`make average-power`) | 49.60 mW (`make average-power` on run 021's build) | 49.55 mW (`make average-power` on run 022's build) | 49.55 mW (`make average-power` on run 023's build) | reported |
+| timing, setup | slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty, every mode; goal of 2.0 at least +0.05 ns with recovery | +0.320 ns (func, mbist), +1.027 ns (shift), recovery included | +0.230 ns (func, mbist), +0.971 ns (shift), recovery included | +0.267 ns (func, mbist), +1.034 ns (shift), recovery included | met |
+| timing, hold | slow and fast, 50 ps uncertainty, every mode; goal of 2.0 at least +0.05 ns with removal | +0.070 ns at fast, +0.214 ns at slow, every mode | +0.065 ns at fast, +0.206 ns at slow, every mode | +0.070 ns at fast, +0.169 ns at slow, every mode | met |
+| link hold window | the board is given 3.7 ns after each rise of `mod_clk` and `host_clk` (integration notes) | 4.16 ns at slow and typical, 4.18 ns at fast (`mod_valid` falling), with 5% OCV, 0.3 ns `clk` edges and 2% duty tolerance in sign-off | 4.26 ns at fast, 4.33 ns at typical, 4.42 ns at slow (`host_rx_ready` falling), same conditions | 4.24 ns at fast, 4.30 ns at typical, 4.37 ns at slow (`host_rx_ready` falling), same conditions | met |
+| clock `clk` | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | met |
+| clock insertion | at most 3.5 ns from the pad | 3.432 ns at slow | 3.429 ns at slow | 3.420 ns at slow | met |
+| clock skew | at most 0.7 ns over every sink | 0.516 / 0.435 / 0.522 ns | 0.569 / 0.451 / 0.524 ns | 0.549 / 0.452 / 0.528 ns | met |
+| clock-path slew | 0.23 ns at slow | 0.210 ns at slow, 0 pins over; 0.160 ns typical | 0.190 ns at slow, 0 pins over; 0.145 ns typical | 0.189 ns at slow, 0 pins over; 0.142 ns typical | met |
+| die and utilization | square, 52% starting utilization, outline 2,599 um | 51.94% (CI's check on the stitched database, placement of run 020) | 51.94% (CI's check on the stitched database, the placement of runs 020 and 021) | 51.94% (the same placement inputs) | met |
+| pads, pin places, SRAM places, power grid | as 1.1 | unchanged scripts, checked again | unchanged scripts, checked again | core ring sides 5 um apart and 2.5 um from the core (TM2.bR); the rest unchanged, checked again | met |
+| IR drop | at most 2% per rail at 1.25 times the peak power | VDD 0.35%, VSS 0.28% (`doc/ir.rst`) | VDD 0.35%, VSS 0.28% at 1.25 times the peak (`doc/ir.rst`) | VDD 0.35%, VSS 0.28% at 1.25 times the peak (`doc/ir.rst`) | met |
+| decap | at least 10% of cell area, none in SRAM halos | 10.45%, none in a halo | 10.33%, none in a halo (one decap cell gave its place to an antenna diode) | 10.33%, none in a halo | met |
 | spare cells | within 200 um of every core point, complete groups | 197.1 um, 78 of 78 groups complete | 197.1 um, 78 of 78 groups complete | 197.1 um, 78 of 78 groups complete | met |
-| scan | two balanced chains, shift simulated on the final netlist | 4,338 and 4,338, 0 wrong bits | 4,342 and 4,342 (the slip pointer adds eight flops), 0 wrong bits | 4,342 and 4,342, 0 wrong bits | met |
-| BIST | all ten SRAMs through the TAP, replayed on the final netlist | all ten pass | all ten pass; the faulted replay reads `rq_sram0` alone | all ten pass; the faulted replay reads `rq_sram0` alone | met |
+| scan | two balanced chains, shift simulated on the final netlist | 4,342 and 4,342 (the slip pointer adds eight flops), 0 wrong bits | 4,342 and 4,342, 0 wrong bits | 4,342 and 4,342, 0 wrong bits | met |
+| BIST | all ten SRAMs through the TAP, replayed on the final netlist | all ten pass; the faulted replay reads `rq_sram0` alone | all ten pass; the faulted replay reads `rq_sram0` alone | all ten pass; the faulted replay reads `rq_sram0` alone | met |
 | four-state run | no control output unknown after reset | none unknown | none unknown | none unknown | met |
 | electrical | Liberty and SDC slew, capacitance and fanout | 0 pins over (28 of 28) | 0 pins over (28 of 28) | 0 pins over (28 of 28) | met |
-| final GDS | antennas, fill, DRC and LVS on the merged GDS, no waivers | DRC 0, LVS 26 of 26, antenna pass | DRC 0, LVS 26 of 26, antenna pass | DRC 0, LVS 26 of 26, sign-off's antenna check passes; the project's GDS antenna check finds 0 gates over the limit | met |
+| final GDS | antennas, fill, DRC and LVS on the merged GDS, no waivers | DRC 0, LVS 26 of 26, antenna pass | DRC 0, LVS 26 of 26, sign-off's antenna check passes; the project's GDS antenna check finds 0 gates over the limit | DRC 0 with TM2.bR checked by the own deck (`own/topmetal2_wide_space`), LVS 26 of 26, antenna checks pass on the database and the GDS | met |
 | equivalence and crossings | netlists against RTL; every crossing synchronized | 6 of 6, 6 of 6, 15 of 15 | 6 of 6, 6 of 6, 15 of 15 | 6 of 6, 6 of 6, 15 of 15 | met |
-| clock-gated units against 1.2 | sequentially equal | 19 of 19 proofs (`make formal-gates`) | 19 of 19, the 1.2 reference with the 2.1 change (`make formal-gates`) | RTL unchanged since 2.1 (19 of 19 there) | met |
-| gate-level simulation | the bench on both netlists | 24 of 24 (locked 1.2 bench) | 24 of 24 (2.1 bench with drift and hand-off cases) | 24 of 24 | met |
-| coverage | 90% of lines and branches | 98.8% / 97.9% | 99.0% / 98.0% | 99.0% / 98.0% | met |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 (new draw) | 28 of 30, 18 of 20 (survivors 7, 14, 95, 103, each proved) | 28 of 30, 18 of 20 | met |
-| search and hand-off | at most 131,000 cycles per dwell (`SRCH_T_START` to `SRCH_T_LASTWR`); hand-off at most 16 cycles | 130,980 and 7 (13, 15 and 17 at some prompt positions, found later) | 130,980; hand-off 7 from idle and at most 11 with a read in flight at every prompt position (bench and `make handoff-sweep`) | 130,980; hand-off 7 (RTL unchanged) | met |
-| pin-to-timestamp latency | constant | 8 (tag a sample off under drift with `LOCK_LOST` clear, found later) | 8; under drift `LOCK_LOST` set when the tag moves (bench, RTL) | 8 (RTL unchanged) | met, with the layout limit below |
-| cells | about 32,000 (estimate) | 48,406 logic cells at LANES = 16 | 46,914 logic cells at LANES = 16 | 46,914 logic cells at LANES = 16, and 2,751 antenna diodes | over the estimate |
-| bench time | the twelve runs under 40 s together (the sign-off command's advice) | 55.1 s alone on an idle machine | 61 s in run 020's sign-off beside other checks; about 52 s alone at a load of 10 to 15 (RTL and bench unchanged in run 021) | 45.1 s inside run 022's sign-off | open |
-| sign-off | SIGNOFF PASS under the release bars | PASS, release bars pass | PASS, 28 checks; release bars pass (29 checks, the record check 20 of 20); every own check passes | PASS, 29 checks; release bars pass (30 checks, the record check 20 of 20); antenna item listed as a 'tool:' row with the GDS check standing in | met |
+| clock-gated units against 1.2 | sequentially equal | 19 of 19, the 1.2 reference with the 2.1 change (`make formal-gates`) | RTL unchanged since 2.1 (19 of 19 there) | RTL unchanged since 2.1 (19 of 19 there) | met |
+| gate-level simulation | the bench on both netlists | 24 of 24 (2.1 bench with drift and hand-off cases) | 24 of 24 | 24 of 24 | met |
+| coverage | 90% of lines and branches | 99.0% / 98.0% | 99.0% / 98.0% | 99.0% / 98.0% | met |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 (survivors 7, 14, 95, 103, each proved) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | met |
+| search and hand-off | at most 131,000 cycles per dwell (`SRCH_T_START` to `SRCH_T_LASTWR`); hand-off at most 16 cycles | 130,980; hand-off 7 from idle and at most 11 with a read in flight at every prompt position (bench and `make handoff-sweep`) | 130,980; hand-off 7 (RTL unchanged) | 130,980; hand-off 7 (RTL unchanged) | met |
+| pin-to-timestamp latency | constant | 8; under drift `LOCK_LOST` set when the tag moves (bench, RTL) | 8 (RTL unchanged) | 8 (RTL unchanged) | met, with the layout limit below |
+| cells | about 32,000 (estimate) | 46,914 logic cells at LANES = 16 | 46,914 logic cells at LANES = 16, and 2,751 antenna diodes | 46,914 logic cells at LANES = 16, and 2,792 antenna diodes | over the estimate |
+| bench time | the twelve runs under 40 s together (the sign-off command's advice) | 61 s in run 020's sign-off beside other checks; about 52 s alone at a load of 10 to 15 (RTL and bench unchanged in run 021) | 45.1 s inside run 022's sign-off | 38.9 s inside run 023's sign-off | open |
+| sign-off | SIGNOFF PASS under the release bars | PASS, 28 checks; release bars pass (29 checks, the record check 20 of 20); every own check passes | PASS, 29 checks; release bars pass (30 checks, the record check 20 of 20); antenna item listed as a 'tool:' row with the GDS check standing in | PASS, 29 checks (DRC with the own TM2.bR deck); release bars pass (30 checks, the record check 20 of 20); antenna item listed as a 'tool:' row with the GDS check standing in | met |
 
 ## What is closed and what is open
+
+Closed with hand-off 2.1.2 (run 023):
+
+- TopMetal2 beside a wide line (the kit's TM2.bR). The south and north sides of the core ring are
+  8 um TopMetal2 lines along the whole core, and they stood 3 um apart against the rule's 5 um.
+  They now stand 5 um apart, with the inner ring 2.5 um from the core, and the span, the outer
+  ring and the pads are unchanged. Sign-off's DRC runs `rules/topmetal2_wide_space.drc` as an own
+  deck, which finds nothing on the final GDS and flags its bad input.
 
 Closed with hand-off 2.1.1 (run 022):
 
@@ -100,7 +110,7 @@ Closed with revision 2.1 (run 021):
   flight and after a resume (`make handoff-sweep`, in CI).
 - Link hold window. The constraints put the board's 3.7 ns on the modulator and host outputs in
   every mode, with `clk` edges down to 0.3 ns and a 2% duty tolerance, and the links stage puts
-  delay cells ahead of their pads. The least window is 4.26 ns at fast (run 022); the hand-off views
+  delay cells ahead of their pads. The least window is 4.24 ns at fast (run 023); the hand-off views
   publish it for both data edges at every corner, and their read-back fails on a short window.
 - The plan of 2.1 was reviewed before it was built (design review, Revision 2.1), and the
   review's four findings are mended as listed there.
@@ -110,16 +120,16 @@ Closed with revision 2.1 (run 021):
 
 Open:
 
-- On the layout the slip pointer's first stage has a crossing skew of its own: +0.04 to +0.09 ns
-  at slow, -0.29 to -0.32 ns at typical and -0.45 to -0.48 ns at fast (run 022). A tag can
-  therefore be a sample off with `LOCK_LOST` clear over up to 0.09 ns of earlier drift at slow
+- On the layout the slip pointer's first stage has a crossing skew of its own: +0.05 to +0.11 ns
+  at slow, -0.28 to -0.32 ns at typical and -0.44 to -0.48 ns at fast (run 023). A tag can
+  therefore be a sample off with `LOCK_LOST` clear over up to 0.11 ns of earlier drift at slow
   and 0.48 ns of later drift at fast. The links stage balances the skew at slow with delay
   cells, which scale less than the clock tree between corners (sample port specification).
 - With the test enable on `test_mode`, faults on the gates' own enable pins are not observed
   by scan (design review P7).
 - Bench time: the twelve runs took 49 to 53 s alone at a load of 10 to 15 with the drift
   passes and the fifth `peers` slot, and 61 s inside the sign-off command in run 020, over its
-  advised 40 s. The simulated time of `peers`, `range`, `frames` and the drift passes
+  advised 40 s. Inside run 023's sign-off they took 38.9 s, which varies with the load. The simulated time of `peers`, `range`, `frames` and the drift passes
   of `phase` is set by the specification, and every simulator time step evaluates the triggers
   of the 82 gated clocks (`doc/verification.rst`, Bench time).
 - Survivors of the seed-21 probe draw with a reason and no test or proof: 11 (early
@@ -181,7 +191,7 @@ with its built-in slang front end and SymbiYosys, Verilator 5, Icarus Verilog, K
 Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | folder | contents |
-|---|---|
+|---|---|---|---|---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file; top `divest_isl` |
 | `tb/`, `model/`, `tests/cases/` | the top-level testbench, the BIST replay bench, the bench's SRAM models (one stuck bit by `+sram_fault`), the reference model, and the bench's inputs written by the model and the BIST scripts |
 | `constraints/` | the SDC for the modes func, shift and mbist |
