@@ -191,7 +191,7 @@ with its built-in slang front end and SymbiYosys, Verilator 5, Icarus Verilog, K
 Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | folder | contents |
-|---|---|---|---|---|---|
+|---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file; top `divest_isl` |
 | `tb/`, `model/`, `tests/cases/` | the top-level testbench, the BIST replay bench, the bench's SRAM models (one stuck bit by `+sram_fault`), the reference model, and the bench's inputs written by the model and the BIST scripts |
 | `constraints/` | the SDC for the modes func, shift and mbist |
